@@ -1,0 +1,753 @@
+=========================
+Comrie-BTBP specification
+=========================
+
+The design
+==========
+
+Comrie-BTBP is the instruction-footprint prefetcher of the server CPU front
+end. Each of the 128 cores has one instance. The block predecodes every line
+that the I-cache fills, keeps the first two branches of each 32-byte fetch
+block in a banked prefetch buffer, answers one lookup from the fetch unit in
+each cycle, and replays the line footprints of 2 KB code regions to L2 as
+prefetches.
+
+Each prefetch buffer entry carries the I-cache way that held its line, as a
+way hint for the fetch unit. The idea follows the way pointers kept in BTB
+entries in *Design and Evaluation of a History-Based Tag-Comparison Cache*,
+section 2.2. Here the way is only a hint, because the I-cache still checks
+its tag, so a stale hint costs energy and nothing is invalidated.
+
+The block is one flat level, ``btbp``, in ASAP7 with 20 fakeram macros. It
+closes at 1.125 GHz at the SS corner (0.63 V, 100 C), with hold also closed
+at FF. It must scan one line and install two entries per cycle. With a
+lookup in each cycle the workload run must show at least 0.9 lines a cycle
+(``FIGURE lines_per_kcycle`` of at least 900).
+
+What is seen at the ports and registers, with the rules that verification
+needs, is given in the Comrie-BTBP interface. This document describes how
+the block is built.
+
+Data flow
+=========
+
+The block has three paths that meet only in the arrays and the counters:
+
+* The install path takes a fill line, classifies its 16 slots, forms up to
+  two entries and writes them into the prefetch buffer.
+* The lookup path reads one bank in each cycle and answers four cycles after
+  the request.
+* The footprint path records which lines of each region are fetched, stores
+  the footprints in the footprint table and replays them to L2.
+
+A register port on ``cfg_clk`` holds the enables, thresholds, status and
+counters. The MBIST controller tests all macros and clears them after each
+core reset.
+
+.. list-table:: Units and cell estimates
+   :header-rows: 1
+   :widths: 18 24 44 14
+
+   * - Unit
+     - Group module
+     - Function
+     - Cells
+   * - fill buffer
+     - ``btbp_install_path``
+     - two-line input buffer, so that ``fill_ready`` comes from a flop and a
+       line can be taken in each cycle
+     - 2,000
+   * - predecoder
+     - ``btbp_install_path``
+     - classifies ``SLOTS`` slots (F1) and adds the slot address to each
+       scaled offset (F2)
+     - 12,000
+   * - compactor
+     - ``btbp_install_path``
+     - keeps the first two branches of each fetch block and counts the rest
+       (F3)
+     - 3,000
+   * - install queue
+     - ``btbp_install_path``
+     - eight entries in flops, two in and up to two out per cycle
+     - 4,000
+   * - bank (eight)
+     - ``btbp_buffer``
+     - bank input registers, collars, two-entry write buffer, tag-checked
+       install sequencer, wait limit, lookup way compare
+     - 8 x 1,500
+   * - lookup
+     - ``btbp_buffer``
+     - input registers, address distribution, eight-to-one response mux and
+       response registers
+     - 3,000
+   * - trackers
+     - ``btbp_footprint``
+     - four region trackers, region entry, victim choice, request buffer
+     - 2,500
+   * - footprint table
+     - ``btbp_footprint``
+     - four 256x64 macros, tag compare, write-back, way choice
+     - 2,000
+   * - replay and L2 queue
+     - ``btbp_footprint``
+     - replay queue, scanner, filter and 16-entry L2 queue
+     - 3,500
+   * - registers
+     - ``btbp_register_block``
+     - four-phase port, crossing, configuration, status and counters
+     - 4,000
+   * - MBIST
+     - ``btbp_mbist``
+     - controller for the test and the clear, a collar on each macro
+     - 3,000
+   * - scan, clock gates, repair
+     - inserted by the flow
+     -
+     - 4,000
+
+The estimates add up to about 55,000 cells with 16 slots, against the
+customer's estimate of about 50,000, and to about 49,000 with 8. The
+parameter ``SLOTS`` takes only 16 or 8, so that each pass covers whole fetch
+blocks. The first synthesis counts the real figure, and ``SLOTS`` is set to
+whichever of the two comes nearer 50,000. With 8 slots a line takes two
+passes and the throughput target becomes 0.45 lines a cycle.
+
+Install path
+------------
+
+The install path runs one line a cycle through these stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Stage
+     - Work
+   * - F0
+     - Fill buffer, two lines. ``fill_ready`` is registered from the free
+       space, the reset and the busy state of the arrays.
+   * - F1
+     - Classify each slot by its encoding.
+   * - F2
+     - Add each slot's byte address to its scaled, sign-extended offset
+       (48 bits).
+   * - F3
+     - Compact each fetch block to one entry: first two branches, a
+       saturating count of the rest, the line's I-cache way.
+   * - install queue
+     - Eight entries in flops. Up to two entries enter and up to two leave
+       per cycle.
+   * - write buffer
+     - Two entries in each bank.
+   * - bank
+     - Tag-checked install: read the set, then write one way.
+
+Each stage stalls in place when the next one is full, so the queue's eight
+entries absorb bank conflicts and are not spent as skid. Ready signals come
+from registered state wherever possible.
+
+The queue keeps a credit count for each bank, equal to the free entries of
+that bank's write buffer (2 after reset). It sends an entry only to a bank
+with a credit, and gets the credit back when the bank releases the entry.
+In each cycle it sends the oldest entry whose bank has a credit, and then
+the oldest other entry for a different bank with a credit. A bank without
+credit therefore never stops the queue, and entries for one bank still
+leave in the order in which they arrived. Both send ports are registered.
+
+An install costs two bank cycles, a read of the set and a write of one way.
+The bank starts them only in cycles that no lookup claims. A bank knows one
+cycle ahead, from the lookup input registers, that a lookup will claim the
+next cycle. To keep the cost at two cycles, the reads of both write-buffer
+entries may run back to back before the first write (read A, read B,
+write A, write B).
+
+This creates a hazard. B's read can happen before A's write reaches the
+macro, so B would compare against stale contents. When A is older, has
+chosen its way and has the same set, B's compare replaces the stored valid
+bit and tag of that way with A's. This must hold for any interleaving of
+lookups. As a result two installs of one block end in one way.
+
+An entry that waits in the write buffer for ``INSTALL_WAIT`` cycles (8 after
+reset) without its write having started is dropped. It releases its credit
+and is counted. If the other entry's compare had used the way that the
+dropped entry had chosen, the other entry reads its set again. The limit
+exists for a loop that looks up one bank in each cycle. That bank then has
+no free cycle at all, and without the limit its full write buffer would
+stop the queue and the fill port.
+
+Lookup
+------
+
+The lookup has a fixed latency of four cycles and always wins its bank:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work
+   * - L0
+     - Input registers at the west edge capture ``lkp_valid`` and
+       ``lkp_addr``.
+   * - L1
+     - Bank, set and tag cross the spine into the bank input registers.
+   * - L2
+     - Both ways of one bank are read.
+   * - L3
+     - Macro read data, two-way tag compare, way select (way 0 wins),
+       eight-to-one bank mux, into the response registers.
+
+L3 is the critical cycle of the block. Its budget is given under Timing
+budgets below, and the floorplan is arranged around it.
+
+Footprint
+---------
+
+Fetched lines are captured at the west edge and carried east in one
+register stage to the trackers. Each of the four trackers holds a region
+(37 bits), the footprint of the current visit (32 bits), an age, the table
+way of its region (2 bits), a flag that its table read has returned, and a
+flag that its read is still pending. A line outside all trackers is a
+region entry. In that same cycle the victim tracker is taken over for the
+new region, and a table request with the victim's write-back and the new
+region's read goes into a two-entry request buffer. Allocating the tracker
+at once makes later lines of the region match it while the read waits.
+Fewer than four reads can be pending at once, so a victim always exists.
+
+The table serves one access a cycle, in request order, with the write-back
+before the read. A read compares the tag with all four ways. A hit passes
+the stored footprint to a four-entry replay queue. The scanner takes one
+footprint at a time and emits its lines in ascending order, one a cycle,
+through the filter of the last 16 accepted lines into the 16-entry L2
+queue. The head of the L2 queue is a register that drives ``l2_req_valid``
+and ``l2_req_addr``, and ``l2_req_ready`` reaches only the head logic. The
+scanner waits for L2, and the table and trackers do not wait for the
+scanner.
+
+Register port
+-------------
+
+The front end on ``cfg_clk`` captures a request into a level flop. The level
+crosses into ``clk`` through a two-flop synchronizer. The core performs the
+access once, loads the read data into a held register and raises its done
+level, which crosses back through a second synchronizer. ``reg_ack``
+follows the synchronized done level. Address, write data and read data stay
+stable while the handshake is open, so they cross without synchronizers as
+a qualified crossing.
+
+The core's done level and read-data register are not cleared by a core
+reset while the synchronized request is high. Together with the rule that
+the core starts no access while in reset, this makes a transfer that is
+open across a core reset complete once.
+
+MBIST and clear
+---------------
+
+The MBIST controller runs on ``clk`` and drives one command to all 20
+collars through a register stage in each collar. A collar contains the input
+mux that gives the macro pins to the controller while the command is active,
+the comparator that checks read data in the cycle after the macro's read
+edge, and a sticky fail flag. The controller runs the March test on all
+macros in parallel, because all of them are 256 words deep.
+
+After each core reset the controller writes zero to all words of the 20
+macros (256 cycles), then sets ``clear_done``. The arrays are busy until
+then, and again from the rise of ``mbist_en`` until ``mbist_done``.
+
+Sizes and formats
+=================
+
+.. list-table:: Arrays
+   :header-rows: 1
+   :widths: 22 22 28 28
+
+   * - Array
+     - Organization
+     - Macros
+     - Reach
+   * - prefetch buffer
+     - 8 banks x 2 ways x 256 sets = 4,096 entries
+     - 16 x ``fakeram_256x128``
+     - 4,096 fetch blocks of 32 B, 128 KB of code
+   * - footprint table
+     - 4 ways x 256 sets = 1,024 regions
+     - 4 x ``fakeram_256x64``
+     - 1,024 regions of 2 KB, 2 MB of code
+
+Each entry fills its macro word:
+
+.. list-table:: Word formats (most significant field first)
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Word
+     - Bits
+     - Fields
+   * - prefetch buffer
+     - 128
+     - valid 1, tag 14, way hint 3, more 2, ``br0`` 54, ``br1`` 54
+   * - branch record
+     - 54
+     - kind 3, offset 3, target 48
+   * - footprint table
+     - 64
+     - valid 1, tag 29, footprint 32, spare 2 (zero)
+   * - install entry
+     - 156
+     - fetch block 43, way hint 3, more 2, ``br0`` 54, ``br1`` 54
+
+The fetch block address has 43 bits. Three select the bank and eight the
+set, and the other 32 fold to the 14-bit partial tag. The region address has
+37 bits, of which eight select the set and 29 form the tag. The bank is the
+low three bits of the fetch block, so the two fetch blocks of a line always
+go to different banks. The indexing and the tag fold are given in the
+Comrie-BTBP interface, section Prefetch buffer.
+
+The flops of the main storage are estimated as follows.
+
+.. list-table:: Flop storage
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Storage
+     - Size
+     - Flops
+   * - fill buffer
+     - 2 x (512 + 48 + 3)
+     - 1,126
+   * - install queue
+     - 8 x 156
+     - 1,248
+   * - bank write buffers
+     - 8 x 2 x 156
+     - 2,496
+   * - bank input registers
+     - 16 x (1 + 1 + 8 + 128)
+     - 2,208
+   * - L2 queue and filter
+     - 2 x 16 x 42
+     - 1,344
+
+With the predecoder stages, trackers, counters and control, the block has
+about 10,000 flops.
+
+Throughput
+----------
+
+A line forms at most two entries, so the banks must take up to two installs
+a cycle. An install needs two bank cycles. With a lookup in each cycle, one
+of the eight banks is claimed per cycle and seven bank cycles remain, which
+is room for 3.5 installs a cycle. The margin of 1.75 over demand, the two
+write-buffer entries per bank and the eight queue entries let the banks
+catch up after conflicts.
+
+With lookups on one bank in each cycle, that bank drains only through the
+wait limit. Its two write-buffer entries are dropped and refilled about once
+per ``INSTALL_WAIT`` + 2 cycles, which is about 0.2 entries a cycle at the
+reset value. Sequential code sends each bank one entry every four lines
+(0.25 a cycle) when each fetch block holds a branch. For the length of such
+a loop the fill rate can then fall to about 0.8 lines a cycle. A limit of 6
+or less keeps the full rate, at the cost of more drops.
+
+Clocks and resets
+=================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 16 14 56
+
+   * - Clock
+     - Period
+     - Pin edge
+     - Drives
+   * - ``clk``
+     - 888.9 ps
+     - west
+     - all logic but the register front end, the macros and MBIST
+   * - ``cfg_clk``
+     - 4.0 ns
+     - south
+     - the register port front end
+
+The two clocks are asynchronous. In scan shift both clock pins run at
+5.0 ns in phase. Register groups that load rarely are clocked through the
+clock gate wrapper, which holds an ``ICGx1_ASAP7_75t_L`` cell with its test
+enable driven by ``scan_en`` or ``test_mode``.
+
+.. list-table:: Clock domain crossings
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Signal
+     - Direction
+     - Method
+   * - register request level
+     - ``cfg_clk`` to ``clk``
+     - two-flop synchronizer
+   * - register done level
+     - ``clk`` to ``cfg_clk``
+     - two-flop synchronizer
+   * - address, write data, read data
+     - both
+     - held stable while the handshake is open (qualified)
+   * - ``mbist_en``
+     - pin to ``clk``
+     - two-flop synchronizer
+   * - ``rst_n``, ``cfg_rst_n``
+     - pin to its domain
+     - reset synchronizer
+
+All flops use synchronous resets, because the ASAP7 scan flops have no
+asynchronous reset. There is no asynchronous clear anywhere in the block.
+Each domain's reset pin passes through a reset synchronizer with three
+stages, which gives two active-high resets:
+
+.. list-table:: Resets of one domain
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Reset
+     - Source
+     - Clears
+   * - ``port_rst``
+     - second stage
+     - the port handshake flops (``fill_ready``, ``lkp_rsp_valid``,
+       ``l2_req_valid``, ``reg_ack``), and it stops the input registers
+       from taking a request
+   * - ``logic_rst``
+     - third stage
+     - all other logic
+
+On assertion ``port_rst`` rises one edge before ``logic_rst``, so the ports
+close one edge before the logic behind them is reset, and the outputs change
+only after a clock edge. Both resets fall together on release. With
+``test_mode`` = 1 both come straight from the inverted pin. The exact edges
+at which each port stops and starts working are given in the Comrie-BTBP
+interface, section Resets.
+
+Floorplan
+=========
+
+The figures in this section are estimates. The outline is fixed at RTL
+freeze from the measured cell area, with the same derivation.
+
+Outline
+-------
+
+The core is a rectangle 1.4 times as wide as it is tall, at 54%
+utilization. Utilization counts cells, taps and macros over the core area
+less the keep-out.
+
+.. list-table:: Outline derivation
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Quantity
+     - Value
+   * - macro area
+     - 16 x 16.72 x 84.0 + 4 x 16.72 x 42.0 = 25,281 um\ :sup:`2`
+   * - cell area (estimate, 55,000 cells)
+     - about 7,000 um\ :sup:`2`
+   * - placed area
+     - 32,281 um\ :sup:`2`
+   * - core less keep-out at 54%
+     - 32,281 / 0.54 = 59,780 um\ :sup:`2`
+   * - keep-out
+     - 24 x 24 = 576 um\ :sup:`2`
+   * - core area
+     - 60,356 um\ :sup:`2`
+   * - core at 1.4:1
+     - 290.7 x 207.6 um, taken as 290 x 208 um
+   * - check
+     - 32,281 / (60,320 - 576) = 54.0%
+
+Each further 1,000 um\ :sup:`2` of cells adds about 1,850 um\ :sup:`2` of
+core, that is about 4.5 um of width and 3.2 um of height. About 10,000 scan
+flops of 0.36 um\ :sup:`2` take half of the cell area estimate, so the
+measured figure may well come out higher.
+
+Macro rows
+----------
+
+Each macro has all its signal pins on M4 along one long edge, at x = 0 in
+the macro's view. A ``fakeram_256x128`` has its read data in the lowest 37 um,
+its write data above, and the address, enables and clock in the top 6 um.
+Each bank is a facing pair of its two way macros with a 10 um channel
+between them, so that both pin edges face the channel that holds the bank's
+registers and collars.
+
+.. list-table:: Macro placement
+   :header-rows: 1
+   :widths: 20 20 15 15 30
+
+   * - Row
+     - Banks
+     - Way 0
+     - Way 1
+     - Read pins
+   * - north, flush with the north edge
+     - 0 to 3
+     - MY
+     - R0
+     - at the bottom, toward the spine
+   * - south, flush with the south edge
+     - 4 to 7
+     - R180
+     - MX
+     - at the top, toward the spine
+
+A bank pair is 16.72 + 10 + 16.72 = 43.4 um wide. Four pairs placed back to
+back take 174 um of the 290 um width, on the west side. The two rows take
+2 x 84 = 168 um of the 208 um height and leave a spine of 40 um between
+them. The spine holds the lookup distribution, the eight-to-one mux and the
+response registers. With the response registers in the middle of the
+spine, the farthest read pin is about 65 um along and 57 um across, about
+120 um of wire, within the 150 um that the L3 budget allows.
+
+A bank channel is 10 x 84 = 840 um\ :sup:`2`. The bank's 1,500 cells, with
+about 600 flops, need about 300 um\ :sup:`2`, so the channel is filled to
+about 35% and leaves room for the collar compare and timing repair.
+
+The macros sit on the west side because the lookup port is there and the
+L3 cycle is the tightest. The keep-out in the southeast corner also takes
+room where the L2 and register edges meet.
+
+East region
+-----------
+
+The east region is 116 um wide. It holds the fill buffer and predecoder
+under the north pins, the compactor and install queue next to the spine, the
+footprint table as two facing pairs of ``fakeram_256x64`` macros (each pair
+43.4 x 42 um) with the trackers, replay and L2 queue toward the east pins,
+and the register block and MBIST controller in the south, west of the
+keep-out.
+
+Keep-out
+--------
+
+A 24 x 24 um area at the southeast core corner is reserved for the core's
+droop and thermal monitor. It is a placement blockage, with no wire or via
+below M5, and the supply rails are cut there.
+
+Pins
+----
+
+Pins on the north and south edges use vertical layers (M5), and pins on the
+west and east edges horizontal layers (M4). The pitch is about four tracks
+or more on each edge.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 12 34 10 44
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span
+   * - north
+     - ``fill_*``
+     - 565
+     - the 116 um east of the macro row, 0.2 um a pin
+   * - west
+     - ``lkp_*``, ``fetched_*``, ``clk``
+     - 203
+     - the 40 um of the spine, 0.2 um a pin
+   * - east
+     - ``l2_*``
+     - 44
+     - the 184 um north of the keep-out
+   * - south
+     - ``reg_*``, ``scan_*``, ``test_mode``, ``mbist_*``, ``cfg_clk``,
+       ``rst_n``, ``cfg_rst_n``
+     - 119
+     - the 92 um between the south macro row and the keep-out
+
+Layers
+------
+
+Signals route on M1 to M7. M8 and M9 carry power only.
+
+Timing budgets
+==============
+
+Setup is checked at SS (0.63 V, 100 C), hold at FF, and power at TT. On-chip
+variation is 5% on cells and nets and 10% on the macros. Clock uncertainty
+is 27 ps for setup and 8 ps for hold in all modes. The macro timing rests
+on a typical-only model, so the macro figures below are estimates.
+
+L3 read cycle
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Part
+     - ps
+   * - macro clock to output, 218 ps plus 10% for the typical-only view
+     - 240
+   * - two-way tag compare and way select
+     - 150
+   * - eight-to-one bank mux and up to 150 um of wire
+     - 200
+   * - setup, uncertainty (27 ps) and 5% derate
+     - 90
+   * - total
+     - 680
+   * - margin to 888.9 ps
+     - 209
+
+Macro inputs and hold
+---------------------
+
+The macros require 50 ps of hold on their inputs at every corner. The clock
+tree clocks the macros about 50 ps (at FF) ahead of their bank input
+registers. The data then meets hold with the clock-to-output time of the
+registers alone, and no delay cells are needed on the 2,208 input bits. The
+input path (register, collar mux and up to 84 um of channel wire) gives up
+those 50 ps and the macro's 50 ps setup and still has about 720 ps, and the
+L3 cycle gains the same skew as further margin.
+
+Ports
+-----
+
+The inner budget is the period less the outside delay and the setup
+uncertainty. It still has to cover the flop's clock-to-output or setup time
+and the derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 14 40
+
+   * - Port
+     - Outside
+     - Inside
+     - How it is met
+   * - ``fill_*`` inputs
+     - 490 ps
+     - 372 ps
+     - fill buffer flops within about 60 um of the north pins
+   * - ``fill_ready``
+     - 400 ps
+     - 462 ps
+     - from a flop in the fill buffer
+   * - ``lkp_valid``, ``lkp_addr``, ``fetched_*``
+     - 310 ps
+     - 552 ps
+     - captured in flops next to the west pins
+   * - ``lkp_rsp_*``
+     - 310 ps
+     - 552 ps
+     - from the response registers in the spine, up to about 90 um of wire
+   * - ``l2_req_valid``, ``l2_req_addr``
+     - 400 ps
+     - 462 ps
+     - from the head register of the L2 queue
+   * - ``l2_req_ready``
+     - 400 ps
+     - 462 ps
+     - reaches only the head logic of the L2 queue
+   * - ``reg_*``
+     - 2.0 ns
+     - 1,973 ps
+     - on ``cfg_clk`` (4.0 ns), captured and driven by flops
+   * - ``mbist_done``, ``mbist_fail``
+     - 444 ps
+     - 418 ps
+     - from flops, half the period outside
+   * - scan ports
+     - 2.5 ns
+     - 2,473 ps
+     - in shift (5.0 ns), half the period outside
+
+The tightest input is ``fill_valid``, which must reach the load enables of
+both fill buffer entries (1,126 flops) within 372 ps. Hold on the inputs,
+with a smallest outside delay of 0, is repaired in the flow. Hold on the
+scan chains is repaired in the flow too.
+
+Threshold voltages
+------------------
+
+Flops and the clock tree use LVT cells, the rest RVT. SLVT cells are used
+only where repair needs them, at most 35% of all cells.
+
+Power
+=====
+
+The macros draw 54 mW at the customer's estimates (16 x 3.0 mW and
+4 x 1.5 mW). The grid is sized for about 100 mW in all, which leaves about
+46 mW for logic and clock. At 0.7 V this is about 143 mA, and the 3% limit
+allows 21 mV of static drop on each rail. The limit is checked at TT with
+the activity of the workload run. The block is flat, so the whole 3% is its
+share.
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - rails under the cell rows
+   * - M5, M6
+     - straps spaced for routing, and the macro grid that reaches the
+       macros' M4 supply pins
+   * - M8, M9
+     - main straps sized for about 100 mW. The M9 straps are the block's
+       supply pins, which the core's grid joins along their length.
+
+The rails are cut in the keep-out, and no via lands there below M5.
+
+Scan and MBIST
+==============
+
+Scan
+----
+
+The flow replaces the flops with scan flops and stitches 16 chains by
+location over all flops of both domains. With about 10,000 flops each chain
+holds about 625, and the lengths must lie within 5% of each other. A chain
+that passes between the domains gets a lockup latch. In shift mode both
+clock pins run at 5.0 ns in phase, so one load takes about 3.1 us. Clock
+gates are transparent in test through their test enable. ``test_mode`` takes
+both resets straight from their pins. The scan ports stand in the RTL with
+the outputs tied low, and are listed as inserted.
+
+MBIST
+-----
+
+The test runs at speed on ``clk`` (the ``mbist`` mode) and must meet the
+core clock with the collars in place. Functional mode meets the same limits
+with the collars present.
+
+.. list-table:: MBIST cycle count
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Part
+     - Cycles
+   * - March C-, 10 operations x 256 words, solid background
+     - 2,560
+   * - March C-, checkerboard background
+     - 2,560
+   * - closing clear, 256 words
+     - 256
+   * - synchronizer, command and compare stages (estimate)
+     - about 10
+   * - total
+     - about 5,390
+
+The total is about a quarter of the 20,000 cycles allowed. The pattern,
+the macro numbering and the result pins are given in the Comrie-BTBP
+interface, section MBIST pins.
+
+Status of the figures
+=====================
+
+The figures in this document are estimates made before the RTL. None has
+been measured yet. The cell count, the outline and the pin spans follow the
+first synthesis and are fixed at RTL freeze. Measured figures are kept in
+the run records under ``runs/``. The macro timing and power figures
+rest on a typical-only macro model and on the customer's power estimates,
+and stay estimates after sign-off.
