@@ -1,0 +1,149 @@
+=========================
+Comrie-BTBP design review
+=========================
+
+Before any design work, the plan of the block was reviewed by readers who
+had only the requirements and the plan. They worked concrete cases through
+it step by step, recomputed its budgets, and reported only faults that they
+could show with a failing case. The plan was then fixed, and the
+Comrie-BTBP specification and interface carry each fix. The changed plan was reviewed again in the
+same way, and three more cases were found.
+
+Bench runs are named by their plusargs.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A loop inside one fetch block looks up one bank in each cycle.
+       Lookups always win, so that bank's buffered install is never
+       written. The oldest-first queue stops behind it, the stall reaches
+       the fill port, and ``fill_ready`` stays low for the whole loop
+       (0 lines a cycle against 0.9).
+     - high
+     - The queue sends entries past a bank that has no room. An install
+       that has waited ``INSTALL_WAIT`` cycles (8 after reset) is dropped
+       and counted.
+     - ``test=bank_loop``
+   * - 2
+     - The banks could take two installs a cycle, no more than arrive, so
+       each conflict cycle was lost for good. A cycle model with one-entry
+       write buffers gave 0.74 lines a cycle with random lookups.
+     - medium
+     - Each bank has a two-entry write buffer. The banks can take about
+       3.5 installs a cycle.
+     - ``test=workload``, with ``FIGURE lines_per_kcycle`` of at least 900
+   * - 3
+     - Installs wrote a random way without a tag check. A refilled block was
+       then stored in both ways one time in four, and way 0 answered with
+       the old way hint.
+     - medium
+     - An install reads the set first and overwrites the way whose tag
+       matches. Only a miss takes the LFSR way.
+     - ``test=refill``
+   * - 4
+     - Trackers did not keep the table way of their region. The write-back
+       either stored the region in a second way or needed a third table
+       access per region entry.
+     - medium
+     - Each tracker keeps its table way and a flag that its read has
+       returned. The write-back goes to that way.
+     - ``test=regions``
+   * - 5
+     - The sizing rule (nearest to 50,000 cells) chose 12 or 13 slots. These
+       need two passes a line, which gives at most 0.5 lines a cycle against
+       a scaled target of 0.68 to 0.73. The unit estimates also added up to
+       52,600 cells and not 50,000.
+     - high
+     - ``SLOTS`` is 16 or 8 only. The estimates are restated as about
+       55,000 cells at 16 and 49,000 at 8, and the outline follows the
+       measured area.
+     - the first synthesis record, ``runs/synthesis_slots.rst``
+   * - 6
+     - The kit's behavioural macro models OR each write into the stored
+       word. The clear after reset then leaves unknowns, March C- fails all
+       20 macros, and replacement merges entries.
+     - high
+     - The project has its own macro models in ``tb/macros/``. They
+       overwrite the word, hold unknowns at power-up and give unknown read
+       data in a cycle without ``ce_in``.
+     - ``test=mbist`` on the RTL and the netlists with those models, and
+       the four-state run ``tb/btbp_four_state_tb.sv``
+   * - 7
+     - Resets were synchronous behind a synchronizer. For two or three
+       cycles after ``rst_n`` fell, ``fill_ready`` stayed high and a line was
+       taken into logic that was being reset. After release, lookups in the
+       synchronizer's window were lost without notice.
+     - high
+     - The first fix cleared the port handshake flops asynchronously. It
+       is replaced by the fix of case 10 below. The interface states the
+       first working edge of each port after release.
+     - ``test=core_reset``, ``test=cfg_reset``
+   * - 8
+     - A core reset during an open register transfer either acknowledged a
+       write that the reset had erased or performed the access twice,
+       depending on its phase against ``cfg_clk``.
+     - medium
+     - The core starts no access in reset and keeps its done level and
+       read data while the synchronized request is high. A transfer then
+       completes once, and the interface states the outcome.
+     - ``test=core_reset``, with transfers across core resets at several
+       phases
+   * - 9
+     - The plan put the macro pins on a short edge, but the macro abstract
+       has all signal pins on the long edge. A script written from the text
+       would turn the macros by 90 degrees, and eight of them would then
+       need 672 um in a 288 um core.
+     - medium
+     - The text is corrected and the orientations are fixed: north row
+       way 0 MY and way 1 R0, south row way 0 R180 and way 1 MX.
+     - the floorplan check ``scripts/check_floorplan.tcl`` in CI
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 10
+     - Port outputs that a reset cleared asynchronously (``fill_ready``,
+       ``l2_req_valid`` and ``lkp_rsp_valid`` on ``clk``, ``reg_ack`` on
+       ``cfg_clk``) could change inside the setup window of a neighbour
+       that was not in reset.
+     - high
+     - Reset assertion is synchronized too. The port handshake flops are
+       cleared at one clock edge and the logic behind them one edge later.
+       Outputs change only after a clock edge, and no transfer is accepted
+       into logic in reset. This replaces the fix of case 7.
+     - ``test=core_reset``, ``test=cfg_reset``
+   * - 11
+     - A region that waited for the footprint table could be entered again
+       and get two trackers, and later two table ways with one tag.
+     - medium
+     - The tracker is allocated in the first cycle of the region entry, so
+       later lines of the region match it. The request buffer holds the
+       victim's write-back and the pending read.
+     - ``test=regions``
+   * - 12
+     - No outcome was defined for a footprint hit while an earlier footprint
+       is being replayed.
+     - medium
+     - A four-entry queue of hit footprints stands in front of the replay
+       scanner. A footprint that finds it full is dropped and counted. The
+       table and the trackers never wait for replay.
+     - ``test=regions``
