@@ -777,7 +777,7 @@ Each counter adds the number of its events in each core cycle.
    * - 3
      - 0x04C
      - ``EVENT_LOOKUPS``
-     - lookups sampled at the lookup port
+     - lookup responses (one for each sampled lookup)
    * - 4
      - 0x050
      - ``EVENT_LOOKUP_HITS``
@@ -785,7 +785,7 @@ Each counter adds the number of its events in each core cycle.
    * - 5
      - 0x054
      - ``EVENT_REGION_ENTRIES``
-     - region entries that took over a tracker
+     - region entries, including those that are dropped
    * - 6
      - 0x058
      - ``EVENT_REGION_DROPS``
