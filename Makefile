@@ -1,0 +1,122 @@
+# Comrie-BTBP build
+
+include tools/tools.mk
+
+DESIGN := btbp
+SLOTS ?= 16
+BUILD := build/$(DESIGN)
+LOGS := $(BUILD)/logs
+RTL := rtl/btbp_pkg.sv $(filter-out rtl/btbp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC := constraints/btbp_func.sdc
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+FLOW_COMMON := flow/btbp/setup.tcl $(sort $(wildcard flow/lib/*.tcl)) $(CONSTRAINTS) tools/tools.mk
+
+export BUILD_DIR := $(BUILD)
+
+.PHONY: all synth floorplan place cts route finish ci-flow equiv early check-floorplan pictures clean FORCE
+all: place
+
+# Stage keys
+# A key holds the hash of a stage's inputs and is rewritten only when that
+# hash changes, so a stage reruns when its inputs' content changes and not
+# when their dates do.
+define stage_key
+	@mkdir -p $(BUILD)/reports $(LOGS)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+endef
+
+# Run a stage with its log and its runtime
+define run_stage
+	@echo "$(1): running, log in $(LOGS)/$(1).log"
+	@start=$$(date +%s); $(2) > $(LOGS)/$(1).log 2>&1; status=$$?; \
+	 echo "$(1) $$(( $$(date +%s) - start )) s, exit $$status" | tee $(BUILD)/reports/$(1).time; \
+	 test $$status -eq 0 || { tail -20 $(LOGS)/$(1).log; exit $$status; }
+endef
+
+# Synthesis
+$(BUILD)/synth.key: FORCE
+	$(call stage_key,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,slots=$(SLOTS))
+
+$(BUILD)/synth.v: $(BUILD)/synth.key
+	$(call run_stage,synth,$(SYNTH_RUN) top=$(DESIGN) out=$(BUILD) sdc=$(SDC) slots=$(SLOTS) $(RTL))
+
+synth: $(BUILD)/synth.v
+
+# Floorplan, power grid and scan flops
+$(BUILD)/floorplan.key: $(BUILD)/synth.v FORCE
+	$(call stage_key,$(BUILD)/synth.v $(FLOW_COMMON) flow/btbp/init.tcl flow/btbp/floorplan.tcl flow/btbp/pdn.tcl flow/btbp/scan_swap.tcl)
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.key
+	$(call run_stage,floorplan,$(PNR_RUN) flow/btbp/init.tcl)
+
+floorplan: $(BUILD)/floorplan.odb
+
+# Placement and scan stitch
+$(BUILD)/place.key: $(BUILD)/floorplan.odb FORCE
+	$(call stage_key,$(BUILD)/floorplan.def $(FLOW_COMMON) flow/btbp/place.tcl flow/btbp/scan_stitch.tcl)
+
+$(BUILD)/place.odb: $(BUILD)/place.key
+	$(call run_stage,place,$(PNR_RUN) flow/btbp/place.tcl)
+
+place: $(BUILD)/place.odb
+
+# Clock tree
+$(BUILD)/cts.key: $(BUILD)/place.odb FORCE
+	$(call stage_key,$(BUILD)/place.def $(FLOW_COMMON) flow/btbp/clock.tcl)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.key
+	$(call run_stage,cts,$(PNR_RUN) flow/btbp/clock.tcl)
+
+cts: $(BUILD)/cts.odb
+
+# Routing
+$(BUILD)/route.key: $(BUILD)/cts.odb FORCE
+	$(call stage_key,$(BUILD)/cts.def $(FLOW_COMMON) flow/btbp/route.tcl)
+
+$(BUILD)/route.odb: $(BUILD)/route.key
+	$(call run_stage,route,$(PNR_RUN) flow/btbp/route.tcl)
+
+route: $(BUILD)/route.odb
+
+# Fill, repairs and hand-off views
+$(BUILD)/final.key: $(BUILD)/route.odb FORCE
+	$(call stage_key,$(BUILD)/route.def $(FLOW_COMMON) flow/btbp/eco.tcl)
+
+$(BUILD)/final.odb: $(BUILD)/final.key
+	$(call run_stage,finish,$(PNR_RUN) flow/btbp/eco.tcl)
+
+finish: $(BUILD)/final.odb
+
+# Continuous integration: through global placement, then the checks
+# A check fails on an unconstrained endpoint, a misplaced macro or a floating
+# supply pin (the stage's checks report), and on a constraint that matches
+# nothing (the timer's warnings in the logs).
+ci-flow: $(BUILD)/place.odb
+	@echo "ci-flow: checking $(BUILD)/reports/global.checks.rpt and the logs"
+	@cat $(BUILD)/reports/global.checks.rpt
+	@! grep -h "^FAIL" $(BUILD)/reports/global.checks.rpt
+	@! grep -h -E "STA-[0-9]+.* not found|matches nothing" $(LOGS)/synth.log $(LOGS)/floorplan.log $(LOGS)/place.log
+	@echo "ci-flow: passed"
+
+# Equivalence of the placed netlist with the RTL
+equiv: $(BUILD)/place.odb
+	$(call run_stage,equiv,$(EQUIV_RUN) $(BUILD)/equiv $(BUILD)/place.v $(SLOTS) $(RTL))
+
+# Sign-off's early checks on the placed design
+early: $(BUILD)/place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def
+
+# Floorplan and scan targets
+check-floorplan: $(BUILD)/place.odb
+	$(call run_stage,check_floorplan,$(PNR_RUN) scripts/check_floorplan.tcl)
+
+# Layout picture
+pictures: $(BUILD)/place.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/btbp/picture.tcl > $(LOGS)/pictures.log 2>&1
+	@echo "pictures: $(BUILD)/reports/place.png"
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,14 @@
+# Layout picture
+
+source flow/btbp/setup.tcl
+
+# Read the placed design
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $build_dir/place.def
+
+# Draw the whole die
+save_image -resolution 0.25 $build_dir/reports/place.png
+puts "picture: $build_dir/reports/place.png"

@@ -1,0 +1,73 @@
+# Comrie-BTBP flow settings
+
+# Files
+set design btbp
+set build_dir build/btbp
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
+set platform_dir /opt/orfs/flow/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {L R SL} { string cat $platform_dir/lef/asap7sc7p5t_28_ $vt _1x_220121a.lef }]
+set macro_names {fakeram_256x128 fakeram_256x64}
+set macro_lefs [lmap name $macro_names { string cat $platform_dir/lef/ $name .lef }]
+set sdc_file constraints/btbp_func.sdc
+file mkdir $build_dir/reports
+
+# Libraries at SS for setup and FF for hold
+set corner_libs(slow) {}
+set corner_libs(fast) {}
+foreach corner {slow fast} tag {SS FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {INVBUF AO OA SIMPLE SEQ} {
+      lappend corner_libs($corner) {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*]
+    }
+  }
+  foreach name $macro_names {
+    lappend corner_libs($corner) $platform_dir/lib/NLDM/$name.lib
+  }
+}
+
+# Floorplan and power grid
+# The outline is 1.4 to 1 and holds the 54% utilization of the specification.
+set floorplan_defaults {
+  DIE_AREA {0 0 294.3 212.22}
+  CORE_AREA {2.16 2.16 292.14 210.06}
+  PLACE_SITE asap7sc7p5t
+  TAP_CELL_NAME TAPCELL_ASAP7_75t_R
+  MACRO_PLACE_HALO {1.0 1.0}
+}
+dict for {name value} $floorplan_defaults {
+  if {![info exists ::env($name)]} {
+    set ::env($name) $value
+  }
+}
+set floorplan_script flow/btbp/floorplan.tcl
+set pdn_script flow/btbp/pdn.tcl
+if {[info exists ::env(FLOORPLAN_SCRIPT)]} {
+  set floorplan_script $::env(FLOORPLAN_SCRIPT)
+  set pdn_script $::env(PDN_SCRIPT)
+}
+
+# Scan
+set scan_chains 16
+set scan_balance 0.05
+set scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set lockup_master DLLx1_ASAP7_75t_L
+set scan_enable_buffer BUFx4f_ASAP7_75t_L
+set scan_enable_root_buffer BUFx12f_ASAP7_75t_L
+set scan_enable_fanout 24
+
+# Placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFASRHQN* DHL* DLL*}
+
+# Clock tree
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_lead 50
+
+# Routing and finishing
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

@@ -1,0 +1,61 @@
+# Stage helpers
+
+# Read the technology, cells, macros and the slow libraries
+proc read_platform {} {
+  global tech_lef cell_lefs macro_lefs corner_libs
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib $corner_libs(slow) {
+    read_liberty $lib
+  }
+}
+
+# Set wire values and routing layers for estimates
+proc set_wire_values {} {
+  global platform_dir signal_layers clock_layers
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Open the database of an earlier stage with its constraints
+proc load_stage {name} {
+  global build_dir sdc_file
+  read_platform
+  read_db $build_dir/$name.odb
+  read_sdc $sdc_file
+  set_wire_values
+}
+
+# Save the database, a DEF and a netlist of a stage
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+  write_def $build_dir/$name.def
+  write_verilog $build_dir/$name.v
+  puts "saved $build_dir/$name.odb, .def and .v"
+}
+
+# Write slack, the worst paths and the size of a stage
+proc report_stage {name} {
+  global build_dir
+  set prefix $build_dir/reports/$name
+  report_worst_slack -max -digits 1 > $prefix.wns.rpt
+  report_tns -digits 1 >> $prefix.wns.rpt
+  report_worst_slack -min -digits 1 >> $prefix.wns.rpt
+  set table [open $prefix.ends.rpt w]
+  puts $table [format "%9s  %-60s  %s" slack startpoint endpoint]
+  foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1] {
+    puts $table [format "%9.1f  %-60s  %s" [get_property $path slack] \
+                   [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  close $table
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $prefix.paths.rpt
+  report_design_area > $prefix.area.rpt
+  puts "$name: [sta::format_time [sta::worst_slack_cmd max] 1] ps worst setup slack, [sta::format_time [sta::total_negative_slack_cmd max] 1] ps total"
+  set area_file [open $prefix.area.rpt]
+  puts "$name: [string trim [read $area_file]]"
+  close $area_file
+}
