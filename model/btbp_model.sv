@@ -28,7 +28,7 @@ package btbp_model_pkg;
     int unsigned stamp;
     logic [1:0] way;
     bit table_ok;
-    longint unsigned allocated;
+    longint allocated;
   } tracker_t;
 
   function automatic logic [15:0] lfsr_step(logic [15:0] value);
@@ -159,7 +159,7 @@ package btbp_model_pkg;
     logic [15:0] lfsr [8];
     int unsigned applied [8];
     int unsigned low [8];
-    longint unsigned accept_edge [8][$];
+    longint accept_edge [8][$];
     bit blocked [8];
     int unsigned writes;
     int unsigned drops;
@@ -206,7 +206,7 @@ package btbp_model_pkg;
       end
     endfunction
 
-    function void install(install_t entry, longint unsigned edge_number);
+    function void install(install_t entry, longint edge_number);
       int bank;
       int set;
       int way;
@@ -287,7 +287,7 @@ package btbp_model_pkg;
 
     // Installs of this bank that could have been written before a lookup
     // sampled at this edge read the macro.
-    function int unsigned reachable(int bank, longint unsigned sample_edge);
+    function int unsigned reachable(int bank, longint sample_edge);
       int unsigned count;
       count = applied[bank];
       while (count > 0 && accept_edge[bank][count - 1] + install_latency > sample_edge + 1) begin
@@ -300,7 +300,7 @@ package btbp_model_pkg;
     endfunction
 
     // Check one response against every state the lookup may have read.
-    function bit check(logic [42:0] block, longint unsigned sample_edge, lookup_result_t seen,
+    function bit check(logic [42:0] block, longint sample_edge, lookup_result_t seen,
                        output lookup_result_t expected);
       int bank;
       int set;
@@ -360,7 +360,10 @@ package btbp_model_pkg;
     int unsigned l2_filtered;
     int unsigned l2_requests;
     int unsigned replays;
-    longint unsigned last_entry [$];
+    int unsigned pushed;
+    longint last_entry [$];
+    longint replay_edge [$];
+    int unsigned replay_end [$];
 
     function new();
       reset();
@@ -390,7 +393,10 @@ package btbp_model_pkg;
       l2_filtered = 0;
       l2_requests = 0;
       replays = 0;
+      pushed = 0;
       last_entry.delete();
+      replay_edge.delete();
+      replay_end.delete();
     endfunction
 
     function int find_tracker(logic [36:0] region);
@@ -444,7 +450,7 @@ package btbp_model_pkg;
     endfunction
 
     // Region entries allocated after this edge may still have a read pending.
-    function int unsigned entries_since(longint unsigned edge_number);
+    function int unsigned entries_since(longint edge_number);
       int unsigned count;
       count = 0;
       foreach (last_entry[i]) begin
@@ -455,13 +461,29 @@ package btbp_model_pkg;
       return count;
     endfunction
 
-    function bit victim_allocated_since(longint unsigned edge_number);
+    function bit victim_allocated_since(longint edge_number);
       int chosen;
       chosen = victim();
       return trackers[chosen].valid && trackers[chosen].allocated > edge_number;
     endfunction
 
-    function void replay(logic [36:0] region, logic [31:0] footprint, logic [4:0] entering);
+    // Footprints that may still hold a replay queue entry.
+    function int unsigned replays_outstanding(longint edge_number, longint settle);
+      int unsigned count;
+      count = 0;
+      foreach (replay_edge[i]) begin
+        if (replay_end[i] > l2_requests || replay_edge[i] + settle > edge_number) begin
+          count++;
+        end
+      end
+      while (replay_edge.size() > 0 && replay_end[0] <= l2_requests && replay_edge[0] + settle <= edge_number) begin
+        void'(replay_edge.pop_front());
+        void'(replay_end.pop_front());
+      end
+      return count;
+    endfunction
+
+    function void replay(logic [36:0] region, logic [31:0] footprint, logic [4:0] entering, longint edge_number);
       logic [31:0] lines;
       logic [41:0] address;
       bit filtered;
@@ -489,13 +511,16 @@ package btbp_model_pkg;
               void'(filter_history.pop_front());
             end
             expected_l2.push_back(address);
+            pushed++;
           end
         end
       end
+      replay_edge.push_back(edge_number);
+      replay_end.push_back(pushed);
     endfunction
 
     // One fetched line that the trackers take.
-    function void fetched(logic [41:0] line, longint unsigned edge_number);
+    function void fetched(logic [41:0] line, longint edge_number);
       logic [36:0] region;
       logic [4:0] position;
       logic [7:0] set;
@@ -544,7 +569,7 @@ package btbp_model_pkg;
       if (hit_way >= 0) begin
         way = hit_way;
         table_hits++;
-        replay(region, table_word[set][way].footprint, position);
+        replay(region, table_word[set][way].footprint, position, edge_number);
       end
       else begin
         way = -1;
@@ -604,7 +629,7 @@ package btbp_model_pkg;
     endfunction
 
     // One fill line taken at the port.
-    function void fill(logic [47:0] address, logic [2:0] way, logic [511:0] data, longint unsigned edge_number);
+    function void fill(logic [47:0] address, logic [2:0] way, logic [511:0] data, longint edge_number);
       install_t entries [$];
       fill_lines++;
       if (address[5:0] != 6'd0) begin

@@ -1,0 +1,1893 @@
+// Comrie-BTBP top-level testbench
+
+`timescale 1ps / 1ps
+
+module btbp_tb;
+
+  import btbp_pkg::*;
+  import btbp_model_pkg::*;
+
+  // Table reads and replay scans are over within these many cycles; the
+  // fetched stream holds back region entries that could depend on them.
+  localparam longint FETCH_GAP = 16;
+  localparam longint REPLAY_SETTLE = 48;
+  localparam longint CLEAR_CYCLES = 256;
+
+  typedef struct {
+    logic [47:0] address;
+    logic [2:0] way;
+    logic [511:0] data;
+  } fill_item_t;
+
+  typedef struct {
+    longint sample;
+    logic [42:0] block;
+    bit must;
+    bit force_miss;
+  } lookup_record_t;
+
+  // clocks, resets and ports
+  logic clk;
+  logic cfg_clk;
+  logic rst_n;
+  logic cfg_rst_n;
+  logic fill_valid;
+  logic [47:0] fill_addr;
+  logic [2:0] fill_way;
+  logic [511:0] fill_data;
+  logic fill_ready;
+  logic lkp_valid;
+  logic [42:0] lkp_addr;
+  logic lkp_rsp_valid;
+  logic lkp_rsp_hit;
+  logic [2:0] lkp_rsp_way;
+  logic [1:0] lkp_rsp_more;
+  logic [2:0] lkp_rsp_br0_type;
+  logic [2:0] lkp_rsp_br0_offset;
+  logic [47:0] lkp_rsp_br0_target;
+  logic [2:0] lkp_rsp_br1_type;
+  logic [2:0] lkp_rsp_br1_offset;
+  logic [47:0] lkp_rsp_br1_target;
+  logic fetched_valid;
+  logic [41:0] fetched_addr;
+  logic l2_req_valid;
+  logic [41:0] l2_req_addr;
+  logic l2_req_ready;
+  logic reg_req;
+  logic reg_wr;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+  logic mbist_en;
+  logic mbist_done;
+  logic mbist_fail;
+
+  btbp dut (.*);
+
+  // run state
+  string test_name;
+  btbp_model model;
+  int errors;
+  longint cycle;
+  longint cfg_cycle;
+  logic [63:0] drive_state;
+  logic [63:0] test_state;
+
+  // traffic knobs
+  int fill_rate;
+  bit fill_auto;
+  bit fill_misaligned;
+  int branch_percent;
+  fill_item_t fill_script [$];
+  int lookup_rate;
+  bit lookup_auto;
+  int lookup_bank;
+  bit lookup_force_miss;
+  logic [42:0] lookup_script [$];
+  int fetched_rate;
+  bit fetched_auto;
+  bit fetched_counts;
+  logic [41:0] fetched_script [$];
+  logic [41:0] fetched_on_ready;
+  bit fetched_on_ready_valid;
+  logic [36:0] region_pool [$];
+  int l2_ready_rate;
+
+  // address space of generated code
+  logic [31:0] code_tags [$];
+  int code_span;
+  logic [41:0] code_line;
+  logic [42:0] recent_blocks [$];
+  bit filled_blocks [logic [42:0]];
+
+  // driver state
+  bit fill_holding;
+  fill_item_t fill_current;
+  logic [36:0] fetch_region;
+  lookup_record_t lookups_pending [$];
+  bit l2_waiting;
+  logic [41:0] l2_waiting_addr;
+  int core_reset_count;
+
+  // reset bookkeeping (clk edges)
+  longint reset_assert;
+  longint reset_release;
+  longint ready_rise;
+  bit core_in_reset;
+  int core_reset_command;
+  longint mbist_rise;
+  longint mbist_done_edge;
+
+  // observed events since the last counter clear
+  longint fill_transfers;
+  longint lookups_sampled;
+  longint lookup_hits;
+  longint l2_transfers;
+  longint window_start;
+  longint window_end;
+  longint window_lines;
+  int unsigned base_writes;
+  int unsigned base_drops;
+  int unsigned base_entries;
+  int unsigned base_table_hits;
+  int unsigned base_filtered;
+  int unsigned base_fill_lines;
+  int unsigned base_misaligned;
+
+  // register port state
+  bit cfg_abort;
+  int ack_rises;
+  logic ack_previous;
+  logic req_previous;
+  longint cfg_reset_assert;
+  bit cfg_in_reset;
+  logic [31:0] shadow_control;
+  logic [31:0] shadow_wait;
+  logic [31:0] shadow_replay_min;
+
+  // Report one failure; Verilator stops at the first $error, so it gets a plain line.
+  task automatic fail(string message);
+    errors++;
+`ifdef VERILATOR
+    $display("%%Error: [cycle %0d] %s", cycle, message);
+`else
+    $error("[cycle %0d] %s", cycle, message);
+`endif
+  endtask
+
+  task automatic finish_run();
+    if (lookups_pending.size() > 0 && lookups_pending[0].must && lookups_pending[0].sample + 4 < cycle) begin
+      fail("lookup left without a response");
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+    else begin
+      $display("%s: %0d errors", test_name, errors);
+      $display("BENCH FAIL");
+`ifdef VERILATOR
+      $stop;
+`else
+      $finish;
+`endif
+    end
+  endtask
+
+  // xorshift generator, one state per process
+  function automatic logic [31:0] next_random(inout logic [63:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 7);
+    state = state ^ (state << 17);
+    return state[31:0];
+  endfunction
+
+  function automatic int unsigned drive_below(int unsigned bound);
+    return next_random(drive_state) % bound;
+  endfunction
+
+  function automatic bit drive_chance(int percent);
+    return int'(drive_below(100)) < percent;
+  endfunction
+
+  function automatic int unsigned test_below(int unsigned bound);
+    return next_random(test_state) % bound;
+  endfunction
+
+  // clocks
+  initial begin
+    real period_ns;
+    int period_ps;
+    int high_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.8889;
+    end
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+    clk = 1'b0;
+    forever begin
+      #(period_ps - high_ps);
+      clk = 1'b1;
+      #(high_ps);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    cfg_clk = 1'b0;
+    #1370;
+    forever begin
+      #2000;
+      cfg_clk = ~cfg_clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge cfg_clk) begin
+    cfg_cycle <= cfg_cycle + 1;
+  end
+
+  // Instruction of one form with random fields. Forms 0 to 13 are branches,
+  // 14 and up are encodings next to a branch that are not one.
+  function automatic logic [31:0] make_form(int form, inout logic [63:0] state);
+    logic [31:0] r;
+    logic [31:0] s;
+    logic [3:0] opc;
+    logic [5:0] op3;
+    logic [4:0] field;
+    r = next_random(state);
+    s = next_random(state);
+    case (form)
+      0: return {6'b000101, r[25:0]};
+      1: return {6'b100101, r[25:0]};
+      2: return {8'h54, r[23:5], 1'b0, r[3:0]};
+      3: return {8'h54, r[23:5], 1'b1, r[3:0]};
+      4: return {r[31], 6'b011010, r[24:0]};
+      5: return {r[31], 6'b011011, r[24:0]};
+      6: return {7'b1101011, 4'b0010, 5'b11111, 6'd0, r[9:5], 5'd0};
+      7: return {7'b1101011, 4'b0010, 5'b11111, 5'b00001, r[0], 5'b11111, 5'b11111};
+      8: return {7'b1101011, 4'b0000, 5'b11111, 6'd0, r[9:5], 5'd0};
+      9: return {7'b1101011, 4'b0000, 5'b11111, 5'b00001, r[0], r[9:5], 5'b11111};
+      10: return {7'b1101011, 4'b0001, 5'b11111, 6'd0, r[9:5], 5'd0};
+      11: return {7'b1101011, 4'b0001, 5'b11111, 5'b00001, r[0], r[9:5], 5'b11111};
+      12: return {7'b1101011, 4'b1000, 5'b11111, 5'b00001, r[0], r[9:5], r[4:0]};
+      13: return {7'b1101011, 4'b1001, 5'b11111, 5'b00001, r[0], r[9:5], r[4:0]};
+      14: begin
+        case (s[3:0] % 11)
+          0: opc = 4'b0011;
+          1: opc = 4'b0100;
+          2: opc = 4'b0101;
+          3: opc = 4'b0110;
+          4: opc = 4'b0111;
+          5: opc = 4'b1010;
+          6: opc = 4'b1011;
+          7: opc = 4'b1100;
+          8: opc = 4'b1101;
+          9: opc = 4'b1110;
+          default: opc = 4'b1111;
+        endcase
+        return {7'b1101011, opc, 5'b11111, r[15:0]};
+      end
+      15: begin
+        field = (r[4:0] == 5'd0) ? 5'd1 : r[4:0];
+        opc = (s[1:0] == 2'd3) ? 4'b0000 : {2'b00, s[1:0]};
+        return {7'b1101011, opc, 5'b11111, 6'd0, r[9:5], field};
+      end
+      16: begin
+        field = (r[20:16] == 5'b11111) ? 5'b11110 : r[20:16];
+        case (s[2:0] % 5)
+          0: opc = 4'b0000;
+          1: opc = 4'b0001;
+          2: opc = 4'b0010;
+          3: opc = 4'b1000;
+          default: opc = 4'b1001;
+        endcase
+        return {7'b1101011, opc, field, r[15:0]};
+      end
+      17: begin
+        field = (r[9:5] == 5'b11111) ? 5'b11110 : r[9:5];
+        return {7'b1101011, 4'b0010, 5'b11111, 5'b00001, r[0], field, 5'b11111};
+      end
+      18: begin
+        op3 = r[15:10];
+        if (op3[5:1] == 5'b00001) begin
+          op3[5] = 1'b1;
+        end
+        return {7'b1101011, 3'b100, s[0], 5'b11111, op3, r[9:0]};
+      end
+      19: begin
+        opc = (s[1:0] == 2'd3) ? 4'b0000 : {2'b00, s[1:0]};
+        return {7'b1101011, opc, 5'b11111, 6'b000001, r[9:5], (s[2] ? 5'd0 : 5'b11111)};
+      end
+      20: begin
+        case (s[1:0])
+          0: return {6'b000100, r[25:0]};
+          1: return {6'b100100, r[25:0]};
+          2: return {6'b000111, r[25:0]};
+          default: return {6'b100111, r[25:0]};
+        endcase
+      end
+      21: begin
+        case (s[1:0])
+          0: return {8'h55, r[23:0]};
+          1: return {8'h56, r[23:0]};
+          2: return {8'h53, r[23:0]};
+          default: return {8'h74, r[23:0]};
+        endcase
+      end
+      default: begin
+        case (s[1:0])
+          0: return {r[31], 6'b011001, r[24:0]};
+          1: return {r[31], 6'b011100, r[24:0]};
+          2: return {r[31], 6'b011110, r[24:0]};
+          default: return {r[31], 6'b111010, r[24:0]};
+        endcase
+      end
+    endcase
+  endfunction
+
+  // Kind a form must decode to.
+  function automatic logic [2:0] form_kind(int form);
+    case (form)
+      0: return KIND_JUMP;
+      1: return KIND_CALL;
+      2, 3, 4, 5: return KIND_COND;
+      6, 7: return KIND_RETURN;
+      8, 9, 12: return KIND_INDIRECT;
+      10, 11, 13: return KIND_INDIRECT_CALL;
+      default: return KIND_NONE;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] make_plain(inout logic [63:0] state);
+    logic [31:0] word;
+    word = next_random(state);
+    if (btbp_slot_decoder::kind(word) != KIND_NONE) begin
+      word = 32'hD503201F;
+    end
+    return word;
+  endfunction
+
+  function automatic logic [511:0] make_code(int percent, inout logic [63:0] state);
+    logic [511:0] data;
+    for (int slot = 0; slot < 16; slot++) begin
+      if (int'(next_random(state) % 100) < percent) begin
+        data[32 * slot +: 32] = make_form(int'(next_random(state) % 23), state);
+      end
+      else begin
+        data[32 * slot +: 32] = make_plain(state);
+      end
+    end
+    return data;
+  endfunction
+
+  function automatic logic [41:0] random_code_line(inout logic [63:0] state);
+    logic [31:0] upper;
+    logic [9:0] lower;
+    upper = code_tags[next_random(state) % code_tags.size()];
+    lower = 10'(next_random(state) % code_span);
+    return {upper, lower};
+  endfunction
+
+  // Next line of the generated instruction stream.
+  function automatic fill_item_t make_line();
+    fill_item_t item;
+    if (drive_chance(12) || code_line[9:0] + 1 >= code_span) begin
+      code_line = random_code_line(drive_state);
+    end
+    else begin
+      code_line = code_line + 1;
+    end
+    item.address = {code_line, 6'd0};
+    if (fill_misaligned && drive_chance(20)) begin
+      item.address[5:0] = 6'(1 + drive_below(63));
+    end
+    item.way = 3'(drive_below(8));
+    item.data = make_code(branch_percent, drive_state);
+    return item;
+  endfunction
+
+  function automatic logic [42:0] pick_lookup();
+    int unsigned roll;
+    int unsigned depth;
+    logic [42:0] block;
+    roll = drive_below(100);
+    depth = recent_blocks.size();
+    if (depth == 0 || roll < 25) begin
+      block = {random_code_line(drive_state), 1'(drive_below(2))};
+    end
+    else if (roll < 65) begin
+      block = recent_blocks[depth - 1 - drive_below((depth < 32) ? depth : 32)];
+    end
+    else begin
+      block = recent_blocks[drive_below(depth)];
+    end
+    if (lookup_bank >= 0) begin
+      block[2:0] = 3'(lookup_bank);
+    end
+    return block;
+  endfunction
+
+  // A region entry is sent only when its outcome cannot depend on table timing.
+  function automatic bit footprint_active();
+    return fetched_counts && shadow_control[1];
+  endfunction
+
+  function automatic bit entry_safe(logic [41:0] line, longint edge_number);
+    if (!footprint_active() || !model.footprint.is_entry(line)) begin
+      return 1'b1;
+    end
+    if (model.footprint.entries_since(edge_number - FETCH_GAP) > 1) begin
+      return 1'b0;
+    end
+    if (model.footprint.victim_allocated_since(edge_number - FETCH_GAP)) begin
+      return 1'b0;
+    end
+    if (model.footprint.would_hit(line) && model.footprint.replays_outstanding(edge_number, REPLAY_SETTLE) > 2) begin
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit pick_fetched(longint edge_number, output logic [41:0] line);
+    logic [36:0] region;
+    line = {fetch_region, 5'(drive_below(32))};
+    if (drive_chance(85) && !model.footprint.is_entry(line)) begin
+      return 1'b1;
+    end
+    region = region_pool[drive_below(region_pool.size())];
+    line = {region, 5'(drive_below(32))};
+    if (entry_safe(line, edge_number)) begin
+      fetch_region = region;
+      return 1'b1;
+    end
+    line = {fetch_region, 5'(drive_below(32))};
+    return !model.footprint.is_entry(line);
+  endfunction
+
+  function automatic lookup_result_t port_result();
+    lookup_result_t seen;
+    seen.hit = lkp_rsp_hit;
+    seen.way = lkp_rsp_way;
+    seen.more = lkp_rsp_more;
+    seen.br0 = {lkp_rsp_br0_type, lkp_rsp_br0_offset, lkp_rsp_br0_target};
+    seen.br1 = {lkp_rsp_br1_type, lkp_rsp_br1_offset, lkp_rsp_br1_target};
+    return seen;
+  endfunction
+
+  function automatic string result_text(lookup_result_t result);
+    return $sformatf("hit %0d way %0d more %0d br0 %0d/%0d/%h br1 %0d/%0d/%h", result.hit, result.way,
+                     result.more, result.br0.kind, result.br0.offset, result.br0.target, result.br1.kind,
+                     result.br1.offset, result.br1.target);
+  endfunction
+
+  function automatic bit lookup_must(longint sample);
+    if (reset_assert < 0 || sample < reset_assert - 1) begin
+      return 1'b1;
+    end
+    return reset_release >= 0 && reset_release > reset_assert && sample >= reset_release + 3;
+  endfunction
+
+  // Logic reset takes effect: the model starts over.
+  task automatic model_reset();
+    model.reset();
+    shadow_control = 32'h7;
+    shadow_wait = 32'd8;
+    shadow_replay_min = 32'd1;
+    recent_blocks.delete();
+    filled_blocks.delete();
+    fill_transfers = 0;
+    lookups_sampled = 0;
+    lookup_hits = 0;
+    l2_transfers = 0;
+    base_writes = 0;
+    base_drops = 0;
+    base_entries = 0;
+    base_table_hits = 0;
+    base_filtered = 0;
+    base_fill_lines = 0;
+    base_misaligned = 0;
+  endtask
+
+  // Drive inputs for the next edge and check what it will sample.
+  always @(negedge clk) begin
+    longint edge_number;
+    lookup_result_t seen;
+    lookup_result_t expected;
+    lookup_record_t record;
+    logic [41:0] line;
+    logic [41:0] wanted;
+    bit found;
+
+    edge_number = cycle + 1;
+
+    // reset pin
+    if (core_reset_command == 1) begin
+      rst_n = 1'b0;
+      core_reset_count++;
+      reset_assert = edge_number;
+      reset_release = -1;
+      ready_rise = -1;
+      core_in_reset = 1;
+      foreach (lookups_pending[i]) begin
+        if (lookups_pending[i].sample >= reset_assert - 1) begin
+          lookups_pending[i].must = 0;
+        end
+      end
+    end
+    else if (core_reset_command == 2) begin
+      rst_n = 1'b1;
+      reset_release = edge_number;
+    end
+    core_reset_command = 0;
+    if (core_in_reset && edge_number == reset_assert + 3) begin
+      model_reset();
+    end
+    if (core_in_reset && edge_number >= reset_assert + 2) begin
+      fetched_counts = 0;
+    end
+
+    // ports closed by the reset
+    if (core_in_reset && reset_assert >= 0 && edge_number >= reset_assert + 4) begin
+      if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
+        fail($sformatf("mbist_done %b mbist_fail %b in core reset", mbist_done, mbist_fail));
+      end
+    end
+    if (reset_assert >= 0 && edge_number >= reset_assert + 3) begin
+      if (reset_release < 0 || edge_number <= reset_release + 6) begin
+        if (lkp_rsp_valid !== 1'b0 || l2_req_valid !== 1'b0) begin
+          fail($sformatf("lkp_rsp_valid %b l2_req_valid %b at edge %0d, reset asserted at %0d",
+                         lkp_rsp_valid, l2_req_valid, edge_number, reset_assert));
+        end
+      end
+      if (reset_release < 0 || edge_number <= reset_release + 2 + CLEAR_CYCLES) begin
+        if (fill_ready !== 1'b0) begin
+          fail($sformatf("fill_ready %b at edge %0d, reset asserted at %0d released at %0d", fill_ready,
+                         edge_number, reset_assert, reset_release));
+        end
+      end
+      else if (ready_rise < 0 && fill_ready === 1'b1) begin
+        ready_rise = edge_number;
+        core_in_reset = 0;
+        fetched_counts = 1;
+        if (fetched_on_ready_valid) begin
+          fetched_script.push_front(fetched_on_ready);
+          fetched_on_ready_valid = 0;
+        end
+      end
+      else if (ready_rise < 0 && edge_number > reset_release + 300) begin
+        fail("fill_ready did not rise after the clear");
+        ready_rise = edge_number;
+        core_in_reset = 0;
+      end
+    end
+
+    // fill port
+    if (!fill_holding) begin
+      if (fill_script.size() > 0 && drive_chance(fill_rate)) begin
+        fill_current = fill_script.pop_front();
+        fill_holding = 1;
+      end
+      else if (fill_auto && fill_script.size() == 0 && drive_chance(fill_rate)) begin
+        fill_current = make_line();
+        fill_holding = 1;
+      end
+    end
+    fill_valid = fill_holding;
+    fill_addr = fill_current.address;
+    fill_way = fill_current.way;
+    fill_data = fill_current.data;
+
+    // lookup port
+    lkp_valid = 1'b0;
+    if (lookup_script.size() > 0) begin
+      lkp_valid = 1'b1;
+      lkp_addr = lookup_script.pop_front();
+    end
+    else if (lookup_auto && drive_chance(lookup_rate)) begin
+      lkp_valid = 1'b1;
+      lkp_addr = pick_lookup();
+    end
+
+    // fetched-line port
+    fetched_valid = 1'b0;
+    if (fetched_script.size() > 0) begin
+      if (entry_safe(fetched_script[0], edge_number)) begin
+        fetched_valid = 1'b1;
+        fetched_addr = fetched_script.pop_front();
+      end
+    end
+    else if (fetched_auto && region_pool.size() > 0 && drive_chance(fetched_rate)) begin
+      if (pick_fetched(edge_number, line)) begin
+        fetched_valid = 1'b1;
+        fetched_addr = line;
+      end
+    end
+
+    // L2 port
+    l2_req_ready = drive_chance(l2_ready_rate);
+
+    // arrays busy in MBIST
+    if (mbist_rise >= 0 && edge_number > mbist_rise + 8 && mbist_done_edge < 0 && fill_ready !== 1'b0) begin
+      fail("fill_ready high during MBIST");
+    end
+
+    // fill transfer
+    if (fill_valid && fill_ready === 1'b1) begin
+      fill_holding = 0;
+      fill_transfers++;
+      if (edge_number >= window_start && edge_number < window_end) begin
+        window_lines++;
+      end
+      model.fill(fill_current.address, fill_current.way, fill_current.data, edge_number);
+      for (int half = 0; half < 2; half++) begin
+        recent_blocks.push_back({fill_current.address[47:6], 1'(half)});
+        filled_blocks[{fill_current.address[47:6], 1'(half)}] = 1;
+      end
+      while (recent_blocks.size() > 512) begin
+        void'(recent_blocks.pop_front());
+      end
+    end
+
+    // lookup sampled
+    if (lkp_valid) begin
+      record.sample = edge_number;
+      record.block = lkp_addr;
+      record.must = lookup_must(edge_number);
+      record.force_miss = lookup_force_miss;
+      lookups_pending.push_back(record);
+      if (record.must) begin
+        lookups_sampled++;
+      end
+    end
+
+    // lookup response, four edges after the sample
+    while (lookups_pending.size() > 0 && lookups_pending[0].sample < edge_number - 4) begin
+      record = lookups_pending.pop_front();
+      if (record.must) begin
+        fail($sformatf("no response to the lookup of %h sampled at edge %0d", record.block, record.sample));
+      end
+    end
+    found = 0;
+    if (lookups_pending.size() > 0 && lookups_pending[0].sample == edge_number - 4) begin
+      record = lookups_pending.pop_front();
+      found = 1;
+    end
+    if (lkp_rsp_valid === 1'b1) begin
+      if (!found) begin
+        fail($sformatf("response at edge %0d without a lookup four edges before", edge_number));
+      end
+      else begin
+        seen = port_result();
+        if (seen.hit) begin
+          lookup_hits++;
+        end
+        if (record.force_miss) begin
+          expected = '0;
+          if (seen != expected) begin
+            fail($sformatf("lookup %h at edge %0d while arrays busy: %s", record.block, record.sample,
+                           result_text(seen)));
+          end
+        end
+        else if (!model.buffer.check(record.block, record.sample, seen, expected)) begin
+          fail($sformatf("lookup %h at edge %0d: seen %s, expected %s", record.block, record.sample,
+                         result_text(seen), result_text(expected)));
+        end
+      end
+    end
+    else if (lkp_rsp_valid !== 1'b0) begin
+      fail($sformatf("lkp_rsp_valid is %b", lkp_rsp_valid));
+    end
+    else if (found && record.must) begin
+      fail($sformatf("no response to the lookup of %h sampled at edge %0d", record.block, record.sample));
+    end
+
+    // fetched line sampled
+    if (fetched_valid && footprint_active()) begin
+      model.footprint.fetched(fetched_addr, edge_number);
+    end
+
+    // L2 request held until it transfers
+    if (l2_waiting && !(core_in_reset && edge_number >= reset_assert + 3)) begin
+      if (l2_req_valid !== 1'b1 || l2_req_addr !== l2_waiting_addr) begin
+        fail($sformatf("L2 request %h withdrawn or changed before it transferred", l2_waiting_addr));
+      end
+    end
+    l2_waiting = (l2_req_valid === 1'b1) && !l2_req_ready;
+    l2_waiting_addr = l2_req_addr;
+
+    // L2 transfer
+    if (l2_req_valid === 1'b1 && l2_req_ready) begin
+      l2_transfers++;
+      if (!model.footprint.l2_transfer(l2_req_addr, wanted)) begin
+        fail($sformatf("L2 request %h, expected %h (%0d left)", l2_req_addr, wanted,
+                       model.footprint.expected_l2.size()));
+      end
+    end
+  end
+
+  // Count acknowledges per request on the register port.
+  always @(posedge cfg_clk) begin
+    if (reg_req === 1'b1 && req_previous !== 1'b1) begin
+      ack_rises = 0;
+    end
+    if (reg_ack === 1'b1 && ack_previous !== 1'b1) begin
+      ack_rises++;
+      if (req_previous !== 1'b1 && !cfg_in_reset) begin
+        fail("reg_ack rose without a request");
+      end
+      if (ack_rises > 1) begin
+        fail("second acknowledge for one request");
+      end
+    end
+    if (cfg_reset_assert >= 0 && cfg_in_reset && cfg_cycle + 1 >= cfg_reset_assert + 3 && reg_ack !== 1'b0) begin
+      fail($sformatf("reg_ack %b at cfg edge %0d, configuration reset asserted at %0d", reg_ack, cfg_cycle + 1,
+                     cfg_reset_assert));
+    end
+    ack_previous = reg_ack;
+    req_previous = reg_req;
+  end
+
+  // One register transfer, four-phase.
+  task automatic reg_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] value, output bit done);
+    int waited;
+    int resets;
+    bit timed;
+    done = 0;
+    value = '0;
+    @(negedge cfg_clk);
+    if (cfg_abort) begin
+      return;
+    end
+    resets = core_reset_count;
+    timed = !core_in_reset && !cfg_in_reset;
+    reg_wr = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    waited = 0;
+    while (reg_ack !== 1'b1 && !cfg_abort) begin
+      @(negedge cfg_clk);
+      waited++;
+      if (waited > 1000) begin
+        fail($sformatf("register transfer at %h got no acknowledge", address));
+        reg_req = 1'b0;
+        return;
+      end
+    end
+    if (cfg_abort) begin
+      reg_req = 1'b0;
+      return;
+    end
+    if (timed && resets == core_reset_count && !core_in_reset && waited > 8) begin
+      fail($sformatf("reg_ack for %h rose %0d cfg_clk cycles after the request", address, waited));
+    end
+    value = reg_rdata;
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b0 && !cfg_abort) begin
+      @(negedge cfg_clk);
+      waited++;
+      if (waited > 1000) begin
+        fail($sformatf("reg_ack stayed high after the request at %h fell", address));
+        return;
+      end
+    end
+    if (timed && resets == core_reset_count && !core_in_reset && waited > 8) begin
+      fail($sformatf("reg_ack for %h fell %0d cfg_clk cycles after the request", address, waited));
+    end
+    done = 1;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    bit done;
+    reg_transfer(1'b1, address, data, value, done);
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    bit done;
+    reg_transfer(1'b0, address, 32'h0, value, done);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) begin
+      fail($sformatf("%s at %h reads %h, expected %h", name, address, value, expected));
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Both resets from power-up, then wait for the clear.
+  task automatic power_on();
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    reset_assert = 1;
+    reset_release = -1;
+    core_in_reset = 1;
+    cfg_reset_assert = -1;
+    repeat (12) @(posedge clk);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    @(posedge clk);
+    core_reset_command = 2;
+    wait_clear();
+  endtask
+
+  task automatic wait_clear();
+    int waited;
+    waited = 0;
+    while (core_in_reset && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (core_in_reset) begin
+      fail("clear after reset never finished");
+    end
+    fetched_counts = 1;
+  endtask
+
+  // Stop generated traffic and let everything drain.
+  task automatic quiesce(int cycles);
+    int waited;
+    fill_auto = 0;
+    lookup_auto = 0;
+    fetched_auto = 0;
+    while (fill_script.size() > 0 || lookup_script.size() > 0 || fetched_script.size() > 0 || fill_holding) begin
+      @(posedge clk);
+    end
+    l2_ready_rate = 100;
+    wait_cycles(cycles);
+    waited = 0;
+    while (model.footprint.expected_l2.size() > 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.footprint.expected_l2.size() > 0) begin
+      fail($sformatf("%0d expected L2 requests never came", model.footprint.expected_l2.size()));
+      model.footprint.expected_l2.delete();
+    end
+  endtask
+
+  // Look up blocks after everything was written; one answer is right.
+  task automatic sweep(int limit);
+    logic [42:0] blocks [$];
+    int count;
+    model.buffer.settle();
+    foreach (filled_blocks[block]) begin
+      blocks.push_back(block);
+    end
+    count = 0;
+    for (int i = 0; i < blocks.size(); i += (blocks.size() + limit - 1) / limit) begin
+      lookup_script.push_back(blocks[i]);
+      lookup_script.push_back({blocks[i][42:11] ^ 32'h1, blocks[i][10:0]});
+      count++;
+    end
+    while (lookup_script.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(8);
+    $display("%s: swept %0d blocks at cycle %0d", test_name, count, cycle);
+  endtask
+
+  task automatic clear_counters();
+    for (int i = 0; i < EVENTS; i++) begin
+      reg_write(12'h040 + 12'(4 * i), 32'hFFFF_FFFF);
+    end
+    fill_transfers = 0;
+    lookups_sampled = 0;
+    lookup_hits = 0;
+    l2_transfers = 0;
+    base_writes = model.buffer.writes;
+    base_drops = model.buffer.drops;
+    base_entries = model.footprint.region_entries;
+    base_table_hits = model.footprint.table_hits;
+    base_filtered = model.footprint.l2_filtered;
+    base_fill_lines = model.fill_lines;
+    base_misaligned = model.misaligned;
+  endtask
+
+  // Read every counter against what the bench saw, traffic stopped.
+  task automatic check_counters(string where);
+    logic [31:0] expected [EVENTS];
+    logic [31:0] value;
+    expected[EVENT_FILL_LINES] = 32'(model.fill_lines - base_fill_lines);
+    expected[EVENT_INSTALLS] = 32'(model.buffer.writes - base_writes);
+    expected[EVENT_INSTALL_DROPS] = 32'(model.buffer.drops - base_drops);
+    expected[EVENT_LOOKUPS] = 32'(lookups_sampled);
+    expected[EVENT_LOOKUP_HITS] = 32'(lookup_hits);
+    expected[EVENT_REGION_ENTRIES] = 32'(model.footprint.region_entries - base_entries);
+    expected[EVENT_REGION_DROPS] = 0;
+    expected[EVENT_TABLE_HITS] = 32'(model.footprint.table_hits - base_table_hits);
+    expected[EVENT_REPLAY_DROPS] = 0;
+    expected[EVENT_L2_REQUESTS] = 32'(l2_transfers);
+    expected[EVENT_L2_FILTERED] = 32'(model.footprint.l2_filtered - base_filtered);
+    expected[EVENT_MISALIGNED] = 32'(model.misaligned - base_misaligned);
+    for (int i = 0; i < EVENTS; i++) begin
+      reg_read(12'h040 + 12'(4 * i), value);
+      if (value !== expected[i]) begin
+        fail($sformatf("%s: counter %0d reads %0d, expected %0d", where, i, value, expected[i]));
+      end
+    end
+    $display("%s: counters fill %0d installs %0d drops %0d lookups %0d hits %0d regions %0d table hits %0d l2 %0d filtered %0d",
+             where, expected[EVENT_FILL_LINES], expected[EVENT_INSTALLS], expected[EVENT_INSTALL_DROPS],
+             expected[EVENT_LOOKUPS], expected[EVENT_LOOKUP_HITS], expected[EVENT_REGION_ENTRIES],
+             expected[EVENT_TABLE_HITS], expected[EVENT_L2_REQUESTS], expected[EVENT_L2_FILTERED]);
+  endtask
+
+  task automatic set_install_wait(logic [31:0] value);
+    reg_write(12'h008, value);
+    shadow_wait = value;
+  endtask
+
+  task automatic set_control(logic [31:0] value);
+    reg_write(12'h004, value);
+    shadow_control = value & 32'h7;
+    model.install_en = value[0];
+    model.footprint.replay_en = value[2];
+  endtask
+
+  task automatic set_replay_min(logic [31:0] value);
+    reg_write(12'h00C, value);
+    shadow_replay_min = value & 32'h3F;
+    model.footprint.replay_min = value[5:0];
+  endtask
+
+  // Regions share a footprint set in groups, so ways are replaced.
+  task automatic make_region_pool(int sets, int per_set);
+    region_pool.delete();
+    for (int s = 0; s < sets; s++) begin
+      logic [7:0] set;
+      set = 8'(test_below(256));
+      for (int t = 0; t < per_set; t++) begin
+        region_pool.push_back({29'(test_below(1 << 20) * 4 + t), set});
+      end
+    end
+    fetch_region = region_pool[0];
+  endtask
+
+  task automatic make_code_space(int tags, int span);
+    code_tags.delete();
+    for (int t = 0; t < tags; t++) begin
+      code_tags.push_back(next_random(test_state));
+    end
+    code_span = span;
+    code_line = {code_tags[0], 10'd0};
+  endtask
+
+  task automatic progress(string what);
+    $display("%s: %0d cycles, %0d lines, %0d lookups, %0d L2 requests, %0d errors", what, cycle, fill_transfers,
+             lookups_sampled, l2_transfers, errors);
+  endtask
+
+  // workload: fill and look up every cycle
+  task automatic run_workload();
+    longint figure;
+    make_code_space(6, 1024);
+    make_region_pool(3, 5);
+    power_on();
+    set_install_wait(0);
+    clear_counters();
+    fill_rate = 100;
+    fill_auto = 1;
+    branch_percent = 14;
+    lookup_rate = 100;
+    lookup_auto = 1;
+    fetched_rate = 60;
+    fetched_auto = 1;
+    l2_ready_rate = 90;
+    wait_cycles(200);
+    window_start = cycle + 1;
+    window_end = window_start + 8000;
+    window_lines = 0;
+    while (cycle < window_end) begin
+      wait_cycles(2000);
+      progress("workload");
+    end
+    figure = (window_lines * 1000) / (window_end - window_start);
+    $display("FIGURE lines_per_kcycle %0d", figure);
+    if (figure < 900) begin
+      fail($sformatf("lines_per_kcycle %0d is below 900", figure));
+    end
+    quiesce(100);
+    sweep(1500);
+    check_counters("workload");
+    if (model.buffer.writes < 1000) begin
+      fail("too few installs to judge the workload");
+    end
+  endtask
+
+  // bank_loop: one bank looked up every cycle while lines keep coming
+  task automatic run_bank_loop();
+    logic [31:0] value;
+    longint start;
+    longint lines;
+    int bank;
+    make_code_space(4, 1024);
+    power_on();
+    reg_expect(12'h008, 32'd8, "INSTALL_WAIT");
+    clear_counters();
+    bank = 5;
+
+    // preload and settle
+    fill_rate = 100;
+    fill_auto = 1;
+    branch_percent = 20;
+    wait_cycles(600);
+    quiesce(100);
+    model.buffer.settle();
+
+    // loop on one bank
+    lookup_bank = bank;
+    lookup_rate = 100;
+    lookup_auto = 1;
+    wait_cycles(20);
+    model.buffer.blocked[bank] = 1;
+    fill_auto = 1;
+    start = fill_transfers;
+    for (int step = 0; step < 4; step++) begin
+      wait_cycles(1000);
+      progress("bank_loop");
+    end
+    lines = fill_transfers - start;
+    $display("bank_loop: %0d lines in 4000 cycles with bank %0d looked up every cycle, %0d installs dropped",
+             lines, bank, model.buffer.drops);
+    if (lines < 2000) begin
+      fail($sformatf("fill stalled during the bank loop: %0d lines in 4000 cycles", lines));
+    end
+    if (model.buffer.drops < 100) begin
+      fail("too few installs to the looped bank to judge the drops");
+    end
+
+    // drain with the loop still running, so the looped bank drops all
+    fill_auto = 0;
+    while (fill_holding) begin
+      @(posedge clk);
+    end
+    wait_cycles(300);
+    lookup_auto = 0;
+    lookup_bank = -1;
+    wait_cycles(50);
+    model.buffer.blocked[bank] = 0;
+    quiesce(50);
+    check_counters("bank_loop");
+    sweep(1500);
+    reg_read(12'h040 + 12'(4 * EVENT_INSTALL_DROPS), value);
+    if (value != model.buffer.drops) begin
+      fail("drop counter changed after the loop");
+    end
+  endtask
+
+  // Fill a line twice in a row into a set whose ways hold other blocks.
+  task automatic double_install(logic [41:0] base_line, int variant);
+    fill_item_t item;
+    logic [41:0] line;
+    for (int t = 0; t < 3; t++) begin
+      line = {base_line[41:10] + 32'(t * 977), base_line[9:0]};
+      item.address = {line, 6'd0};
+      item.way = 3'(t);
+      item.data = make_code(30, test_state);
+      item.data[31:0] = 32'h14000010;
+      item.data[287:256] = 32'h94000020;
+      fill_script.push_back(item);
+      if (t == 2) begin
+        item.way = 3'(4 + variant % 4);
+        fill_script.push_back(item);
+      end
+    end
+  endtask
+
+  // refill: new ways for stored blocks, and two installs of one block
+  task automatic run_refill();
+    fill_item_t lines [$];
+    fill_item_t item;
+    make_code_space(3, 256);
+    power_on();
+    set_install_wait(0);
+    clear_counters();
+
+    // first fill
+    branch_percent = 25;
+    for (int i = 0; i < 200; i++) begin
+      item.address = {random_code_line(test_state), 6'd0};
+      item.way = 3'(test_below(8));
+      item.data = make_code(25, test_state);
+      lines.push_back(item);
+      fill_script.push_back(item);
+    end
+    fill_rate = 100;
+    quiesce(60);
+    sweep(400);
+
+    // refill with new ways, lookups racing the installs
+    lookup_rate = 100;
+    lookup_auto = 1;
+    foreach (lines[i]) begin
+      item = lines[i];
+      item.way = item.way + 3'(1 + test_below(7));
+      if (test_below(2) == 0) begin
+        item.data = make_code(25, test_state);
+      end
+      fill_script.push_back(item);
+    end
+    while (fill_script.size() > 0) begin
+      @(posedge clk);
+    end
+    progress("refill");
+    quiesce(60);
+    sweep(400);
+
+    // two installs of one block, with and without lookups on the bank
+    make_code_space(2, 1024);
+    for (int variant = 0; variant < 48; variant++) begin
+      logic [41:0] base_line;
+      base_line = {32'h5A5A_0000 + 32'(variant), 10'(test_below(1024))};
+      lookup_rate = (variant % 3 == 0) ? 0 : ((variant % 3 == 1) ? 50 : 100);
+      lookup_bank = (variant % 2 == 0) ? int'({base_line[1:0], 1'b0}) : -1;
+      lookup_auto = (lookup_rate > 0);
+      double_install(base_line, variant);
+      while (fill_script.size() > 0) begin
+        @(posedge clk);
+      end
+      wait_cycles(int'(test_below(6)));
+    end
+    lookup_bank = -1;
+    progress("refill");
+    quiesce(80);
+    sweep(2000);
+    check_counters("refill");
+  endtask
+
+  // Queue fetched lines of one visit to a region.
+  task automatic visit_region(logic [36:0] region, int lines, int first);
+    int position;
+    fetched_script.push_back({region, 5'(first)});
+    for (int i = 1; i < lines; i++) begin
+      position = int'(test_below(32));
+      fetched_script.push_back({region, 5'(position)});
+    end
+  endtask
+
+  task automatic wait_fetched();
+    while (fetched_script.size() > 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // regions: table set revisits, busy table, replay behind replay, back-pressure
+  task automatic run_regions();
+    logic [36:0] regions [$];
+    logic [7:0] set;
+    power_on();
+    clear_counters();
+    l2_ready_rate = 100;
+
+    // eight regions of one set, revisited in random order
+    set = 8'h3C;
+    for (int t = 0; t < 8; t++) begin
+      regions.push_back({29'h0ABC_0000 + 29'(t * 3), set});
+    end
+    for (int visit = 0; visit < 120; visit++) begin
+      visit_region(regions[test_below(8)], 1 + int'(test_below(24)), int'(test_below(32)));
+      wait_fetched();
+      wait_cycles(int'(test_below(4)));
+    end
+    progress("regions revisits");
+
+    // a new region entered by two lines at once, behind another entry
+    for (int i = 0; i < 10; i++) begin
+      logic [36:0] first;
+      logic [36:0] second;
+      first = {29'h1000_0000 + 29'(i), 8'(i + 1)};
+      second = {29'h1100_0000 + 29'(i), 8'(i + 1)};
+      fetched_script.push_back({first, 5'd1});
+      fetched_script.push_back({second, 5'd2});
+      fetched_script.push_back({second, 5'd3});
+      fetched_script.push_back({second, 5'd2});
+      fetched_script.push_back({first, 5'd7});
+      wait_fetched();
+      wait_cycles(20);
+    end
+    progress("regions busy table");
+
+    // big footprints, then two hits close together
+    for (int round = 0; round < 6; round++) begin
+      logic [36:0] a;
+      logic [36:0] b;
+      a = {29'h0DD0_0000 + 29'(round), 8'h80};
+      b = {29'h0EE0_0000 + 29'(round), 8'h81};
+      for (int i = 0; i < 32; i++) begin
+        fetched_script.push_back({a, 5'(i)});
+      end
+      for (int i = 0; i < 32; i += 2) begin
+        fetched_script.push_back({b, 5'(i)});
+      end
+      for (int k = 0; k < 4; k++) begin
+        fetched_script.push_back({29'h0FF0_0000 + 29'(round * 8 + k), 8'h82 + 8'(k), 5'd0});
+        fetched_script.push_back({29'h0FF0_0000 + 29'(round * 8 + k), 8'h82 + 8'(k), 5'd1});
+      end
+      wait_fetched();
+      wait_cycles(20);
+      fetched_script.push_back({a, 5'd5});
+      fetched_script.push_back({b, 5'd9});
+      if (round >= 3) begin
+        l2_ready_rate = 0;
+        wait_fetched();
+        wait_cycles(150);
+        l2_ready_rate = 30;
+      end
+      wait_fetched();
+      wait_cycles(100);
+      l2_ready_rate = 100;
+    end
+    progress("regions replay");
+
+    // random traffic with back-pressure
+    region_pool = regions;
+    fetch_region = regions[0];
+    fetched_rate = 70;
+    fetched_auto = 1;
+    l2_ready_rate = 40;
+    wait_cycles(3000);
+    fetched_auto = 0;
+    l2_ready_rate = 100;
+    quiesce(100);
+    progress("regions back-pressure");
+
+    // replay threshold and enables
+    set_replay_min(6);
+    for (int visit = 0; visit < 40; visit++) begin
+      visit_region(regions[test_below(8)], 1 + int'(test_below(12)), int'(test_below(32)));
+      wait_fetched();
+      wait_cycles(4);
+    end
+    quiesce(40);
+    set_control(32'h3);
+    for (int visit = 0; visit < 20; visit++) begin
+      visit_region(regions[test_below(8)], 1 + int'(test_below(12)), int'(test_below(32)));
+      wait_fetched();
+      wait_cycles(4);
+    end
+    quiesce(40);
+    set_control(32'h5);
+    for (int visit = 0; visit < 10; visit++) begin
+      visit_region(regions[test_below(8)], 8, int'(test_below(32)));
+      wait_fetched();
+    end
+    quiesce(40);
+    set_control(32'h7);
+    set_replay_min(0);
+    for (int visit = 0; visit < 40; visit++) begin
+      visit_region(regions[test_below(8)], 1 + int'(test_below(20)), int'(test_below(32)));
+      wait_fetched();
+      wait_cycles(4);
+    end
+    quiesce(100);
+    check_counters("regions");
+    if (model.footprint.table_hits < 40 || model.footprint.l2_filtered == 0) begin
+      fail("regions run made too few table hits or filtered lines");
+    end
+  endtask
+
+  // Both ports busy: traffic knobs for the reset runs.
+  task automatic full_traffic();
+    fill_rate = 80;
+    fill_auto = 1;
+    branch_percent = 20;
+    lookup_rate = 100;
+    lookup_auto = 1;
+    fetched_rate = 50;
+    fetched_auto = 1;
+    l2_ready_rate = 80;
+  endtask
+
+  // Assert rst_n at the next clk negedge for some cycles, then release.
+  task automatic pulse_core_reset(int low_cycles);
+    @(posedge clk);
+    core_reset_command = 1;
+    @(posedge clk);
+    repeat (low_cycles) @(posedge clk);
+    core_reset_command = 2;
+    @(posedge clk);
+  endtask
+
+  // core_reset: rst_n alone in traffic, register transfers across it
+  task automatic run_core_reset();
+    logic [31:0] value;
+    bit done;
+    make_code_space(6, 512);
+    make_region_pool(2, 5);
+    power_on();
+    set_install_wait(0);
+    clear_counters();
+
+    // reset in mid-traffic, every port driven through it
+    for (int round = 0; round < 3; round++) begin
+      full_traffic();
+      wait_cycles(1200);
+      progress("core_reset traffic");
+      fetched_auto = 0;
+      fetched_on_ready = {region_pool[round], 5'd4};
+      fetched_on_ready_valid = 1;
+      pulse_core_reset(6 + round * 3);
+      fork
+        set_install_wait(0);
+        wait_clear();
+      join
+      $display("core_reset: reset at edge %0d released at %0d, fill_ready rose at %0d", reset_assert, reset_release,
+               ready_rise);
+
+      fetched_auto = 1;
+      wait_cycles(600);
+      quiesce(60);
+      sweep(300);
+      clear_counters();
+    end
+
+    // register transfers across a core reset at several phases
+    lookup_rate = 100;
+    lookup_auto = 1;
+    for (int phase = 0; phase < 12; phase++) begin
+      int lead;
+      bit raised_in_reset;
+      lead = phase * 3 - 6;
+      raised_in_reset = 0;
+      set_control(32'h3);
+      fork
+        begin
+          if (lead < 0) begin
+            wait_cycles(-lead);
+            raised_in_reset = 1;
+          end
+          if (phase % 2 == 0) begin
+            reg_transfer(1'b1, 12'h00C, 32'h2A, value, done);
+          end
+          else begin
+            reg_transfer(1'b0, 12'h004, 32'h0, value, done);
+          end
+        end
+        begin
+          if (lead > 0) begin
+            wait_cycles(lead);
+          end
+          pulse_core_reset(8);
+        end
+      join
+      if (!done) begin
+        fail($sformatf("transfer across core reset at phase %0d did not complete", phase));
+      end
+      wait_clear();
+      if (phase % 2 == 0) begin
+        reg_read(12'h00C, value);
+        if (value != 32'h2A && (raised_in_reset || value != 32'h1)) begin
+          fail($sformatf("REPLAY_MIN after a write across core reset at phase %0d reads %h", phase, value));
+        end
+        $display("core_reset: write across reset, lead %0d cycles, REPLAY_MIN %0d", lead, value);
+      end
+      else begin
+        if (value != 32'h7 && (raised_in_reset || value != 32'h3)) begin
+          fail($sformatf("CONTROL read across core reset at phase %0d returned %h", phase, value));
+        end
+        $display("core_reset: read across reset, lead %0d cycles, CONTROL %0d", lead, value);
+      end
+      set_replay_min(1);
+      set_control(32'h7);
+      set_install_wait(0);
+    end
+
+    // after the last reset, a clean stretch
+    quiesce(60);
+    clear_counters();
+    full_traffic();
+    wait_cycles(1000);
+    quiesce(60);
+    sweep(400);
+    check_counters("core_reset");
+  endtask
+
+  // cfg_reset: cfg_rst_n alone while the core keeps working
+  task automatic run_cfg_reset();
+    logic [31:0] value;
+    bit done;
+    make_code_space(6, 512);
+    make_region_pool(2, 5);
+    power_on();
+    set_install_wait(0);
+    set_replay_min(2);
+    clear_counters();
+    full_traffic();
+    for (int round = 0; round < 6; round++) begin
+      fetched_auto = 0;
+      wait_cycles(40);
+      fork
+        begin
+          reg_transfer(1'b1, 12'h00C, 32'h3, value, done);
+        end
+        begin
+          repeat (1 + round) @(negedge cfg_clk);
+          cfg_rst_n = 1'b0;
+          cfg_reset_assert = cfg_cycle + 1;
+          cfg_in_reset = 1;
+          cfg_abort = 1;
+        end
+      join
+      reg_req = 1'b0;
+      repeat (6) @(negedge cfg_clk);
+      cfg_rst_n = 1'b1;
+      cfg_abort = 0;
+
+      // raise the next request so that cfg edge R+3 samples it
+      @(negedge cfg_clk);
+      @(negedge cfg_clk);
+      cfg_in_reset = 0;
+      reg_read(12'h000, value);
+      if (value != 32'h42544250) begin
+        fail($sformatf("first read after configuration reset returns %h", value));
+      end
+      reg_expect(12'h008, 32'h0, "INSTALL_WAIT after configuration reset");
+      reg_read(12'h00C, value);
+      if (value != 32'h2 && value != 32'h3) begin
+        fail($sformatf("REPLAY_MIN after an interrupted write reads %h", value));
+      end
+      set_replay_min(value == 32'h3 ? 32'h2 : 32'h3);
+      fetched_auto = 1;
+      $display("cfg_reset: round %0d, interrupted write left REPLAY_MIN %0d", round, value);
+      wait_cycles(300 + int'(test_below(300)));
+    end
+    progress("cfg_reset");
+    fetched_auto = 0;
+    quiesce(80);
+    sweep(500);
+    check_counters("cfg_reset");
+  endtask
+
+  // registers: reset values, fields, counters, clear on write, misaligned flag
+  task automatic run_registers();
+    logic [31:0] value;
+    fill_item_t item;
+    make_code_space(4, 512);
+    make_region_pool(2, 5);
+    power_on();
+
+    // reset values and unlisted addresses
+    reg_expect(12'h000, 32'h42544250, "ID");
+    reg_expect(12'h004, 32'h7, "CONTROL");
+    reg_expect(12'h008, 32'd8, "INSTALL_WAIT");
+    reg_expect(12'h00C, 32'd1, "REPLAY_MIN");
+    reg_expect(12'h010, 32'h2, "STATUS");
+    for (int i = 0; i < EVENTS; i++) begin
+      reg_expect(12'h040 + 12'(4 * i), 32'h0, $sformatf("COUNTER %0d", i));
+    end
+    reg_expect(12'h014, 32'h0, "unlisted");
+    reg_expect(12'h03C, 32'h0, "unlisted");
+    reg_expect(12'h070, 32'h0, "unlisted");
+    reg_expect(12'h100, 32'h0, "unlisted");
+    reg_expect(12'hFFC, 32'h0, "unlisted");
+
+    // fields and ignored writes
+    reg_write(12'h004, 32'hFFFF_FFF8);
+    reg_expect(12'h004, 32'h0, "CONTROL upper bits");
+    reg_write(12'h004, 32'hFFFF_FFFF);
+    reg_expect(12'h004, 32'h7, "CONTROL all ones");
+    reg_write(12'h008, 32'h0000_1234);
+    reg_expect(12'h008, 32'h34, "INSTALL_WAIT field");
+    reg_write(12'h00C, 32'hFFFF_FFFF);
+    reg_expect(12'h00C, 32'h3F, "REPLAY_MIN field");
+    reg_write(12'h00D, 32'h5);
+    reg_expect(12'h00C, 32'h5, "REPLAY_MIN through byte address 0x00D");
+    reg_expect(12'h00B, 32'h34, "INSTALL_WAIT through byte address 0x00B");
+    reg_expect(12'h006, 32'h7, "CONTROL through byte address 0x006");
+    reg_write(12'h000, 32'h0);
+    reg_expect(12'h000, 32'h42544250, "ID after a write");
+    reg_write(12'h014, 32'hFFFF_FFFF);
+    reg_write(12'h200, 32'hFFFF_FFFF);
+    reg_expect(12'h014, 32'h0, "unlisted after a write");
+    reg_expect(12'h200, 32'h0, "unlisted after a write");
+    reg_write(12'h010, 32'hFFFF_FFFE);
+    reg_expect(12'h010, 32'h2, "STATUS after writing read-only bits");
+    reg_expect(12'h004, 32'h7, "CONTROL after unlisted writes");
+    set_install_wait(0);
+    set_replay_min(1);
+    clear_counters();
+
+    // traffic with misaligned fills
+    fill_misaligned = 1;
+    full_traffic();
+    wait_cycles(1500);
+    quiesce(60);
+    fill_misaligned = 0;
+    check_counters("registers");
+    if (model.misaligned == 0) begin
+      fail("no misaligned fill was sent");
+    end
+    reg_expect(12'h010, 32'h3, "STATUS with the misaligned flag");
+    reg_write(12'h010, 32'h0);
+    reg_expect(12'h010, 32'h3, "STATUS after writing 0");
+    reg_write(12'h010, 32'h1);
+    reg_expect(12'h010, 32'h2, "STATUS after writing 1 to clear");
+
+    // any write clears a counter
+    for (int i = 0; i < EVENTS; i++) begin
+      reg_write(12'h040 + 12'(4 * i), 32'(i));
+      reg_expect(12'h040 + 12'(4 * i), 32'h0, $sformatf("COUNTER %0d after a write", i));
+    end
+    clear_counters();
+
+    // one misaligned fill, looked up at its line
+    item.address = {random_code_line(test_state), 6'h24};
+    item.way = 3'd3;
+    item.data = make_code(40, test_state);
+    fill_script.push_back(item);
+    quiesce(40);
+    model.buffer.settle();
+    lookup_script.push_back({item.address[47:6], 1'b0});
+    lookup_script.push_back({item.address[47:6], 1'b1});
+    wait_cycles(10);
+    reg_expect(12'h010, 32'h3, "STATUS after one misaligned fill");
+    reg_expect(12'h040 + 12'(4 * EVENT_MISALIGNED), 32'h1, "misaligned counter");
+
+    // install_en off: lines taken and counted, nothing installed
+    set_control(32'h6);
+    clear_counters();
+    fill_rate = 100;
+    fill_auto = 1;
+    lookup_auto = 1;
+    lookup_rate = 100;
+    wait_cycles(400);
+    quiesce(60);
+    check_counters("install disabled");
+    set_control(32'h7);
+    fill_auto = 1;
+    wait_cycles(400);
+    quiesce(60);
+    sweep(600);
+
+    // footprint_en off: fetched lines ignored
+    set_control(32'h5);
+    fetched_auto = 1;
+    fetched_rate = 80;
+    wait_cycles(300);
+    quiesce(40);
+    set_control(32'h7);
+    check_counters("footprint disabled");
+  endtask
+
+  // predecode: every form in every slot, offsets at both signs and the wrap
+  task automatic run_predecode();
+    fill_item_t item;
+    logic [41:0] line;
+    int form;
+    power_on();
+    set_install_wait(0);
+    clear_counters();
+
+    // the bench's own forms against the model's decoder
+    for (int i = 0; i < 4000; i++) begin
+      logic [31:0] word;
+      form = i % 23;
+      word = make_form(form, test_state);
+      if (btbp_slot_decoder::kind(word) != form_kind(form)) begin
+        fail($sformatf("form %0d word %h decodes to %0d in the model", form, word, btbp_slot_decoder::kind(word)));
+      end
+    end
+
+    // one or two branches at every position, near misses before and between
+    line = 42'h155_0000_0000;
+    for (int i = 0; i < 14 * 8; i++) begin
+      item.address = {line + 42'(i), 6'd0};
+      item.way = 3'(i);
+      for (int half = 0; half < 2; half++) begin
+        int first;
+        int second;
+        first = ((i / 14) + 3 * half) % 8;
+        second = first + 1 + int'(test_below(8 - first));
+        for (int slot = 0; slot < 8; slot++) begin
+          if (slot == first) begin
+            form = (i + 7 * half) % 14;
+          end
+          else if (slot == second) begin
+            form = (i * 5 + half) % 14;
+          end
+          else if (slot < second || test_below(3) != 0) begin
+            form = 14 + int'(test_below(9));
+          end
+          else begin
+            form = int'(test_below(14));
+          end
+          item.data[32 * (8 * half + slot) +: 32] = make_form(form, test_state);
+        end
+      end
+      fill_script.push_back(item);
+    end
+
+    // branch counts 0 to 8 in each fetch block
+    for (int i = 0; i < 81; i++) begin
+      item.address = {line + 42'h400 + 42'(i), 6'd0};
+      item.way = 3'(i + 3);
+      for (int slot = 0; slot < 16; slot++) begin
+        item.data[32 * slot +: 32] = make_plain(test_state);
+      end
+      for (int half = 0; half < 2; half++) begin
+        int count;
+        count = (half == 0) ? i % 9 : i / 9;
+        for (int k = 0; k < count; k++) begin
+          int slot;
+          slot = 8 * half + ((k * 3 + i) % 8);
+          while (btbp_slot_decoder::kind(item.data[32 * slot +: 32]) != KIND_NONE) begin
+            slot = 8 * half + ((slot + 1) % 8);
+          end
+          item.data[32 * slot +: 32] = make_form(int'(test_below(14)), test_state);
+        end
+      end
+      fill_script.push_back(item);
+    end
+
+    // largest offsets both ways, at the top and bottom of the address space
+    for (int k = 0; k < 32; k++) begin
+      logic [31:0] words [16];
+      words = '{32'h15FFFFFF, 32'h16000000, 32'h943FFFFF, 32'h97000001, 32'h547FFFE0, 32'h54800010,
+                32'hB47FFFE0, 32'h3780001F, 32'h377FFFE0, 32'hB5800000, 32'h14000001, 32'h17FFFFFF,
+                32'hD65F0BFF, 32'hD73F0C22, 32'h54FFFFFF, 32'h1400003F};
+      case (k / 8)
+        0: line = 42'h3FF_FFFF_FFF8 + 42'(k % 8);
+        1: line = 42'h0 + 42'(k % 8);
+        2: line = 42'h000_01FF_FFFC + 42'(k % 8);
+        default: line = 42'h3FF_FFE0_0000 + 42'(k % 8);
+      endcase
+      item.address = {line, 6'd0};
+      item.way = 3'(k);
+      for (int slot = 0; slot < 16; slot++) begin
+        item.data[32 * slot +: 32] = words[(slot + 2 * (k % 8)) % 16];
+      end
+      fill_script.push_back(item);
+    end
+    fill_rate = 100;
+    quiesce(80);
+    sweep(4000);
+
+    // random lines dense with branches and near misses
+    make_code_space(4, 1024);
+    branch_percent = 60;
+    fill_auto = 1;
+    wait_cycles(800);
+    quiesce(80);
+    sweep(3000);
+    check_counters("predecode");
+  endtask
+
+  // MBIST, passing or with a stuck bit in bank 5
+  task automatic run_mbist(bit fault);
+    logic [31:0] value;
+    longint cycles;
+    int waited;
+    make_code_space(4, 1024);
+    power_on();
+    set_install_wait(0);
+    reg_expect(12'h010, 32'h2, "STATUS before MBIST");
+
+    // content to lose
+    fill_rate = 100;
+    fill_auto = 1;
+    branch_percent = 25;
+    wait_cycles(400);
+    quiesce(60);
+    if (!fault) begin
+      sweep(300);
+    end
+
+    // run MBIST with lookups and fills pending
+    @(negedge clk);
+    mbist_en = 1'b1;
+    mbist_rise = cycle + 1;
+    model.buffer.clear_arrays();
+    model.footprint.clear_table();
+    wait_cycles(10);
+    lookup_force_miss = 1;
+    lookup_rate = 30;
+    lookup_auto = !fault;
+    fill_script.push_back(make_line());
+    waited = 0;
+    while (mbist_done !== 1'b1 && waited < 30000) begin
+      @(negedge clk);
+      waited++;
+    end
+    mbist_done_edge = cycle + 1;
+    cycles = mbist_done_edge - mbist_rise;
+    lookup_auto = 0;
+    wait_cycles(8);
+    lookup_force_miss = 0;
+    if (!fault) begin
+      $display("FIGURE mbist_cycles %0d", cycles);
+    end
+    else begin
+      $display("mbist_fault: done after %0d cycles", cycles);
+    end
+    if (mbist_done !== 1'b1) begin
+      fail("mbist_done never rose");
+    end
+    if (cycles > 20000) begin
+      fail($sformatf("MBIST took %0d cycles, over 20000", cycles));
+    end
+    if (mbist_fail !== fault) begin
+      fail($sformatf("mbist_fail is %b", mbist_fail));
+    end
+    wait_cycles(40);
+    if (mbist_done !== 1'b1 || mbist_fail !== fault) begin
+      fail("MBIST results not static");
+    end
+    reg_read(12'h010, value);
+    if (value[3:1] !== {fault, 2'b11}) begin
+      fail($sformatf("STATUS after MBIST reads %h", value));
+    end
+    if (fault && value[8:4] !== 5'd10) begin
+      fail($sformatf("failing macro reads %0d, expected 10", value[8:4]));
+    end
+    $display("%s: STATUS %h, failing macro %0d", test_name, value, value[8:4]);
+
+    // results fall with mbist_en, then the buffer works from empty
+    @(negedge clk);
+    mbist_en = 1'b0;
+    wait_cycles(10);
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
+      fail("MBIST results did not fall with mbist_en");
+    end
+    mbist_rise = -1;
+    if (!fault) begin
+      model.buffer.settle();
+      sweep(300);
+      fill_auto = 1;
+      lookup_auto = 1;
+      lookup_rate = 60;
+      wait_cycles(600);
+      quiesce(60);
+      sweep(600);
+    end
+  endtask
+
+  // random: mixed traffic with back-pressure
+  task automatic run_random();
+    make_code_space(3 + int'(test_below(4)), 128 << test_below(4));
+    make_region_pool(1 + int'(test_below(3)), 4 + int'(test_below(4)));
+    power_on();
+    set_install_wait(0);
+    clear_counters();
+    for (int phase = 0; phase < 10; phase++) begin
+      fill_rate = 20 + int'(test_below(81));
+      fill_auto = 1;
+      branch_percent = 5 + int'(test_below(40));
+      lookup_rate = int'(test_below(101));
+      lookup_bank = (test_below(4) == 0) ? int'(test_below(8)) : -1;
+      lookup_auto = 1;
+      fetched_rate = int'(test_below(101));
+      fetched_auto = 1;
+      l2_ready_rate = (test_below(3) == 0) ? int'(test_below(20)) : 50 + int'(test_below(51));
+      wait_cycles(600 + int'(test_below(600)));
+      progress($sformatf("random phase %0d", phase));
+      if (phase % 3 == 2) begin
+        quiesce(60);
+        sweep(200);
+        set_replay_min(test_below(6));
+      end
+    end
+    lookup_bank = -1;
+    quiesce(100);
+    sweep(1000);
+    check_counters("random");
+  endtask
+
+  // watchdog
+  initial begin
+    longint limit;
+    limit = 200000;
+    wait (test_name.len() > 0);
+    repeat (limit) @(posedge clk);
+    fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, limit));
+    finish_run();
+  end
+
+  // run selection
+  initial begin
+    int seed;
+    errors = 0;
+    cycle = 0;
+    cfg_cycle = 0;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    fill_valid = 1'b0;
+    fill_addr = '0;
+    fill_way = '0;
+    fill_data = '0;
+    lkp_valid = 1'b0;
+    lkp_addr = '0;
+    fetched_valid = 1'b0;
+    fetched_addr = '0;
+    l2_req_ready = 1'b0;
+    reg_req = 1'b0;
+    reg_wr = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    mbist_en = 1'b0;
+    fill_rate = 0;
+    fill_auto = 0;
+    fill_misaligned = 0;
+    branch_percent = 15;
+    lookup_rate = 0;
+    lookup_auto = 0;
+    lookup_bank = -1;
+    lookup_force_miss = 0;
+    fetched_rate = 0;
+    fetched_auto = 0;
+    fetched_counts = 0;
+    l2_ready_rate = 100;
+    code_span = 1024;
+    fill_holding = 0;
+    reset_assert = -1;
+    reset_release = -1;
+    ready_rise = -1;
+    core_in_reset = 0;
+    core_reset_command = 0;
+    mbist_rise = -1;
+    mbist_done_edge = -1;
+    window_start = -1;
+    window_end = -1;
+    window_lines = 0;
+    cfg_abort = 0;
+    ack_rises = 0;
+    l2_waiting = 0;
+    l2_waiting_addr = '0;
+    core_reset_count = 0;
+    cfg_reset_assert = -1;
+    cfg_in_reset = 0;
+    model = new();
+    model_reset();
+    make_code_space(4, 1024);
+    region_pool.push_back(37'h1);
+    fetch_region = 37'h1;
+
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    drive_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
+    test_state = 64'hD1B5_4A32_D192_ED03 ^ (64'(seed) << 1);
+    void'(next_random(drive_state));
+    void'(next_random(test_state));
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    $display("run %s, seed %0d", test_name, seed);
+
+    case (test_name)
+      "workload": run_workload();
+      "bank_loop": run_bank_loop();
+      "refill": run_refill();
+      "regions": run_regions();
+      "core_reset": run_core_reset();
+      "cfg_reset": run_cfg_reset();
+      "registers": run_registers();
+      "predecode": run_predecode();
+      "mbist": run_mbist(0);
+      "mbist_fault": run_mbist(1);
+      "random": run_random();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    $display("%s: finished at cycle %0d", test_name, cycle);
+    finish_run();
+  end
+
+endmodule
