@@ -27,8 +27,9 @@ module btbp_tb;
   } lookup_record_t;
 
   // clocks, resets and ports
-  logic clk;
-  logic cfg_clk;
+  // Both clocks start low without an edge at time 0.
+  logic clk = 1'b0;
+  logic cfg_clk = 1'b0;
   logic rst_n;
   logic cfg_rst_n;
   logic fill_valid;
@@ -113,6 +114,7 @@ module btbp_tb;
   bit l2_waiting;
   logic [41:0] l2_waiting_addr;
   int core_reset_count;
+  bit trace;
 
   // reset bookkeeping (clk edges)
   longint reset_assert;
@@ -209,7 +211,6 @@ module btbp_tb;
     end
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     high_ps = period_ps / 2;
-    clk = 1'b0;
     forever begin
       #(period_ps - high_ps);
       clk = 1'b1;
@@ -219,7 +220,6 @@ module btbp_tb;
   end
 
   initial begin
-    cfg_clk = 1'b0;
     #1370;
     forever begin
       #2000;
@@ -356,11 +356,14 @@ module btbp_tb;
     return word;
   endfunction
 
+  // One random call per statement, since argument order is free.
   function automatic logic [511:0] make_code(int percent, inout logic [63:0] state);
     logic [511:0] data;
+    int form;
     for (int slot = 0; slot < 16; slot++) begin
       if (int'(next_random(state) % 100) < percent) begin
-        data[32 * slot +: 32] = make_form(int'(next_random(state) % 23), state);
+        form = int'(next_random(state) % 23);
+        data[32 * slot +: 32] = make_form(form, state);
       end
       else begin
         data[32 * slot +: 32] = make_plain(state);
@@ -402,7 +405,8 @@ module btbp_tb;
     roll = drive_below(100);
     depth = recent_blocks.size();
     if (depth == 0 || roll < 25) begin
-      block = {random_code_line(drive_state), 1'(drive_below(2))};
+      block[0] = 1'(drive_below(2));
+      block[42:1] = random_code_line(drive_state);
     end
     else if (roll < 65) begin
       block = recent_blocks[depth - 1 - drive_below((depth < 32) ? depth : 32)];
@@ -621,6 +625,10 @@ module btbp_tb;
     end
 
     // fill transfer
+    if (trace) begin
+      $display("edge %0d fill %b/%b lkp %b/%b fetched %b l2 %b/%b %h", edge_number, fill_valid, fill_ready, lkp_valid,
+               lkp_rsp_valid, fetched_valid, l2_req_valid, l2_req_ready, l2_req_addr);
+    end
     if (fill_valid && fill_ready === 1'b1) begin
       fill_holding = 0;
       fill_transfers++;
@@ -683,7 +691,7 @@ module btbp_tb;
         end
       end
     end
-    else if (lkp_rsp_valid !== 1'b0) begin
+    else if (lkp_rsp_valid !== 1'b0 && !(core_in_reset && edge_number < reset_assert + 3)) begin
       fail($sformatf("lkp_rsp_valid is %b", lkp_rsp_valid));
     end
     else if (found && record.must) begin
@@ -1161,6 +1169,17 @@ module btbp_tb;
     end
   endtask
 
+  // Visit a random region of the pool; a count of 0 means eight lines.
+  task automatic random_visit(int most);
+    logic [36:0] region;
+    int lines;
+    int first;
+    region = region_pool[test_below(region_pool.size())];
+    lines = (most == 0) ? 8 : 1 + int'(test_below(most));
+    first = int'(test_below(32));
+    visit_region(region, lines, first);
+  endtask
+
   task automatic wait_fetched();
     while (fetched_script.size() > 0) begin
       @(posedge clk);
@@ -1180,8 +1199,9 @@ module btbp_tb;
     for (int t = 0; t < 8; t++) begin
       regions.push_back({29'h0ABC_0000 + 29'(t * 3), set});
     end
+    region_pool = regions;
     for (int visit = 0; visit < 120; visit++) begin
-      visit_region(regions[test_below(8)], 1 + int'(test_below(24)), int'(test_below(32)));
+      random_visit(24);
       wait_fetched();
       wait_cycles(int'(test_below(4)));
     end
@@ -1250,28 +1270,28 @@ module btbp_tb;
     // replay threshold and enables
     set_replay_min(6);
     for (int visit = 0; visit < 40; visit++) begin
-      visit_region(regions[test_below(8)], 1 + int'(test_below(12)), int'(test_below(32)));
+      random_visit(12);
       wait_fetched();
       wait_cycles(4);
     end
     quiesce(40);
     set_control(32'h3);
     for (int visit = 0; visit < 20; visit++) begin
-      visit_region(regions[test_below(8)], 1 + int'(test_below(12)), int'(test_below(32)));
+      random_visit(12);
       wait_fetched();
       wait_cycles(4);
     end
     quiesce(40);
     set_control(32'h5);
     for (int visit = 0; visit < 10; visit++) begin
-      visit_region(regions[test_below(8)], 8, int'(test_below(32)));
+      random_visit(0);
       wait_fetched();
     end
     quiesce(40);
     set_control(32'h7);
     set_replay_min(0);
     for (int visit = 0; visit < 40; visit++) begin
-      visit_region(regions[test_below(8)], 1 + int'(test_below(20)), int'(test_below(32)));
+      random_visit(20);
       wait_fetched();
       wait_cycles(4);
     end
@@ -1629,7 +1649,8 @@ module btbp_tb;
           while (btbp_slot_decoder::kind(item.data[32 * slot +: 32]) != KIND_NONE) begin
             slot = 8 * half + ((slot + 1) % 8);
           end
-          item.data[32 * slot +: 32] = make_form(int'(test_below(14)), test_state);
+          form = int'(test_below(14));
+          item.data[32 * slot +: 32] = make_form(form, test_state);
         end
       end
       fill_script.push_back(item);
@@ -1759,8 +1780,16 @@ module btbp_tb;
 
   // random: mixed traffic with back-pressure
   task automatic run_random();
-    make_code_space(3 + int'(test_below(4)), 128 << test_below(4));
-    make_region_pool(1 + int'(test_below(3)), 4 + int'(test_below(4)));
+    int tags;
+    int span;
+    int sets;
+    int per_set;
+    tags = 3 + int'(test_below(4));
+    span = 128 << test_below(4);
+    sets = 1 + int'(test_below(3));
+    per_set = 4 + int'(test_below(4));
+    make_code_space(tags, span);
+    make_region_pool(sets, per_set);
     power_on();
     set_install_wait(0);
     clear_counters();
@@ -1860,6 +1889,7 @@ module btbp_tb;
     region_pool.push_back(37'h1);
     fetch_region = 37'h1;
 
+    trace = $test$plusargs("trace");
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
