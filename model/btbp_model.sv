@@ -164,6 +164,11 @@ package btbp_model_pkg;
     int unsigned writes;
     int unsigned drops;
 
+    // A bank whose drops depend on timing: any version of an entry may answer.
+    bit uncertain [8];
+    int unsigned uncertain_entries;
+    buffer_word_t versions [logic [24:0]][$];
+
     function new();
       install_latency = 6;
       reset();
@@ -188,9 +193,12 @@ package btbp_model_pkg;
         applied[bank] = 0;
         accept_edge[bank].delete();
         blocked[bank] = 0;
+        uncertain[bank] = 0;
       end
       writes = 0;
       drops = 0;
+      uncertain_entries = 0;
+      versions.delete();
       clear_arrays();
     endfunction
 
@@ -221,6 +229,17 @@ package btbp_model_pkg;
         drops++;
         return;
       end
+      word.valid = 1'b1;
+      word.tag = tag;
+      word.way = entry.way;
+      word.more = entry.more;
+      word.br0 = entry.br0;
+      word.br1 = entry.br1;
+      if (uncertain[bank]) begin
+        versions[{entry.block[10:0], tag}].push_back(word);
+        uncertain_entries++;
+        return;
+      end
 
       // choose the way
       if (current[bank][set][0].valid && current[bank][set][0].tag == tag) begin
@@ -241,12 +260,6 @@ package btbp_model_pkg;
       end
 
       // write and record
-      word.valid = 1'b1;
-      word.tag = tag;
-      word.way = entry.way;
-      word.more = entry.more;
-      word.br0 = entry.br0;
-      word.br1 = entry.br1;
       current[bank][set][way] = word;
       snapshot.index = applied[bank];
       snapshot.way0 = current[bank][set][0];
@@ -299,6 +312,24 @@ package btbp_model_pkg;
       return count;
     endfunction
 
+    // Miss, the contents before, or any entry ever sent with this set and tag.
+    function bit check_uncertain(logic [42:0] block, lookup_result_t seen, output lookup_result_t expected);
+      logic [24:0] key;
+      expected = read_set(current[block[2:0]][block[10:3]][0], current[block[2:0]][block[10:3]][1], block);
+      if (!seen.hit || seen == expected) begin
+        return 1'b1;
+      end
+      key = {block[10:0], buffer_tag(block)};
+      if (versions.exists(key)) begin
+        foreach (versions[key][i]) begin
+          if (read_set(versions[key][i], '0, block) == seen) begin
+            return 1'b1;
+          end
+        end
+      end
+      return 1'b0;
+    endfunction
+
     // Check one response against every state the lookup may have read.
     function bit check(logic [42:0] block, longint sample_edge, lookup_result_t seen,
                        output lookup_result_t expected);
@@ -311,6 +342,9 @@ package btbp_model_pkg;
 
       bank = int'(block[2:0]);
       set = int'(block[10:3]);
+      if (uncertain[bank]) begin
+        return check_uncertain(block, seen, expected);
+      end
       high = reachable(bank, sample_edge);
 
       // state at the lower bound

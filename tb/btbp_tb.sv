@@ -140,6 +140,7 @@ module btbp_tb;
   int unsigned base_filtered;
   int unsigned base_fill_lines;
   int unsigned base_misaligned;
+  int unsigned base_uncertain;
 
   // register port state
   bit cfg_abort;
@@ -499,6 +500,7 @@ module btbp_tb;
     base_filtered = 0;
     base_fill_lines = 0;
     base_misaligned = 0;
+    base_uncertain = 0;
   endtask
 
   // Drive inputs for the next edge and check what it will sample.
@@ -722,6 +724,41 @@ module btbp_tb;
     end
   end
 
+  // Outputs come from flops, so nothing may move between a rising edge and
+  // the next falling edge, where the bench changes the inputs.
+  logic [173:0] clk_outputs;
+  logic cfg_output;
+
+  function automatic logic [173:0] sample_outputs();
+    return {fill_ready, lkp_rsp_valid, lkp_rsp_hit, lkp_rsp_way, lkp_rsp_more, lkp_rsp_br0_type, lkp_rsp_br0_offset,
+            lkp_rsp_br0_target, lkp_rsp_br1_type, lkp_rsp_br1_offset, lkp_rsp_br1_target, l2_req_valid, l2_req_addr,
+            mbist_done, mbist_fail};
+  endfunction
+
+  always @(posedge clk) begin
+    #100;
+    clk_outputs = sample_outputs();
+  end
+
+  always @(negedge clk) begin
+    #100;
+    if (cycle > 8 && sample_outputs() !== clk_outputs) begin
+      fail("a clk-domain output changed after a falling edge");
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    #100;
+    cfg_output = reg_ack;
+  end
+
+  always @(negedge cfg_clk) begin
+    #100;
+    if (cfg_cycle > 4 && reg_ack !== cfg_output) begin
+      fail("reg_ack changed after a falling edge of cfg_clk");
+    end
+  end
+
   // Count acknowledges per request on the register port.
   always @(posedge cfg_clk) begin
     if (reg_req === 1'b1 && req_previous !== 1'b1) begin
@@ -906,12 +943,15 @@ module btbp_tb;
     base_filtered = model.footprint.l2_filtered;
     base_fill_lines = model.fill_lines;
     base_misaligned = model.misaligned;
+    base_uncertain = model.buffer.uncertain_entries;
   endtask
 
   // Read every counter against what the bench saw, traffic stopped.
   task automatic check_counters(string where);
     logic [31:0] expected [EVENTS];
     logic [31:0] value;
+    logic [31:0] installs;
+    int unsigned uncertain;
     expected[EVENT_FILL_LINES] = 32'(model.fill_lines - base_fill_lines);
     expected[EVENT_INSTALLS] = 32'(model.buffer.writes - base_writes);
     expected[EVENT_INSTALL_DROPS] = 32'(model.buffer.drops - base_drops);
@@ -924,9 +964,24 @@ module btbp_tb;
     expected[EVENT_L2_REQUESTS] = 32'(l2_transfers);
     expected[EVENT_L2_FILTERED] = 32'(model.footprint.l2_filtered - base_filtered);
     expected[EVENT_MISALIGNED] = 32'(model.misaligned - base_misaligned);
+    uncertain = model.buffer.uncertain_entries - base_uncertain;
     for (int i = 0; i < EVENTS; i++) begin
       reg_read(12'h040 + 12'(4 * i), value);
-      if (value !== expected[i]) begin
+      if (uncertain > 0 && i == EVENT_INSTALLS) begin
+        installs = value;
+      end
+      else if (uncertain > 0 && i == EVENT_INSTALL_DROPS) begin
+        if (installs + value != expected[EVENT_INSTALLS] + expected[EVENT_INSTALL_DROPS] + uncertain) begin
+          fail($sformatf("%s: %0d installs and %0d drops, expected %0d together", where, installs, value,
+                         expected[EVENT_INSTALLS] + expected[EVENT_INSTALL_DROPS] + uncertain));
+        end
+        $display("%s: %0d installs and %0d drops with %0d entries to a bank under test", where, installs, value,
+                 uncertain);
+        if (value == 0) begin
+          fail($sformatf("%s: no install was dropped", where));
+        end
+      end
+      else if (value !== expected[i]) begin
         fail($sformatf("%s: counter %0d reads %0d, expected %0d", where, i, value, expected[i]));
       end
     end
@@ -1077,6 +1132,24 @@ module btbp_tb;
     if (value != model.buffer.drops) begin
       fail("drop counter changed after the loop");
     end
+
+    // Lookups on most cycles and a short wait limit: which entries of the
+    // bank survive depends on timing, so its answers are checked loosely.
+    set_install_wait(3);
+    clear_counters();
+    model.buffer.uncertain[bank] = 1;
+    lookup_bank = bank;
+    lookup_rate = 75;
+    lookup_auto = 1;
+    fill_auto = 1;
+    for (int step = 0; step < 2; step++) begin
+      wait_cycles(1000);
+      progress("bank_loop partial");
+    end
+    lookup_bank = -1;
+    quiesce(100);
+    sweep(1500);
+    check_counters("bank_loop partial");
   endtask
 
   // Fill a line twice in a row into a set whose ways hold other blocks.
@@ -1254,6 +1327,24 @@ module btbp_tb;
       l2_ready_rate = 100;
     end
     progress("regions replay");
+
+    // filter depth: 16 repeated lines are all filtered, 17 are all taken again
+    for (int size = 16; size <= 17; size++) begin
+      logic [36:0] region;
+      region = {29'h0C0C_0000 + 29'(size), 8'h90};
+      for (int visit = 0; visit < 3; visit++) begin
+        fetched_script.push_back({region, 5'd31});
+        for (int i = 0; i < size; i++) begin
+          fetched_script.push_back({region, 5'(i)});
+        end
+        for (int k = 0; k < 4; k++) begin
+          fetched_script.push_back({29'h0D0D_0000 + 29'(size * 16 + visit * 4 + k), 8'h91, 5'd0});
+        end
+        wait_fetched();
+        wait_cycles(60);
+      end
+    end
+    progress("regions filter");
 
     // random traffic with back-pressure
     region_pool = regions;
