@@ -84,13 +84,9 @@ set_output_delay {*}$core_outside -min 0 $mbist_outputs
 
 # Scan data, south edge
 # Shift mode has half the shift period outside. In the other modes scan_en is
-# 0 and the chains are idle, but the scan-in pins of the flops are still timed,
-# so the ports keep a delay of 0 there and need no more than one core period.
-if {$btbp_mode eq "shift"} {
-  set scan_outside [expr {$clk_period / 2}]
-} else {
-  set scan_outside 0
-}
+# 0 and the chains are idle, but the scan-in pins of the flops are still
+# timed, so the scan ports get half the core period, as the MBIST status does.
+set scan_outside [expr {$clk_period / 2}]
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$core_outside -max $scan_outside $scan_inputs
