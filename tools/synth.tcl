@@ -33,10 +33,10 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
 
 # Bar cells the router and scan cannot take
-# DFFHQx4 has no scan twin, and flops and latches stay in LVT. The clock gate
-# that the RTL instantiates stays usable.
+# DFFHQx4 has no scan twin, and flops and latches stay in LVT. The clock gates
+# stay usable where the RTL instantiates them.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFASRHQN* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL* DLL*}
-unset_dont_use ICGx1_ASAP7_75t_L
+unset_dont_use {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # Keep every register under its own name and polarity
@@ -44,9 +44,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Gate clocks with the LVT clock gate where it pays
+# Gate clocks where it pays, with the cell that the RTL instantiates
 if {$setting(clock_gating)} {
-  set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 }
 
 # Read the design and its constraints
