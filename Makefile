@@ -96,7 +96,8 @@ ci-flow: $(BUILD)/place.odb
 	@echo "ci-flow: checking $(BUILD)/reports/global.checks.rpt and the logs"
 	@cat $(BUILD)/reports/global.checks.rpt
 	@! grep -h "^FAIL" $(BUILD)/reports/global.checks.rpt
-	@! grep -h -E "STA-[0-9]+.* not found|matches nothing" $(LOGS)/synth.log $(LOGS)/floorplan.log $(LOGS)/place.log
+	@! grep -h -E "SDC-[0-9]+" $(LOGS)/synth.log
+	@! grep -h -E "STA-[0-9]+.*( not found|does nothing)" $(LOGS)/floorplan.log $(LOGS)/place.log
 	@echo "ci-flow: passed"
 
 # Equivalence of the placed netlist with the RTL

@@ -20,9 +20,10 @@ source flow/btbp/scan_stitch.tcl
 global_connect
 check_stage global
 
-# Repair slew, load and fanout, then legalize
+# Repair slew, load, fanout and setup, then legalize
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 improve_placement
 global_connect

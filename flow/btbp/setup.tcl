@@ -19,8 +19,8 @@ set corner_libs(slow) {}
 set corner_libs(fast) {}
 foreach corner {slow fast} tag {SS FF} {
   foreach vt {LVT RVT SLVT} {
-    foreach group {INVBUF AO OA SIMPLE SEQ} {
-      lappend corner_libs($corner) {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*]
+    foreach {group release} {INVBUF 220122.lib.gz AO 211120.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+      lappend corner_libs($corner) $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
     }
   }
   foreach name $macro_names {

@@ -1,14 +1,25 @@
 # Stage helpers
 
-# Read the technology, cells, macros and the slow libraries
-proc read_platform {} {
+# Read the technology, cells, macros and the libraries of the corners
+# With one corner the libraries are read plainly, with several each gets its
+# own scene.
+proc read_platform {{corners slow}} {
   global tech_lef cell_lefs macro_lefs corner_libs
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
   }
-  foreach lib $corner_libs(slow) {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    foreach lib $corner_libs($corners) {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $corner_libs($corner) {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -21,9 +32,9 @@ proc set_wire_values {} {
 }
 
 # Open the database of an earlier stage with its constraints
-proc load_stage {name} {
+proc load_stage {name {corners slow}} {
   global build_dir sdc_file
-  read_platform
+  read_platform $corners
   read_db $build_dir/$name.odb
   read_sdc $sdc_file
   set_wire_values
