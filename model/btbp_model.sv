@@ -394,7 +394,14 @@ package btbp_model_pkg;
     int unsigned l2_filtered;
     int unsigned l2_requests;
     int unsigned replays;
+    int unsigned replay_drops;
     int unsigned pushed;
+
+    // While L2 is held off, footprints wait here until the bench knows how
+    // many the replay queue dropped.
+    bit replay_hold;
+    logic [36:0] held_region [$];
+    logic [31:0] held_lines [$];
     longint last_entry [$];
     longint replay_edge [$];
     int unsigned replay_end [$];
@@ -427,7 +434,11 @@ package btbp_model_pkg;
       l2_filtered = 0;
       l2_requests = 0;
       replays = 0;
+      replay_drops = 0;
       pushed = 0;
+      replay_hold = 0;
+      held_region.delete();
+      held_lines.delete();
       last_entry.delete();
       replay_edge.delete();
       replay_end.delete();
@@ -519,14 +530,34 @@ package btbp_model_pkg;
 
     function void replay(logic [36:0] region, logic [31:0] footprint, logic [4:0] entering, longint edge_number);
       logic [31:0] lines;
-      logic [41:0] address;
-      bit filtered;
       lines = footprint;
       lines[entering] = 1'b0;
       if (!replay_en || count_ones(lines) < replay_min) begin
         return;
       end
       replays++;
+      if (replay_hold) begin
+        held_region.push_back(region);
+        held_lines.push_back(lines);
+        return;
+      end
+      scan(region, lines, edge_number);
+    endfunction
+
+    // The newest held footprints were dropped; the others are scanned in order.
+    function void release_held(int unsigned dropped, longint edge_number);
+      replay_hold = 0;
+      replay_drops += dropped;
+      while (held_region.size() > dropped) begin
+        scan(held_region.pop_front(), held_lines.pop_front(), edge_number);
+      end
+      held_region.delete();
+      held_lines.delete();
+    endfunction
+
+    function void scan(logic [36:0] region, logic [31:0] lines, longint edge_number);
+      logic [41:0] address;
+      bit filtered;
       for (int i = 0; i < 32; i++) begin
         if (lines[i]) begin
           address = {region, 5'(i)};

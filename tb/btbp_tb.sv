@@ -141,12 +141,16 @@ module btbp_tb;
   int unsigned base_fill_lines;
   int unsigned base_misaligned;
   int unsigned base_uncertain;
+  int unsigned base_replay_drops;
+  bit replay_gate;
+  bit footprint_loose;
 
   // register port state
   bit cfg_abort;
   int ack_rises;
   logic ack_previous;
   logic req_previous;
+  logic [31:0] rdata_previous;
   longint cfg_reset_assert;
   bit cfg_in_reset;
   logic [31:0] shadow_control;
@@ -427,7 +431,7 @@ module btbp_tb;
   endfunction
 
   function automatic bit entry_safe(logic [41:0] line, longint edge_number);
-    if (!footprint_active() || !model.footprint.is_entry(line)) begin
+    if (footprint_loose || !footprint_active() || !model.footprint.is_entry(line)) begin
       return 1'b1;
     end
     if (model.footprint.entries_since(edge_number - FETCH_GAP) > 1) begin
@@ -436,7 +440,8 @@ module btbp_tb;
     if (model.footprint.victim_allocated_since(edge_number - FETCH_GAP)) begin
       return 1'b0;
     end
-    if (model.footprint.would_hit(line) && model.footprint.replays_outstanding(edge_number, REPLAY_SETTLE) > 2) begin
+    if (replay_gate && model.footprint.would_hit(line) &&
+        model.footprint.replays_outstanding(edge_number, REPLAY_SETTLE) > 2) begin
       return 1'b0;
     end
     return 1'b1;
@@ -501,6 +506,7 @@ module btbp_tb;
     base_fill_lines = 0;
     base_misaligned = 0;
     base_uncertain = 0;
+    base_replay_drops = 0;
   endtask
 
   // Drive inputs for the next edge and check what it will sample.
@@ -701,7 +707,7 @@ module btbp_tb;
     end
 
     // fetched line sampled
-    if (fetched_valid && footprint_active()) begin
+    if (fetched_valid && footprint_active() && !footprint_loose) begin
       model.footprint.fetched(fetched_addr, edge_number);
     end
 
@@ -717,7 +723,7 @@ module btbp_tb;
     // L2 transfer
     if (l2_req_valid === 1'b1 && l2_req_ready) begin
       l2_transfers++;
-      if (!model.footprint.l2_transfer(l2_req_addr, wanted)) begin
+      if (!footprint_loose && !model.footprint.l2_transfer(l2_req_addr, wanted)) begin
         fail($sformatf("L2 request %h, expected %h (%0d left)", l2_req_addr, wanted,
                        model.footprint.expected_l2.size()));
       end
@@ -777,8 +783,12 @@ module btbp_tb;
       fail($sformatf("reg_ack %b at cfg edge %0d, configuration reset asserted at %0d", reg_ack, cfg_cycle + 1,
                      cfg_reset_assert));
     end
+    if (reg_ack === 1'b1 && ack_previous === 1'b1 && reg_wr === 1'b0 && reg_rdata !== rdata_previous) begin
+      fail("reg_rdata changed while reg_ack was high");
+    end
     ack_previous = reg_ack;
     req_previous = reg_req;
+    rdata_previous = reg_rdata;
   end
 
   // One register transfer, four-phase.
@@ -944,6 +954,7 @@ module btbp_tb;
     base_fill_lines = model.fill_lines;
     base_misaligned = model.misaligned;
     base_uncertain = model.buffer.uncertain_entries;
+    base_replay_drops = model.footprint.replay_drops;
   endtask
 
   // Read every counter against what the bench saw, traffic stopped.
@@ -960,7 +971,7 @@ module btbp_tb;
     expected[EVENT_REGION_ENTRIES] = 32'(model.footprint.region_entries - base_entries);
     expected[EVENT_REGION_DROPS] = 0;
     expected[EVENT_TABLE_HITS] = 32'(model.footprint.table_hits - base_table_hits);
-    expected[EVENT_REPLAY_DROPS] = 0;
+    expected[EVENT_REPLAY_DROPS] = 32'(model.footprint.replay_drops - base_replay_drops);
     expected[EVENT_L2_REQUESTS] = 32'(l2_transfers);
     expected[EVENT_L2_FILTERED] = 32'(model.footprint.l2_filtered - base_filtered);
     expected[EVENT_MISALIGNED] = 32'(model.misaligned - base_misaligned);
@@ -1261,6 +1272,7 @@ module btbp_tb;
 
   // regions: table set revisits, busy table, replay behind replay, back-pressure
   task automatic run_regions();
+    logic [31:0] value;
     logic [36:0] regions [$];
     logic [7:0] set;
     power_on();
@@ -1387,10 +1399,61 @@ module btbp_tb;
       wait_cycles(4);
     end
     quiesce(100);
+    set_replay_min(1);
+
+    // Seven hits while L2 takes nothing: the first blocks in the scanner,
+    // the replay queue fills, and the newest are dropped.
+    for (int k = 0; k < 7; k++) begin
+      for (int i = 0; i < 32; i++) begin
+        fetched_script.push_back({29'h0B0B_0000 + 29'(k), 8'hA0 + 8'(k), 5'(i)});
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      fetched_script.push_back({29'h0E0E_0000 + 29'(k), 8'hB0 + 8'(k), 5'd0});
+    end
+    wait_fetched();
+    quiesce(40);
+    l2_ready_rate = 0;
+    replay_gate = 0;
+    model.footprint.replay_hold = 1;
+    for (int k = 0; k < 7; k++) begin
+      fetched_script.push_back({29'h0B0B_0000 + 29'(k), 8'hA0 + 8'(k), 5'd0});
+      wait_fetched();
+      wait_cycles(20);
+    end
+    wait_cycles(60);
+    reg_read(12'h040 + 12'(4 * EVENT_REPLAY_DROPS), value);
+    $display("regions: %0d of 7 footprints dropped with L2 held off", value);
+    if (model.footprint.held_region.size() != 7 || (value != 2 && value != 3)) begin
+      fail($sformatf("%0d footprints dropped with L2 held off, expected 2 or 3", value));
+      value = 2;
+    end
+    model.footprint.release_held(value, cycle);
+    replay_gate = 1;
+    quiesce(100);
     check_counters("regions");
     if (model.footprint.table_hits < 40 || model.footprint.l2_filtered == 0) begin
       fail("regions run made too few table hits or filtered lines");
     end
+
+    // Eight new regions in eight cycles: the request buffer drops some. From
+    // here the footprint side is checked by its counters only.
+    clear_counters();
+    footprint_loose = 1;
+    for (int k = 0; k < 8; k++) begin
+      fetched_script.push_back({29'h0F0F_0000 + 29'(k), 8'hC0 + 8'(k), 5'd3});
+    end
+    wait_fetched();
+    quiesce(200);
+    reg_expect(12'h040 + 12'(4 * EVENT_REGION_ENTRIES), 32'd8, "region entries of the burst");
+    reg_expect(12'h040 + 12'(4 * EVENT_TABLE_HITS), 32'd0, "table hits of the burst");
+    reg_read(12'h040 + 12'(4 * EVENT_REGION_DROPS), value);
+    $display("regions: %0d of 8 region entries dropped in a burst", value);
+    if (value < 1 || value > 6) begin
+      fail($sformatf("%0d of 8 region entries in a burst dropped", value));
+    end
+    reg_expect(12'h040 + 12'(4 * EVENT_L2_REQUESTS), 32'(l2_transfers), "L2 requests of the burst");
+    footprint_loose = 0;
   endtask
 
   // Both ports busy: traffic knobs for the reset runs.
@@ -1435,7 +1498,15 @@ module btbp_tb;
       fetched_on_ready_valid = 1;
       pulse_core_reset(6 + round * 3);
       fork
-        set_install_wait(0);
+        begin
+          reg_expect(12'h010, 32'h0, "STATUS during the clear");
+          reg_expect(12'h004, 32'h7, "CONTROL after core reset");
+          reg_expect(12'h040 + 12'(4 * EVENT_FILL_LINES), 32'h0, "fill counter after core reset");
+          set_install_wait(0);
+          if (!core_in_reset) begin
+            fail("register accesses during the clear took longer than the clear");
+          end
+        end
         wait_clear();
       join
       $display("core_reset: reset at edge %0d released at %0d, fill_ready rose at %0d", reset_assert, reset_release,
@@ -1445,6 +1516,7 @@ module btbp_tb;
       wait_cycles(600);
       quiesce(60);
       sweep(300);
+      check_counters($sformatf("core_reset round %0d", round));
       clear_counters();
     end
 
@@ -1800,7 +1872,8 @@ module btbp_tb;
       sweep(300);
     end
 
-    // run MBIST with lookups and fills pending
+    // run MBIST with lookups, fills and fetched lines pending
+    clear_counters();
     @(negedge clk);
     mbist_en = 1'b1;
     mbist_rise = cycle + 1;
@@ -1811,6 +1884,10 @@ module btbp_tb;
     lookup_rate = 30;
     lookup_auto = !fault;
     fill_script.push_back(make_line());
+    fetched_counts = 0;
+    for (int k = 0; k < 40; k++) begin
+      fetched_script.push_back({37'h0A5A_5A00 + 37'(k), 5'(k)});
+    end
     waited = 0;
     while (mbist_done !== 1'b1 && waited < 30000) begin
       @(negedge clk);
@@ -1848,6 +1925,7 @@ module btbp_tb;
       fail($sformatf("failing macro reads %0d, expected 10", value[8:4]));
     end
     $display("%s: STATUS %h, failing macro %0d", test_name, value, value[8:4]);
+    reg_expect(12'h040 + 12'(4 * EVENT_REGION_ENTRIES), 32'h0, "region entries from lines fetched during MBIST");
 
     // results fall with mbist_en, then the buffer works from empty
     @(negedge clk);
@@ -1968,6 +2046,8 @@ module btbp_tb;
     window_end = -1;
     window_lines = 0;
     cfg_abort = 0;
+    replay_gate = 1;
+    footprint_loose = 0;
     ack_rises = 0;
     l2_waiting = 0;
     l2_waiting_addr = '0;
