@@ -105,6 +105,7 @@ module btbp_tb;
   logic [41:0] code_line;
   logic [42:0] recent_blocks [$];
   bit filled_blocks [logic [42:0]];
+  logic [42:0] stale_blocks [$];
 
   // driver state
   bit fill_holding;
@@ -879,6 +880,14 @@ module btbp_tb;
     cfg_rst_n = 1'b1;
     @(posedge clk);
     core_reset_command = 2;
+
+    // Look up during the clear, where unwritten words must not answer. The
+    // registers run reads the counters at their reset values instead.
+    if (test_name != "registers") begin
+      for (int i = 0; i < 300; i++) begin
+        lookup_script.push_back({random_code_line(test_state), 1'b0});
+      end
+    end
     wait_clear();
   endtask
 
@@ -1496,7 +1505,20 @@ module btbp_tb;
       fetched_auto = 0;
       fetched_on_ready = {region_pool[round], 5'd4};
       fetched_on_ready_valid = 1;
+      stale_blocks.delete();
+      foreach (filled_blocks[block]) begin
+        stale_blocks.push_back(block);
+      end
       pulse_core_reset(6 + round * 3);
+
+      // Stale blocks during and after the clear must miss, and lines fetched
+      // during the clear are ignored.
+      for (int i = 0; i < 600; i++) begin
+        lookup_script.push_back(stale_blocks[i % stale_blocks.size()]);
+      end
+      for (int i = 0; i < 120; i++) begin
+        fetched_script.push_back({37'h1_5000_0000 + 37'(i * 7 + round), 5'(i)});
+      end
       fork
         begin
           reg_expect(12'h010, 32'h0, "STATUS during the clear");
