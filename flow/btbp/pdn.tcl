@@ -11,14 +11,16 @@ define_pdn_grid -name core -pins M9
 
 # Add rails and straps
 # M5 straps repeat every 5.4 um, so that each 10 um macro channel gets a
-# strap of each net over its rows.
+# strap of each net over its rows, and M7 every 10.8 um, so that each macro
+# gets one. M8 and M9 carry no signals and are laid dense to keep the drop
+# near the macros low.
 add_pdn_stripe -layer M1 -width 0.018 -followpins
 add_pdn_stripe -layer M2 -width 0.018 -followpins
 add_pdn_stripe -layer M5 -width 0.12 -pitch 5.4 -offset 1.35
 add_pdn_stripe -layer M6 -width 0.288 -pitch 10.8 -offset 2.7
-add_pdn_stripe -layer M7 -width 0.544 -pitch 21.6 -offset 5.4
-add_pdn_stripe -layer M8 -width 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -layer M9 -width 1.6 -pitch 43.2 -offset 10.8
+add_pdn_stripe -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -layer M8 -width 1.6 -pitch 10.8 -offset 2.7
+add_pdn_stripe -layer M9 -width 1.6 -pitch 21.6 -offset 5.4
 
 # Connect the layers
 # The default V6 cuts stand 34 nm apart and V8 cuts too close for the GDS
