@@ -102,7 +102,7 @@ foreach layer {M1 V1 M2 V2 M3 V3 M4 V4} {
   }
 }
 if {$blocked && $missing eq {}} {
-  verdict keep-out PASS "placement blockage and obstructions on M1 to V4 over [um [expr {$keepout}]] um square"
+  verdict keep-out PASS "placement blockage and obstructions on M1 to V4 over [um $keepout] um square"
 } else {
   verdict keep-out FAIL "placement blockage [expr {$blocked ? {present} : {missing}}], obstructions missing on {$missing}"
 }
@@ -167,7 +167,7 @@ foreach net [$block getNets] {
       if {[$shape isVia]} {
         set via [$shape getTechVia]
         if {$via eq "NULL"} {
-          set via [[$shape getVia] getBlockVia]
+          set via [$shape getVia]
         }
       } else {
         set layer [$shape getTechLayer]
