@@ -144,6 +144,10 @@ module btbp_tb;
   int unsigned base_uncertain;
   int unsigned base_replay_drops;
   bit replay_gate;
+  logic [36:0] watch_region;
+  int watch_count;
+  longint watch_first;
+  longint watch_last;
   bit footprint_loose;
 
   // register port state
@@ -724,6 +728,13 @@ module btbp_tb;
     // L2 transfer
     if (l2_req_valid === 1'b1 && l2_req_ready) begin
       l2_transfers++;
+      if (l2_req_addr[41:5] == watch_region) begin
+        if (watch_count == 0) begin
+          watch_first = edge_number;
+        end
+        watch_last = edge_number;
+        watch_count++;
+      end
       if (!footprint_loose && !model.footprint.l2_transfer(l2_req_addr, wanted)) begin
         fail($sformatf("L2 request %h, expected %h (%0d left)", l2_req_addr, wanted,
                        model.footprint.expected_l2.size()));
@@ -1335,8 +1346,20 @@ module btbp_tb;
       end
       wait_fetched();
       wait_cycles(20);
+      watch_region = a;
+      watch_count = 0;
       fetched_script.push_back({a, 5'd5});
       fetched_script.push_back({b, 5'd9});
+      if (round < 3) begin
+        wait_fetched();
+        wait_cycles(80);
+        $display("regions: 31 lines of a footprint in %0d requests over %0d cycles", watch_count,
+                 watch_last - watch_first + 1);
+        if (watch_count != 31 || watch_last - watch_first > 33) begin
+          fail($sformatf("31 replayed lines with L2 ready took %0d requests over %0d cycles", watch_count,
+                         watch_last - watch_first + 1));
+        end
+      end
       if (round >= 3) begin
         l2_ready_rate = 0;
         wait_fetched();
@@ -2011,7 +2034,7 @@ module btbp_tb;
   // watchdog
   initial begin
     longint limit;
-    limit = 200000;
+    limit = 80000;
     wait (test_name.len() > 0);
     repeat (limit) @(posedge clk);
     fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, limit));
@@ -2070,6 +2093,10 @@ module btbp_tb;
     cfg_abort = 0;
     replay_gate = 1;
     footprint_loose = 0;
+    watch_region = '1;
+    watch_count = 0;
+    watch_first = 0;
+    watch_last = 0;
     ack_rises = 0;
     l2_waiting = 0;
     l2_waiting_addr = '0;
