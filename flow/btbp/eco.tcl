@@ -1,14 +1,19 @@
-# Fill and final checks
+# Fill and final timing
 
 source flow/btbp/setup.tcl
 source flow/lib/stage.tcl
-load_stage route
+set ::clock_tree_built 1
+load_stage route {slow fast}
 set_propagated_clock [all_clocks]
 
 # Fill the rows and connect the fill to the rails
 filler_placement $fill_cells
 global_connect
 check_placement
+
+# Time the extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
 
 report_stage final
 save_stage final

@@ -9,6 +9,6 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $build_dir/place.def
 
-# Draw the whole die
-save_image -resolution 0.25 $build_dir/reports/place.png
+# Draw the cells and macros without wires
+save_image -resolution 0.25 -display_option {Layers/* false} $build_dir/reports/place.png
 puts "picture: $build_dir/reports/place.png"

@@ -56,13 +56,15 @@ proc report_stage {name} {
   report_worst_slack -max -digits 1 > $prefix.wns.rpt
   report_tns -digits 1 >> $prefix.wns.rpt
   report_worst_slack -min -digits 1 >> $prefix.wns.rpt
-  set table [open $prefix.ends.rpt w]
-  puts $table [format "%9s  %-60s  %s" slack startpoint endpoint]
-  foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1] {
-    puts $table [format "%9.1f  %-60s  %s" [get_property $path slack] \
-                   [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  foreach {delay kind} {max ends min holds} {
+    set table [open $prefix.$kind.rpt w]
+    puts $table [format "%9s  %-60s  %s" slack startpoint endpoint]
+    foreach path [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 10 -endpoint_path_count 1] {
+      puts $table [format "%9.1f  %-60s  %s" [get_property $path slack] \
+                     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    close $table
   }
-  close $table
   report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $prefix.paths.rpt
   report_design_area > $prefix.area.rpt
   puts "$name: [sta::format_time [sta::worst_slack_cmd max] 1] ps worst setup slack, [sta::format_time [sta::total_negative_slack_cmd max] 1] ps total"
