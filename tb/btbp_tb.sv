@@ -1410,7 +1410,26 @@ module btbp_tb;
       wait_cycles(4);
     end
     quiesce(40);
+
+    // a footprint already queued is replayed after replay_en falls
+    for (int i = 0; i < 20; i++) begin
+      fetched_script.push_back({29'h0A0A_0000, 8'hD0, 5'(i)});
+    end
+    for (int k = 0; k < 4; k++) begin
+      fetched_script.push_back({29'h0A0A_0100 + 29'(k), 8'hD1, 5'd0});
+    end
+    wait_fetched();
+    wait_cycles(40);
+    l2_ready_rate = 0;
+    fetched_script.push_back({29'h0A0A_0000, 8'hD0, 5'd0});
+    wait_fetched();
+    wait_cycles(40);
+    if (model.footprint.expected_l2.size() != 19) begin
+      fail("the held footprint was not a hit");
+    end
     set_control(32'h3);
+    l2_ready_rate = 100;
+    quiesce(40);
     for (int visit = 0; visit < 20; visit++) begin
       random_visit(12);
       wait_fetched();
@@ -1568,10 +1587,10 @@ module btbp_tb;
     // register transfers across a core reset at several phases
     lookup_rate = 100;
     lookup_auto = 1;
-    for (int phase = 0; phase < 12; phase++) begin
+    for (int phase = 0; phase < 68; phase++) begin
       int lead;
       bit raised_in_reset;
-      lead = phase * 3 - 6;
+      lead = phase / 2 - 6;
       raised_in_reset = 0;
       set_control(32'h3);
       fork
@@ -1767,8 +1786,37 @@ module btbp_tb;
     reg_expect(12'h010, 32'h3, "STATUS after one misaligned fill");
     reg_expect(12'h040 + 12'(4 * EVENT_MISALIGNED), 32'h1, "misaligned counter");
 
-    // install_en off: lines taken and counted, nothing installed
+    // entries formed before install_en falls are still installed
+    lookup_bank = 2;
+    lookup_rate = 100;
+    lookup_auto = 1;
+    wait_cycles(10);
+    for (int i = 0; i < 6; i++) begin
+      item.address = {32'h7777_0000, 8'(i * 4 + 16), 2'b01, 6'd0};
+      item.way = 3'(i);
+      item.data = make_code(50, test_state);
+      item.data[31:0] = 32'h14000004;
+      for (int slot = 8; slot < 16; slot++) begin
+        item.data[32 * slot +: 32] = make_plain(test_state);
+      end
+      fill_script.push_back(item);
+      lookup_script.push_back({item.address[47:6], 1'b0});
+    end
+    while (fill_script.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(60);
     set_control(32'h6);
+    lookup_auto = 0;
+    lookup_bank = -1;
+    quiesce(40);
+    model.buffer.settle();
+    for (int i = 0; i < 6; i++) begin
+      lookup_script.push_back({32'h7777_0000, 8'(i * 4 + 16), 2'b01, 1'b0});
+    end
+    wait_cycles(20);
+
+    // install_en off: lines taken and counted, nothing installed
     clear_counters();
     fill_rate = 100;
     fill_auto = 1;
