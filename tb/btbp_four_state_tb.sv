@@ -229,6 +229,9 @@ module btbp_four_state_tb;
     else begin
       $display("four_state: %0d errors", errors);
       $display("BENCH FAIL");
+`ifdef VERILATOR
+      $error("four_state failed with %0d errors", errors);
+`endif
     end
     $finish;
   end

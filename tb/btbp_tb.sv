@@ -162,7 +162,8 @@ module btbp_tb;
   logic [31:0] shadow_wait;
   logic [31:0] shadow_replay_min;
 
-  // Report one failure; Verilator stops at the first $error, so it gets a plain line.
+  // Report one failure. Verilator stops at its first $error, so there the
+  // failures are listed and one $error follows the verdict.
   task automatic fail(string message);
     errors++;
 `ifdef VERILATOR
@@ -184,10 +185,9 @@ module btbp_tb;
       $display("%s: %0d errors", test_name, errors);
       $display("BENCH FAIL");
 `ifdef VERILATOR
-      $stop;
-`else
-      $finish;
+      $error("%s failed with %0d errors", test_name, errors);
 `endif
+      $finish;
     end
   endtask
 
