@@ -12,7 +12,7 @@ global_connect
 check_placement
 
 # Time the extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 
 report_stage final
