@@ -668,8 +668,10 @@ Replay and L2 queue
 A stored footprint is replayed without its entering line. If the number of
 its other lines is below ``REPLAY_MIN``, or ``CONTROL.replay_en`` is 0, it is
 not replayed and nothing is counted. Otherwise it enters a four-entry replay
-queue. A footprint that finds the queue full is dropped and counted in
-``EVENT_REPLAY_DROPS``. The table and the trackers never wait for replay.
+queue, which holds the footprint being scanned and up to three behind it. A
+footprint that finds the queue full, as read from its registers at the start
+of the cycle, is dropped and counted in ``EVENT_REPLAY_DROPS``. The table and
+the trackers never wait for replay.
 
 The replay scanner takes footprints from the queue in order and emits the
 lines of the region in ascending position, one a cycle, skipping the
