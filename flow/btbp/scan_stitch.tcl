@@ -279,6 +279,8 @@ foreach inst [$block getInsts] {
 puts "scan stitch: $opened inferred clock gates opened by scan_en"
 
 # Build a buffer tree on scan_en by location
+# Cells and nets get different names, since some netlist readers refuse a
+# cell that has the name of a net.
 set loads {}
 set load_positions [dict create]
 foreach iterm [$scan_enable getITerms] {
@@ -299,7 +301,7 @@ while {[llength $loads] > $scan_enable_fanout} {
     set first [expr {$group * [llength $ordered] / $groups}]
     set last [expr {($group + 1) * [llength $ordered] / $groups - 1}]
     set members [lrange $ordered $first $last]
-    set buffer [odb::dbInst_create $block $leaf_master "scan_en_tree_${level}_$group"]
+    set buffer [odb::dbInst_create $block $leaf_master "scan_en_buffer_${level}_$group"]
     set net [odb::dbNet_create $block "scan_en_tree_${level}_$group"]
     set sum_x 0.0
     set sum_y 0.0
@@ -326,7 +328,7 @@ while {[llength $loads] > $scan_enable_fanout} {
 
 # Drive the tree from one strong buffer at the pin
 lassign [[$block findBTerm scan_en] getFirstPinLocation] found px py
-set root [odb::dbInst_create $block [$db findMaster $scan_enable_root_buffer] scan_en_root]
+set root [odb::dbInst_create $block [$db findMaster $scan_enable_root_buffer] scan_en_root_buffer]
 place_at $root [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]
 set root_net [odb::dbNet_create $block scan_en_root]
 foreach iterm $loads {
