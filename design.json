@@ -74,7 +74,8 @@
       "+test=cfg_reset",
       "+test=registers",
       "+test=predecode",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=footprint"
     ]
   },
   "spec": "doc/specification.rst",

@@ -162,6 +162,11 @@ package btbp_model_pkg;
     longint accept_edge [8][$];
     bit blocked [8];
     int unsigned writes;
+
+    // A bank under a drop test holds its entries here until the bench has
+    // seen which of them were written.
+    bit defer [8];
+    install_t deferred [8][$];
     int unsigned drops;
 
     // A bank whose drops depend on timing: any version of an entry may answer.
@@ -194,6 +199,8 @@ package btbp_model_pkg;
         accept_edge[bank].delete();
         blocked[bank] = 0;
         uncertain[bank] = 0;
+        defer[bank] = 0;
+        deferred[bank].delete();
       end
       writes = 0;
       drops = 0;
@@ -240,6 +247,10 @@ package btbp_model_pkg;
         uncertain_entries++;
         return;
       end
+      if (defer[bank]) begin
+        deferred[bank].push_back(entry);
+        return;
+      end
 
       // choose the way
       if (current[bank][set][0].valid && current[bank][set][0].tag == tag) begin
@@ -268,6 +279,21 @@ package btbp_model_pkg;
       accept_edge[bank].push_back(edge_number);
       applied[bank]++;
       writes++;
+    endfunction
+
+    // Apply the held entries of a bank in order, the written ones as
+    // installs and the others as drops.
+    function void release_deferred(int bank, bit written [$], longint edge_number);
+      defer[bank] = 0;
+      foreach (deferred[bank][i]) begin
+        if (i < written.size() && written[i]) begin
+          install(deferred[bank][i], edge_number);
+        end
+        else begin
+          drops++;
+        end
+      end
+      deferred[bank].delete();
     endfunction
 
     static function lookup_result_t read_set(buffer_word_t way0, buffer_word_t way1, logic [42:0] block);

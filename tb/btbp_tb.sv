@@ -24,6 +24,7 @@ module btbp_tb;
     logic [42:0] block;
     bit must;
     bit force_miss;
+    bit probe;
   } lookup_record_t;
 
   // clocks, resets and ports
@@ -89,6 +90,10 @@ module btbp_tb;
   bit lookup_auto;
   int lookup_bank;
   bit lookup_force_miss;
+  bit lookup_probe;
+  bit lookup_fixed_on;
+  logic [42:0] lookup_fixed_block;
+  lookup_result_t probe_results [$];
   logic [42:0] lookup_script [$];
   int fetched_rate;
   bit fetched_auto;
@@ -149,6 +154,7 @@ module btbp_tb;
   longint watch_first;
   longint watch_last;
   bit footprint_loose;
+  int filler_count;
 
   // register port state
   bit cfg_abort;
@@ -609,6 +615,10 @@ module btbp_tb;
       lkp_valid = 1'b1;
       lkp_addr = lookup_script.pop_front();
     end
+    else if (lookup_fixed_on) begin
+      lkp_valid = 1'b1;
+      lkp_addr = lookup_fixed_block;
+    end
     else if (lookup_auto && drive_chance(lookup_rate)) begin
       lkp_valid = 1'b1;
       lkp_addr = pick_lookup();
@@ -664,6 +674,7 @@ module btbp_tb;
       record.block = lkp_addr;
       record.must = lookup_must(edge_number);
       record.force_miss = lookup_force_miss;
+      record.probe = lookup_probe;
       lookups_pending.push_back(record);
       if (record.must) begin
         lookups_sampled++;
@@ -691,7 +702,10 @@ module btbp_tb;
         if (seen.hit) begin
           lookup_hits++;
         end
-        if (record.force_miss) begin
+        if (record.probe) begin
+          probe_results.push_back(seen);
+        end
+        else if (record.force_miss) begin
           expected = '0;
           if (seen != expected) begin
             fail($sformatf("lookup %h at edge %0d while arrays busy: %s", record.block, record.sample,
@@ -1202,6 +1216,118 @@ module btbp_tb;
     end
   endtask
 
+  // A line with one branch in the given half and none in the other.
+  function automatic fill_item_t branch_line(logic [41:0] line, bit half, logic [2:0] way);
+    fill_item_t item;
+    item.address = {line, 6'd0};
+    item.way = way;
+    for (int slot = 0; slot < 16; slot++) begin
+      item.data[32 * slot +: 32] = make_plain(test_state);
+    end
+    item.data[32 * (8 * half + int'(test_below(8))) +: 32] = make_form(int'(test_below(14)), test_state);
+    return item;
+  endfunction
+
+  // Two entries for one empty set, the older held off by lookups on its bank
+  // until the wait limit may drop it. The probes show which were written.
+  // Two more installs into the set then fill it, so the way that each entry
+  // took decides what the replacement leaves.
+  task automatic drop_trial(int bank, int gap, int resume, inout int outcomes [4]);
+    logic [41:0] lines [4];
+    logic [42:0] blocks [4];
+    logic [9:0] low_bits;
+    lookup_result_t expected;
+    bit written [$];
+    bit half;
+    int set;
+
+    // an empty set and a busy one in the same bank
+    half = bank[0];
+    set = -1;
+    while (set < 0) begin
+      int candidate;
+      candidate = int'(test_below(256));
+      if (!model.buffer.current[bank][candidate][0].valid && !model.buffer.current[bank][candidate][1].valid) begin
+        set = candidate;
+      end
+    end
+    low_bits = {8'(set), 2'(bank >> 1)};
+    for (int k = 0; k < 4; k++) begin
+      lines[k] = {32'hC0DE_0000 + 32'(test_below(1 << 14) * 4 + k), low_bits};
+      blocks[k] = {lines[k], half};
+    end
+    lookup_fixed_block = {32'h0BAD_0000, 8'(set + 128), 2'(bank >> 1), half};
+
+    // lookups hold the bank while both entries arrive
+    model.buffer.settle();
+    model.buffer.defer[bank] = 1;
+    lookup_fixed_on = 1;
+    wait_cycles(4);
+    fill_script.push_back(branch_line(lines[0], half, 3'd1));
+    wait_cycles(8);
+    fill_script.push_back(branch_line(lines[1], half, 3'd2));
+    wait_cycles(gap);
+    lookup_fixed_on = 0;
+    wait_cycles(2);
+    lookup_fixed_on = 1;
+    wait_cycles(resume);
+    lookup_fixed_on = 0;
+    wait_cycles(30);
+
+    // probe both blocks
+    probe_results.delete();
+    lookup_probe = 1;
+    lookup_script.push_back(blocks[0]);
+    lookup_script.push_back(blocks[1]);
+    while (lookup_script.size() > 0) begin
+      @(posedge clk);
+    end
+    lookup_probe = 0;
+    wait_cycles(8);
+    for (int k = 0; k < 2; k++) begin
+      written.push_back(probe_results[k].hit);
+    end
+    model.buffer.release_deferred(bank, written, cycle);
+    for (int k = 0; k < 2; k++) begin
+      expected = model.buffer.read_current(blocks[k]);
+      if (probe_results[k] != expected) begin
+        fail($sformatf("bank %0d set %0d entry %0d after the drop test: seen %s, expected %s", bank, set, k,
+                       result_text(probe_results[k]), result_text(expected)));
+      end
+    end
+    outcomes[2 * written[0] + written[1]]++;
+
+    // fill the set and look up all four
+    fill_script.push_back(branch_line(lines[2], half, 3'd3));
+    fill_script.push_back(branch_line(lines[3], half, 3'd4));
+    while (fill_script.size() > 0 || fill_holding) begin
+      @(posedge clk);
+    end
+    wait_cycles(30);
+    model.buffer.settle();
+    for (int k = 0; k < 4; k++) begin
+      lookup_script.push_back(blocks[k]);
+    end
+    wait_cycles(12);
+  endtask
+
+  // Drop tests over every bank, with the lookup gap at each offset.
+  task automatic drop_trials();
+    int outcomes [4];
+    set_install_wait(16);
+    outcomes = '{0, 0, 0, 0};
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int gap = 4; gap < 14; gap++) begin
+        for (int resume = 2; resume < 12; resume += 3) begin
+          drop_trial(bank, gap, resume, outcomes);
+        end
+      end
+    end
+    $display("%s: drop tests wrote both %0d, the younger %0d, the older %0d, neither %0d", test_name, outcomes[3],
+             outcomes[1], outcomes[2], outcomes[0]);
+    set_install_wait(0);
+  endtask
+
   // refill: new ways for stored blocks, and two installs of one block
   task automatic run_refill();
     fill_item_t lines [$];
@@ -1261,6 +1387,14 @@ module btbp_tb;
     quiesce(80);
     sweep(2000);
     check_counters("refill");
+
+    // older entries dropped while a younger one of the same set waits
+    clear_counters();
+    drop_trials();
+    progress("refill drops");
+    quiesce(40);
+    sweep(2000);
+    check_counters("refill drops");
   endtask
 
   // Queue fetched lines of one visit to a region.
@@ -1505,6 +1639,160 @@ module btbp_tb;
     end
     reg_expect(12'h040 + 12'(4 * EVENT_L2_REQUESTS), 32'(l2_transfers), "L2 requests of the burst");
     footprint_loose = 0;
+  endtask
+
+  // Fetch one visit: the entering line, then the given lines in order.
+  task automatic visit_lines(logic [36:0] region, int entering, logic [31:0] lines);
+    fetched_script.push_back({region, 5'(entering)});
+    for (int i = 0; i < 32; i++) begin
+      if (lines[i] && i != entering) begin
+        fetched_script.push_back({region, 5'(i)});
+      end
+    end
+    wait_fetched();
+  endtask
+
+  // Enter four regions that are never seen again, so every tracker is
+  // taken over and its footprint written back.
+  task automatic flush_trackers();
+    for (int k = 0; k < 4; k++) begin
+      fetched_script.push_back({29'h1F00_0000 + 29'(filler_count), 8'(filler_count), 5'd0});
+      filler_count++;
+    end
+    wait_fetched();
+    wait_cycles(20);
+  endtask
+
+  // Four regions fill the trackers. A fifth enters, the other three are
+  // touched, so the newcomer is the oldest while its table read is pending,
+  // and a sixth enters in the next cycle. Its victim is the newcomer once the
+  // read has returned, else the oldest of the rest. The last two touched
+  // must still be tracked.
+  task automatic victim_with_pending_read();
+    logic [36:0] regions [4];
+    logic [36:0] newcomer;
+    logic [36:0] last;
+    footprint_loose = 1;
+    for (int t = 0; t < 4; t++) begin
+      regions[t] = {29'h0123_4560 + 29'(t), 8'h10 + 8'(t)};
+      fetched_script.push_back({regions[t], 5'd0});
+      wait_fetched();
+      wait_cycles(20);
+    end
+    newcomer = {29'h0123_4570, 8'h20};
+    last = {29'h0123_4571, 8'h21};
+    fetched_script.push_back({newcomer, 5'd0});
+    for (int t = 1; t < 4; t++) begin
+      fetched_script.push_back({regions[t], 5'd1});
+    end
+    fetched_script.push_back({last, 5'd0});
+    wait_fetched();
+    wait_cycles(20);
+    for (int t = 2; t < 4; t++) begin
+      fetched_script.push_back({regions[t], 5'd2});
+      wait_fetched();
+      wait_cycles(20);
+    end
+    reg_expect(12'h040 + 12'(4 * EVENT_REGION_ENTRIES), 32'd6, "region entries around a pending read");
+    reg_expect(12'h040 + 12'(4 * EVENT_REGION_DROPS), 32'd0, "region drops around a pending read");
+    reg_expect(12'h040 + 12'(4 * EVENT_TABLE_HITS), 32'd0, "table hits around a pending read");
+    footprint_loose = 0;
+  endtask
+
+  // Replayed lines that differ from accepted ones only in line address
+  // bit 6 are taken, and a repeat of an accepted line is filtered.
+  task automatic filter_neighbours();
+    logic [36:0] low;
+    logic [36:0] high;
+    logic [36:0] other;
+    int unsigned filtered;
+    for (int round = 0; round < 2; round++) begin
+      low = {29'h0A1B_2C30 + 29'(round), 8'h94 + 8'(round * 8)};
+      high = low | 37'h2;
+      other = {29'h0A1B_2C40 + 29'(round), 8'h98 + 8'(round * 8)};
+
+      // store three footprints of eight lines
+      visit_lines(low, 31, 32'h0000_00FF);
+      visit_lines(high, 31, 32'h0000_00FF);
+      visit_lines(other, 31, 32'h0000_00FF);
+      flush_trackers();
+
+      // both neighbours replayed, then eight other lines
+      filtered = model.footprint.l2_filtered;
+      visit_lines(low, 31, 32'h0000_00FF);
+      visit_lines(high, 31, 32'h0000_00FF);
+      visit_lines(other, 31, 32'h0000_00FF);
+      flush_trackers();
+
+      // the upper neighbour alone is still among the last 16
+      visit_lines(high, 31, 32'h0000_00FF);
+      flush_trackers();
+      quiesce(40);
+      if (model.footprint.l2_filtered - filtered != 8) begin
+        fail($sformatf("filter round %0d: %0d lines filtered in the model, expected 8", round,
+                       model.footprint.l2_filtered - filtered));
+      end
+    end
+    progress("footprint filter");
+  endtask
+
+  // With L2 held off, a footprint of 16 lines fits the L2 queue whole and
+  // leaves the replay queue. Four more then fill the replay queue, and
+  // only a fifth is dropped.
+  task automatic l2_queue_depth();
+    logic [36:0] regions [6];
+    logic [31:0] earlier;
+    logic [31:0] value;
+    for (int k = 0; k < 6; k++) begin
+      regions[k] = {29'h0B1C_0000 + 29'(k * 5), 8'hB0 + 8'(k)};
+      visit_lines(regions[k], 31, (k == 0) ? 32'h0000_FFFF : 32'h0000_0003);
+      wait_cycles(20);
+    end
+    flush_trackers();
+    quiesce(40);
+    reg_read(12'h040 + 12'(4 * EVENT_REPLAY_DROPS), earlier);
+
+    // replays pile up behind a full L2 queue
+    l2_ready_rate = 0;
+    replay_gate = 0;
+    model.footprint.replay_hold = 1;
+    fetched_script.push_back({regions[0], 5'd31});
+    wait_fetched();
+    wait_cycles(40);
+    for (int k = 1; k < 6; k++) begin
+      fetched_script.push_back({regions[k], 5'd31});
+      wait_fetched();
+      wait_cycles(20);
+    end
+    wait_cycles(40);
+    reg_read(12'h040 + 12'(4 * EVENT_REPLAY_DROPS), value);
+    value = value - earlier;
+    $display("footprint: %0d of 5 footprints dropped behind a full L2 queue", value);
+    if (model.footprint.held_region.size() != 6 || value != 1) begin
+      fail($sformatf("%0d footprints dropped behind 16 queued lines, expected 1", value));
+      value = 1;
+    end
+    model.footprint.release_held(value, cycle);
+    replay_gate = 1;
+    quiesce(100);
+    progress("footprint L2 queue");
+  endtask
+
+  // footprint: victim choice, filter neighbours, L2 queue depth
+  task automatic run_footprint();
+    power_on();
+    clear_counters();
+    l2_ready_rate = 100;
+    victim_with_pending_read();
+    progress("footprint victim");
+
+    // start over with every tracker free
+    pulse_core_reset(8);
+    wait_clear();
+    clear_counters();
+    filter_neighbours();
+    l2_queue_depth();
+    check_counters("footprint");
   endtask
 
   // Both ports busy: traffic knobs for the reset runs.
@@ -2122,6 +2410,9 @@ module btbp_tb;
     lookup_auto = 0;
     lookup_bank = -1;
     lookup_force_miss = 0;
+    lookup_probe = 0;
+    lookup_fixed_on = 0;
+    lookup_fixed_block = '0;
     fetched_rate = 0;
     fetched_auto = 0;
     fetched_counts = 0;
@@ -2141,6 +2432,7 @@ module btbp_tb;
     cfg_abort = 0;
     replay_gate = 1;
     footprint_loose = 0;
+    filler_count = 0;
     watch_region = '1;
     watch_count = 0;
     watch_first = 0;
@@ -2182,6 +2474,7 @@ module btbp_tb;
       "mbist": run_mbist(0);
       "mbist_fault": run_mbist(1);
       "random": run_random();
+      "footprint": run_footprint();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     $display("%s: finished at cycle %0d", test_name, cycle);
