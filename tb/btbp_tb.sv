@@ -1586,8 +1586,8 @@ module btbp_tb;
     quiesce(100);
     set_replay_min(1);
 
-    // Seven hits while L2 takes nothing: the first blocks in the scanner,
-    // the replay queue fills, and the newest are dropped.
+    // Seven hits while L2 takes nothing: the first stops in the scanner
+    // after 16 lines, three wait behind it, and the newest three are dropped.
     for (int k = 0; k < 7; k++) begin
       for (int i = 0; i < 32; i++) begin
         fetched_script.push_back({29'h0B0B_0000 + 29'(k), 8'hA0 + 8'(k), 5'(i)});
@@ -1609,9 +1609,9 @@ module btbp_tb;
     wait_cycles(60);
     reg_read(12'h040 + 12'(4 * EVENT_REPLAY_DROPS), value);
     $display("regions: %0d of 7 footprints dropped with L2 held off", value);
-    if (model.footprint.held_region.size() != 7 || (value != 2 && value != 3)) begin
-      fail($sformatf("%0d footprints dropped with L2 held off, expected 2 or 3", value));
-      value = 2;
+    if (model.footprint.held_region.size() != 7 || value != 3) begin
+      fail($sformatf("%0d footprints dropped with L2 held off, expected 3", value));
+      value = 3;
     end
     model.footprint.release_held(value, cycle);
     replay_gate = 1;
@@ -1817,6 +1817,42 @@ module btbp_tb;
     @(posedge clk);
   endtask
 
+  // Test mode takes the core reset straight from the pin, so fill_ready is
+  // low right after the first edge that samples rst_n low. Test mode is
+  // left again before the release, which then runs as usual.
+  task automatic test_mode_reset();
+    @(negedge clk);
+    test_mode = 1'b1;
+    wait_cycles(4);
+    if (fill_ready !== 1'b1) begin
+      fail("fill_ready low in test mode before the reset");
+    end
+    core_reset_command = 1;
+    @(posedge clk);
+    @(negedge clk);
+    #1;
+    if (fill_ready !== 1'b0 || lkp_rsp_valid !== 1'b0 || l2_req_valid !== 1'b0) begin
+      fail($sformatf("fill_ready %b lkp_rsp_valid %b l2_req_valid %b one edge into a reset in test mode", fill_ready,
+                     lkp_rsp_valid, l2_req_valid));
+    end
+    test_mode = 1'b0;
+    wait_cycles(8);
+    core_reset_command = 2;
+    @(posedge clk);
+    wait_clear();
+    $display("core_reset: test mode reset at edge %0d released at %0d, fill_ready rose at %0d", reset_assert,
+             reset_release, ready_rise);
+
+    // the block works after it
+    set_install_wait(0);
+    clear_counters();
+    full_traffic();
+    wait_cycles(400);
+    quiesce(60);
+    sweep(200);
+    check_counters("core_reset after test mode");
+  endtask
+
   // core_reset: rst_n alone in traffic, register transfers across it
   task automatic run_core_reset();
     logic [31:0] value;
@@ -1931,6 +1967,7 @@ module btbp_tb;
     quiesce(60);
     sweep(400);
     check_counters("core_reset");
+    test_mode_reset();
   endtask
 
   // cfg_reset: cfg_rst_n alone while the core keeps working
