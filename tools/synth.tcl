@@ -49,6 +49,12 @@ if {$setting(clock_gating)} {
   set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 }
 
+# Keep the reset synchronizers apart from the logic they reset
+# Merged into that logic, the bypass mux lets rst_n reach it through gates
+# that test_mode = 0 does not shut, and the crossing check then finds the raw
+# reset beyond its synchronizer.
+set_keep_hierarchy -ports btbp_reset_sync
+
 # Read the design and its constraints
 read_rtl -top $setting(top) -parameter SLOTS=$setting(slots) $sources
 read_sdc -read_dir /opt/signoff $setting(sdc)
@@ -61,4 +67,4 @@ report_cell_usage > $out/synth_cells.txt
 report_estimate > $out/synth_estimate.txt
 report_checks -path_count 20 > $out/synth_paths.txt
 write_register_record $out/synth_registers.tsv
-write_netlist $out/synth.v
+write_netlist -flat $out/synth.v
