@@ -90,6 +90,21 @@ proc remove_dangling {net} {
   }
 }
 
+# Move a flop that is no synchronizer first stage to the end of a list
+# An empty list stays empty, and a list of first stages alone gives none.
+proc last_not_first_stage {members first_stage} {
+  if {![llength $members]} {
+    return {}
+  }
+  for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $members $index]
+    if {![dict exists $first_stage $inst]} {
+      return [concat [lreplace $members $index $index] [list $inst]]
+    }
+  }
+  return none
+}
+
 # Place a new cell at a point in microns
 proc place_at {inst x y} {
   global dbu
@@ -162,25 +177,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 
-  # End the chain on a flop that is no synchronizer first stage
+  # End the chain, and its cfg_clk part, on flops that are no synchronizer first stages
+  # The scan outputs are timed on clk, so a chain that ended on a cfg_clk flop
+  # would make its port a crossing. The last cfg_clk flop feeds the lockup
+  # latch, which a first stage may not feed either.
   set members {}
-  foreach {head tail} [list $core_part $other_part $other_part $core_part] {
+  foreach {head tail} [list $other_part $core_part $core_part $other_part] {
     if {![llength $tail]} {
       set tail $head
       set head {}
     }
-    for {set index [expr {[llength $tail] - 1}]} {$index >= 0} {incr index -1} {
-      if {![dict exists $first_stage [lindex $tail $index]]} {
-        set members [concat $head [lreplace $tail $index $index] [list [lindex $tail $index]]]
-        break
-      }
-    }
-    if {[llength $members]} {
+    set head [last_not_first_stage $head $first_stage]
+    set tail [last_not_first_stage $tail $first_stage]
+    if {$head ne "none" && $tail ne "none"} {
+      set members [concat $head $tail]
       break
     }
   }
   if {![llength $members]} {
-    error "scan stitch: chain $chain holds only synchronizer first stages"
+    error "scan stitch: chain $chain cannot end on a flop other than a synchronizer first stage"
   }
   lappend chains $members
 }
