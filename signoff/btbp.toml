@@ -37,3 +37,9 @@ reason = "scan flops and chains are added by the flow after synthesis"
 
 [power]
 workload = "test=workload"
+
+# drop order in a bank's write buffer
+[[coverage.exclude]]
+module = "btbp_bank"
+text = ["expired[youngest] && !writing"]
+reason = "a bank takes one entry a cycle and ages both alike up to 255, so the younger entry never reaches the wait limit while the older one is below it"
