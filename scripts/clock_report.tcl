@@ -1,0 +1,172 @@
+# Clock latency, skew and macro lead
+
+source flow/btbp/setup.tcl
+source flow/lib/stage.tcl
+
+# Read the bounds and inputs
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set layout [setting CLOCK_REPORT_DEF $build_dir/final.def]
+set parasitics [setting CLOCK_REPORT_SPEF $build_dir/final.spef]
+set port_share [setting CLOCK_PORT_SHARE 5]
+set port_floor [setting CLOCK_PORT_FLOOR 30]
+set lead_floor [setting CLOCK_LEAD_MIN 0]
+set port_patterns [setting CLOCK_PORTS {fill_* lkp_* fetched_* l2_* reg_*}]
+set corners {slow fast}
+
+# Load the layout at both corners with its extracted wires
+puts "clock report: reading $layout"
+read_platform $corners
+read_def $layout
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  puts "clock report: reading $parasitics for $corner"
+  read_spef -corner $corner $parasitics
+}
+
+# Read the rising arrival of a clock pin, midway between early and late
+proc arrival {pin corner} {
+  sta::with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+proc summary {values} {
+  set sum [tcl::mathop::+ 0.0 {*}$values]
+  list [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]
+}
+
+# Sort the clock pins of registers and macros by clock
+set macro_pins [dict create]
+set register_pins [dict create]
+set clock_pin_of [dict create]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell ref_name] in $macro_names} {
+      dict lappend macro_pins $name $pin
+    } else {
+      dict lappend register_pins $name $pin
+      dict set clock_pin_of [get_full_name $cell] $pin
+    }
+  }
+}
+
+# Find the registers on port paths
+set port_registers [dict create]
+set inputs {}
+set outputs {}
+foreach pattern $port_patterns {
+  foreach port [get_ports $pattern] {
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+}
+foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                     [get_fanin -to $outputs -startpoints_only -only_cells]] {
+  dict set port_registers [get_full_name $cell] 1
+}
+puts "clock report: [llength $inputs] inputs and [llength $outputs] outputs, [dict size $port_registers] cells on their paths"
+
+# Measure the arrivals at each corner
+set failures {}
+set rows {}
+foreach corner $corners {
+  foreach name [dict keys $register_pins] {
+    set period [get_property [get_clocks $name] period]
+    set times {}
+    set port_times {}
+    foreach pin [dict get $register_pins $name] {
+      set time [arrival $pin $corner]
+      if {$time eq ""} {
+        continue
+      }
+      lappend times $time
+      if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+        lappend port_times $time
+      }
+    }
+    lassign [summary $times] low mean high
+    set macro_times [lmap pin [expr {[dict exists $macro_pins $name] ? [dict get $macro_pins $name] : {}}] { arrival $pin $corner }]
+    set macro_text [expr {[llength $macro_times] ? [format "%6.1f %6.1f %6.1f" {*}[summary $macro_times]] : [format "%6s %6s %6s" - - -]}]
+
+    # Check the port registers against the mean
+    set bound [expr {max($port_share * $period / 100.0, $port_floor)}]
+    set apart 0.0
+    foreach time $port_times {
+      set apart [expr {max($apart, abs($time - $mean))}]
+    }
+    if {$apart > $bound} {
+      lappend failures "$name at $corner: a port register is [format %.1f $apart] ps from the mean, above [format %.1f $bound] ps"
+    }
+    lappend rows [format "%-8s %-5s %6d %6.1f %6.1f %6.1f %6.1f %5d %6.1f %6.1f %3d %s" $name $corner [llength $times] \
+                    $low $mean $high [expr {$high - $low}] [llength $port_times] $apart $bound [llength $macro_times] $macro_text]
+  }
+}
+
+puts ""
+puts "Clock arrival at register and macro clock pins (ps, midway between early and late)"
+puts [format "%-8s %-5s %6s %6s %6s %6s %6s %5s %6s %6s %3s %6s %6s %6s" clock corner regs min mean max skew ports apart bound mac min mean max]
+foreach row $rows {
+  puts $row
+}
+
+# Measure the macros' lead over their input registers at FF
+# The lead is the mean arrival of the registers that feed a macro's inputs
+# less the macro's arrival. The earliest register sets the hold margin, so
+# that register's lead is the one held to the bound.
+puts ""
+puts "Macro clock lead over the input registers at the fast corner (ps)"
+puts [format "%-50s %5s %7s %7s %7s %7s" macro regs regmean macro lead least]
+foreach name [dict keys $macro_pins] {
+  foreach pin [dict get $macro_pins $name] {
+    set macro [get_full_name [$pin instance]]
+    set macro_inputs [get_pins -of_objects [get_cells $macro] -filter "direction == input"]
+    set macro_inputs [lsearch -all -inline -not -exact $macro_inputs $pin]
+    set times {}
+    foreach cell [get_fanin -to $macro_inputs -startpoints_only -only_cells] {
+      if {![dict exists $clock_pin_of [get_full_name $cell]]} {
+        continue
+      }
+      set time [arrival [dict get $clock_pin_of [get_full_name $cell]] fast]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+    set macro_time [arrival $pin fast]
+    if {![llength $times] || $macro_time eq ""} {
+      lappend failures "$macro: no clocked input register or no clock arrival found"
+      continue
+    }
+    lassign [summary $times] low mean high
+    set lead [expr {$mean - $macro_time}]
+    set least [expr {$low - $macro_time}]
+    puts [format "%-50s %5d %7.1f %7.1f %7.1f %7.1f" $macro [llength $times] $mean $macro_time $lead $least]
+    if {$least < $lead_floor} {
+      lappend failures "$macro: leads its earliest input register by [format %.1f $least] ps, below $lead_floor ps"
+    }
+  }
+}
+
+# Give the verdict
+puts ""
+foreach failure $failures {
+  puts "clock report: $failure"
+}
+if {[llength $failures]} {
+  puts "FAIL: clock report, [llength $failures] bounds missed"
+  exit 1
+}
+puts "PASS: clock report, port registers within ${port_share}% of the period or ${port_floor} ps of the mean, macros lead by at least $lead_floor ps"
+exit 0
