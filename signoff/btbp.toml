@@ -2,10 +2,14 @@
 include = "signoff/btbp.limits.toml"
 design = "design.json"
 
+# layout outputs; -D layout=FOLDER judges a saved copy
+[vars]
+layout = "build/btbp"
+
 [files]
-synth = "build/btbp/1_synth.v"
-def = "build/btbp/6_final.def"
-gds = "build/btbp/6_final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # project macro models: plain overwrite, unknown at power-up
 [[macro]]
