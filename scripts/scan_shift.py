@@ -60,7 +60,7 @@ def kind(cell):
         return "latch"
     if name.startswith(("BUF", "HB")):
         return "buffer"
-    if name.startswith("INV"):
+    if name.startswith(("INV", "CKINV")):
         return "inverter"
     return "other"
 
