@@ -139,20 +139,24 @@ def read_report(path):
 
 # Write a netlist copy with a fault in the chains
 # Swapping the scan inputs of two flops in different chains splices the
-# chains together, and tying one scan input low cuts a chain.
+# chains together, and tying one scan input low cuts a chain. Tying one scan
+# enable low leaves the chain whole for the trace, so only the shift sees it.
 def write_fault(netlist, traces, fault, path):
     text, _, pins, spans, _, _ = netlist
     first = traces[3]["flops"][len(traces[3]["flops"]) // 2]
     second = traces[9]["flops"][len(traces[9]["flops"]) // 3]
     if fault == "swap":
-        changes = {first: pins[second]["SI"], second: pins[first]["SI"]}
+        changes = [(first, "SI", pins[second]["SI"]), (second, "SI", pins[first]["SI"])]
         say(f"fault: scan inputs of {first} (chain 3) and {second} (chain 9) swapped")
-    else:
-        changes = {first: "1'b0"}
+    elif fault == "cut":
+        changes = [(first, "SI", "1'b0")]
         say(f"fault: scan input of {first} (chain 3) tied low")
-    for name in sorted(changes, key=lambda inst: spans[inst][0], reverse=True):
+    else:
+        changes = [(first, "SE", "1'b0")]
+        say(f"fault: scan enable of {first} (chain 3) tied low")
+    for name, pin, net in sorted(changes, key=lambda change: spans[change[0]][0], reverse=True):
         start, end = spans[name]
-        body = re.sub(r"\.SI\(\s*(\\\S+\s|[^()\s]+)\s*\)", lambda match: f".SI({escape(changes[name])})",
+        body = re.sub(rf"\.{pin}\(\s*(\\\S+\s|[^()\s]+)\s*\)", lambda match: f".{pin}({escape(net)})",
                       text[start:end], count=1)
         text = text[:start] + body + text[end:]
     path.write_text(text)
@@ -192,7 +196,7 @@ def main():
     parser.add_argument("--chains", default="build/btbp/reports/scan_chains.txt")
     parser.add_argument("--work", default="build/btbp/scan_shift")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
-    parser.add_argument("--fault", choices=("swap", "cut"), help="check a copy of the netlist with this fault")
+    parser.add_argument("--fault", choices=("swap", "cut", "enable"), help="check a copy of the netlist with this fault")
     arguments = parser.parse_args()
 
     netlist_path = Path(arguments.netlist)
