@@ -1,0 +1,226 @@
+=============================
+Checks of the routed block
+=============================
+
+Three scripts check the routed Comrie-BTBP block beyond what the flow
+reports: the share of SLVT cells, the clock latency and skew at both
+corners with the macros' lead, and a four-state run of the RTL. With the
+scan shift (see the run record Scan shift of the netlist) they are make
+targets in ``scripts/checks.mk``, which the Makefile can include. Each one
+prints its progress, ends with a ``PASS`` or ``FAIL`` line and exits
+non-zero on a failure.
+
+.. list-table:: Targets
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Target
+     - Runs
+     - Reads
+   * - ``check-vt``
+     - ``scripts/check_vt.py``
+     - ``build/btbp/final.def`` (or a ``.v``)
+   * - ``clock-report``
+     - ``scripts/clock_report.tcl`` in the router's Tcl shell
+     - ``final.def`` and ``final.spef``
+   * - ``four-state``
+     - the simulator on ``tb/btbp_four_state_tb.sv``
+     - the file list of ``tb/bench.f``
+   * - ``scan-shift``
+     - ``scripts/scan_shift.py``
+     - ``final.v`` and ``reports/scan_chains.txt``
+
+The results below are from the routed build of 20 December 2026, 16:15
+UTC, whose stage keys match the flow files of commit 6c08daa. Each target
+was run on a copy of that build in a separate folder, so that a rerun of the
+flow could not change the files in the middle of a check.
+
+Threshold voltage share
+=======================
+
+A cell here is a standard cell of the layout. Fill, decap and tap cells and
+the 20 macros are not counted. The specification allows SLVT for at most 35%
+of the cells (section Threshold voltages), and ``VT_LIMIT`` or ``--limit``
+sets another bound.
+
+.. list-table:: Cells by flavour
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Flavour
+     - Cells
+     - Share
+   * - LVT
+     - 14,129
+     - 26.5%
+   * - RVT
+     - 37,668
+     - 70.6%
+   * - SLVT
+     - 1,527
+     - 2.9%
+   * - total
+     - 53,324
+     -
+
+The check left out 121,502 fill, decap and tap cells and passed with
+``PASS: SLVT is 2.9% of 53324 cells, within 35%``. The netlist
+``final.v`` gives the same counts as the DEF.
+
+Two failing inputs were checked. A copy of the netlist with every RVT
+buffer, inverter, AO and OA cell renamed to SLVT gave 33,787 SLVT cells and
+``FAIL: SLVT is 63.4% of 53324 cells, above 35%``. The real DEF with
+``--limit 2.5`` gave ``FAIL: SLVT is 2.9% of 53324 cells, above 2.5%``.
+Both exited with 1.
+
+Clock report
+============
+
+The report loads the final DEF with the SS and FF libraries and reads the
+extracted SPEF at each corner under the functional constraints. The arrival
+of the rising edge at each clock pin is taken midway between its early and
+late values, as the sign-off takes it. A register is a non-macro
+edge-triggered cell, and a port register is one that the ``fill_*``,
+``lkp_*``, ``fetched_*``, ``l2_*`` or ``reg_*`` ports reach through logic.
+
+The check fails where either bound is missed.
+
+.. list-table:: Bounds
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Bound
+     - Default
+     - Setting
+   * - distance of any port register from the mean of its clock's registers
+     - the larger of 5% of the period and 30 ps (44.4 ps on ``clk``, 200 ps
+       on ``cfg_clk``), at both corners
+     - ``CLOCK_PORT_SHARE``, ``CLOCK_PORT_FLOOR``
+   * - lead of each macro over its earliest input register, at FF
+     - 0 ps
+     - ``CLOCK_LEAD_MIN``
+
+.. list-table:: Arrival at the clock pins (ps)
+   :header-rows: 1
+   :widths: 12 10 10 10 10 10 10 14 14
+
+   * - Clock
+     - Corner
+     - Registers
+     - Min
+     - Mean
+     - Max
+     - Skew
+     - Port registers off the mean
+     - Macros, min to max
+   * - ``clk``
+     - SS
+     - 9,995
+     - 334.7
+     - 349.6
+     - 366.4
+     - 31.7
+     - 16.7 (1,375)
+     - 175.0 to 206.3
+   * - ``cfg_clk``
+     - SS
+     - 58
+     - 99.3
+     - 99.9
+     - 100.8
+     - 1.5
+     - 0.8 (53)
+     -
+   * - ``clk``
+     - FF
+     - 9,995
+     - 207.3
+     - 220.7
+     - 233.2
+     - 25.8
+     - 8.7 (1,375)
+     - 116.9 to 144.0
+   * - ``cfg_clk``
+     - FF
+     - 58
+     - 53.1
+     - 55.5
+     - 58.0
+     - 4.9
+     - 2.6 (53)
+     -
+
+The macro lead is the mean arrival of the registers that feed a macro's
+inputs less the macro's own arrival, at FF. The bank macros each have 151
+such registers and the region table macros 177.
+
+.. list-table:: Macro lead at FF (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macros
+     - Macro arrival
+     - Lead over the mean
+     - Lead over the earliest
+   * - bank 0 and 1, ways 0 and 1
+     - 116.9 to 127.1
+     - 101.1 to 111.7
+     - 97.4 to 108.9
+   * - banks 2 to 7
+     - 123.1 to 139.9
+     - 83.5 to 106.8
+     - 80.6 to 101.3
+   * - region table, ways 0 to 3
+     - 140.8 to 144.0
+     - 73.9 to 76.8
+     - 69.0 to 72.4
+
+The report passed with ``PASS: clock report, port registers within 5% of
+the period or 30 ps of the mean, macros lead by at least 0 ps``. It ran in
+the router's shell in about 10 s and, as a cross-check, in OpenROAD in about
+90 s. The two agreed within 0.5 ps on every figure.
+
+The macros lead the mean of their registers by 74 to 112 ps and the
+earliest register by at least 69 ps, where the specification plans about
+50 ps (section Macro inputs and hold). The clock tree stage's
+own report of the same build gives 7.5 to 42.9 ps. That figure is taken at
+the tree stage on estimated wires, and its register side is the arrival at
+the leaf buffer's output, which differed from the registers' pins by under
+1 ps for the registers sampled in the extracted layout. The extra lead helps the macros' hold and costs
+the register to macro setup paths the same time, which this report does not
+time.
+
+The failing run set ``CLOCK_LEAD_MIN=95``, ``CLOCK_PORT_SHARE=1`` and
+``CLOCK_PORT_FLOOR=5``. It reported 15 missed bounds and exited non-zero::
+
+   clock report: clk at slow: a port register is 16.7 ps from the mean, above 8.9 ps
+   clock report: u_buffer.u_bank2.u_way0.u_macro: leads its earliest input register by 87.2 ps, below 95 ps
+   ...
+   clock report: u_footprint.u_region_table.u_region_way3.u_macro: leads its earliest input register by 69.0 ps, below 95 ps
+   FAIL: clock report, 15 bounds missed
+
+Four-state run
+==============
+
+The ``four-state`` target writes a file list from ``tb/bench.f`` with
+``tb/btbp_four_state_tb.sv`` in place of the main testbench, and runs the
+simulator on it with the top ``btbp_four_state_tb``. The run on commit
+8b5ed3d passed::
+
+   four_state: clear done at cycle 272
+   four_state: 1104 cycles, 369 lines, 965 responses to 968 lookups
+   BENCH PASS
+   PASS: four-state run
+
+No failing input was made for this target. It fails when the simulator
+exits non-zero or the log holds no ``BENCH PASS`` line.
+
+Not covered
+===========
+
+* The skew of all registers is reported but has no bound. Only the port
+  registers are held to the sign-off's rule.
+* The clock report reads the functional constraints only. Shift and MBIST
+  modes were not reported.
+* Register to macro setup with the measured lead was not timed.
+* The threshold share counts instances, not area or leakage.
