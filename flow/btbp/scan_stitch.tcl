@@ -209,6 +209,8 @@ if {$longest - $shortest > $scan_balance * $count / $scan_chains} {
 }
 
 # Stitch each chain from its scan_in to its scan_out port
+# The port buffers are kept from repair, which would remove them, since
+# sign-off wants a buffer at every port that switches.
 set lockup [$db findMaster $lockup_master]
 set port_buffer [$db findMaster $scan_enable_buffer]
 set report [open $build_dir/reports/scan_chains.txt w]
@@ -230,6 +232,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   [$buffer findITerm A] connect $in_net
   set previous_net [odb::dbNet_create $block "scan_in_$chain"]
   [$buffer findITerm Y] connect $previous_net
+  $buffer setDoNotTouch 1
 
   # Chain the flops, with a lockup latch where the clock changes
   set previous ""
@@ -265,6 +268,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   [$buffer findITerm A] connect $previous_net
   set out_net [odb::dbNet_create $block "scan_out_$chain"]
   [$buffer findITerm Y] connect $out_net
+  $buffer setDoNotTouch 1
   $out_port connect $out_net
   puts $report "$chain [llength $members] $chain_lockups [[lindex $members 0] getName] [[lindex $members end] getName]"
 }
@@ -352,4 +356,5 @@ foreach iterm $loads {
 }
 [$root findITerm A] connect $scan_enable
 [$root findITerm Y] connect $root_net
+$root setDoNotTouch 1
 puts "scan stitch: scan_en tree of $level levels under one root buffer"
