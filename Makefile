@@ -117,6 +117,9 @@ pictures: $(BUILD)/place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/btbp/picture.tcl > $(LOGS)/pictures.log 2>&1
 	@echo "pictures: $(BUILD)/reports/place.png"
 
+# Checks of the routed block
+include scripts/checks.mk
+
 clean:
 	rm -rf $(BUILD)
 
