@@ -30,10 +30,12 @@ non-zero on a failure.
      - ``scripts/scan_shift.py``
      - ``final.v`` and ``reports/scan_chains.txt``
 
-The results below are from the routed build of 20 December 2026, 16:15
-UTC, whose stage keys match the flow files of commit 6c08daa. Each target
-was run on a copy of that build in a separate folder, so that a rerun of the
-flow could not change the files in the middle of a check.
+The results below are from the routed build of 20 December 2026, 16:29
+UTC, whose stage keys match the flow files of commit ab16b9b. Each target
+was run through the Makefile of commit f0a0f22 on a copy of that build in a
+separate folder, so that a rerun of the flow could not change the files in
+the middle of a check. The build of 16:15 (commit 6c08daa) gave the same
+verdicts.
 
 Threshold voltage share
 =======================
@@ -51,26 +53,26 @@ sets another bound.
      - Cells
      - Share
    * - LVT
-     - 14,129
-     - 26.5%
+     - 14,201
+     - 27.0%
    * - RVT
-     - 37,668
-     - 70.6%
+     - 36,888
+     - 70.1%
    * - SLVT
-     - 1,527
+     - 1,529
      - 2.9%
    * - total
-     - 53,324
+     - 52,618
      -
 
-The check left out 121,502 fill, decap and tap cells and passed with
-``PASS: SLVT is 2.9% of 53324 cells, within 35%``. The netlist
+The check left out 122,008 fill, decap and tap cells and passed with
+``PASS: SLVT is 2.9% of 52618 cells, within 35%``. The netlist
 ``final.v`` gives the same counts as the DEF.
 
 Two failing inputs were checked. A copy of the netlist with every RVT
-buffer, inverter, AO and OA cell renamed to SLVT gave 33,787 SLVT cells and
-``FAIL: SLVT is 63.4% of 53324 cells, above 35%``. The real DEF with
-``--limit 2.5`` gave ``FAIL: SLVT is 2.9% of 53324 cells, above 2.5%``.
+buffer, inverter, AO and OA cell renamed to SLVT gave 33,115 SLVT cells and
+``FAIL: SLVT is 62.9% of 52618 cells, above 35%``. The real DEF with
+``--limit 2.5`` gave ``FAIL: SLVT is 2.9% of 52618 cells, above 2.5%``.
 Both exited with 1.
 
 Clock report
@@ -116,37 +118,37 @@ The check fails where either bound is missed.
    * - ``clk``
      - SS
      - 9,995
-     - 334.7
-     - 349.6
-     - 366.4
-     - 31.7
-     - 16.7 (1,375)
-     - 175.0 to 206.3
+     - 333.9
+     - 346.9
+     - 365.3
+     - 31.4
+     - 14.5 (1,375)
+     - 171.5 to 200.4
    * - ``cfg_clk``
      - SS
      - 58
-     - 99.3
-     - 99.9
-     - 100.8
-     - 1.5
-     - 0.8 (53)
+     - 103.2
+     - 104.4
+     - 105.9
+     - 2.7
+     - 1.5 (53)
      -
    * - ``clk``
      - FF
      - 9,995
-     - 207.3
-     - 220.7
-     - 233.2
-     - 25.8
-     - 8.7 (1,375)
-     - 116.9 to 144.0
+     - 203.3
+     - 217.1
+     - 228.5
+     - 25.3
+     - 9.4 (1,375)
+     - 114.1 to 139.1
    * - ``cfg_clk``
      - FF
      - 58
-     - 53.1
-     - 55.5
-     - 58.0
-     - 4.9
+     - 56.1
+     - 57.9
+     - 60.4
+     - 4.4
      - 2.6 (53)
      -
 
@@ -163,27 +165,28 @@ such registers and the region table macros 177.
      - Lead over the mean
      - Lead over the earliest
    * - bank 0 and 1, ways 0 and 1
-     - 116.9 to 127.1
-     - 101.1 to 111.7
-     - 97.4 to 108.9
+     - 114.1 to 124.6
+     - 94.0 to 101.3
+     - 85.7 to 96.5
    * - banks 2 to 7
-     - 123.1 to 139.9
-     - 83.5 to 106.8
-     - 80.6 to 101.3
+     - 120.9 to 137.8
+     - 81.3 to 101.6
+     - 77.3 to 97.7
    * - region table, ways 0 to 3
-     - 140.8 to 144.0
-     - 73.9 to 76.8
-     - 69.0 to 72.4
+     - 135.8 to 139.1
+     - 83.5 to 86.8
+     - 77.9 to 81.2
 
 The report passed with ``PASS: clock report, port registers within 5% of
 the period or 30 ps of the mean, macros lead by at least 0 ps``. It ran in
-the router's shell in about 10 s and, as a cross-check, in OpenROAD in about
-90 s. The two agreed within 0.5 ps on every figure.
+the router's shell in about 10 s. As a cross-check it also ran in OpenROAD
+on the build of 16:15, in about 90 s, and the two agreed within 0.5 ps on
+every figure there.
 
-The macros lead the mean of their registers by 74 to 112 ps and the
-earliest register by at least 69 ps, where the specification plans about
+The macros lead the mean of their registers by 81 to 102 ps and the
+earliest register by at least 77 ps, where the specification plans about
 50 ps (section Macro inputs and hold). The clock tree stage's
-own report of the same build gives 7.5 to 42.9 ps. That figure is taken at
+own report of the same build gives 6.3 to 52.6 ps. That figure is taken at
 the tree stage on estimated wires, and its register side is the arrival at
 the leaf buffer's output, which differed from the registers' pins by under
 1 ps for the registers sampled in the extracted layout. The extra lead helps the macros' hold and costs
@@ -191,13 +194,15 @@ the register to macro setup paths the same time, which this report does not
 time.
 
 The failing run set ``CLOCK_LEAD_MIN=95``, ``CLOCK_PORT_SHARE=1`` and
-``CLOCK_PORT_FLOOR=5``. It reported 15 missed bounds and exited non-zero::
+``CLOCK_PORT_FLOOR=5``. It reported 18 missed bounds (both corners of
+``clk`` and 16 macros) and exited non-zero::
 
-   clock report: clk at slow: a port register is 16.7 ps from the mean, above 8.9 ps
-   clock report: u_buffer.u_bank2.u_way0.u_macro: leads its earliest input register by 87.2 ps, below 95 ps
+   clock report: clk at slow: a port register is 14.5 ps from the mean, above 8.9 ps
+   clock report: clk at fast: a port register is 9.4 ps from the mean, above 8.9 ps
+   clock report: u_buffer.u_bank1.u_way0.u_macro: leads its earliest input register by 86.9 ps, below 95 ps
    ...
-   clock report: u_footprint.u_region_table.u_region_way3.u_macro: leads its earliest input register by 69.0 ps, below 95 ps
-   FAIL: clock report, 15 bounds missed
+   clock report: u_footprint.u_region_table.u_region_way3.u_macro: leads its earliest input register by 77.9 ps, below 95 ps
+   FAIL: clock report, 18 bounds missed
 
 Four-state run
 ==============
@@ -205,7 +210,7 @@ Four-state run
 The ``four-state`` target writes a file list from ``tb/bench.f`` with
 ``tb/btbp_four_state_tb.sv`` in place of the main testbench, and runs the
 simulator on it with the top ``btbp_four_state_tb``. The run on commit
-8b5ed3d passed::
+f0a0f22 passed::
 
    four_state: clear done at cycle 272
    four_state: 1104 cycles, 369 lines, 965 responses to 968 lookups

@@ -61,9 +61,11 @@ in ``tb/macros``.
 Results on the current build
 ============================
 
-The build is the routed block of 20 December 2026, 16:15 UTC. Its
+The build is the routed block of 20 December 2026, 16:29 UTC. Its
 synthesis, placement and finishing keys match the flow files of commit
-6c08daa. The checks are those of commit 8b5ed3d.
+ab16b9b, and the make targets of commit f0a0f22 ran the checks of commit
+8b5ed3d on a copy of it. The build of 16:15 (commit 6c08daa) gave the same
+verdicts once the trace fix described below was in.
 
 .. list-table:: Chains traced and shifted
    :header-rows: 1
@@ -86,14 +88,14 @@ synthesis, placement and finishing keys match the flow files of commit
    * - 3, 6, 9, 12, 15
      - 629
      - 0
-     - 4 to 24
+     - 4 to 22
      - yes
      - 1,904
      - 0
    * - 4, 5, 7, 8, 10, 11, 13, 14
      - 628
      - 0
-     - 2 to 32
+     - 0 to 28
      - no
      - 1,905
      - 0
@@ -107,7 +109,7 @@ all 30,475 compared bits matched. The run ends as follows::
 
 The whole test takes about 5 s.
 
-The first run on this build failed in the trace. Chain 11 ends through a
+The first run on the build of 16:15 failed in the trace. Chain 11 ends through a
 ``CKINVDCx20`` inverter that repair put between its last flop and
 ``scan_out[11]``, and the trace followed only cells named ``INV``, ``BUF``
 and ``HB``. The simulation of the same run passed on all 16 chains. The
@@ -132,8 +134,8 @@ Failing inputs
 
 With ``--fault swap``, ``cut`` or ``enable`` the script writes a copy of the
 netlist with one fault into its work folder and runs both steps on the copy.
-Each of the three was run on the current build, and each failed as it
-should.
+Each of the three was run on both builds, with the same figures, and each
+failed as it should.
 
 .. list-table:: Faults put into netlist copies
    :header-rows: 1
