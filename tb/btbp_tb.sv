@@ -899,10 +899,16 @@ module btbp_tb;
     reset_assert = 1;
     reset_release = -1;
     core_in_reset = 1;
+    cfg_in_reset = 1;
     cfg_reset_assert = -1;
     repeat (12) @(posedge clk);
+
+    // Hold the configuration reset for six of its own edges, since flops
+    // start at random in netlist runs and need the whole synchronizer.
+    repeat (6) @(posedge cfg_clk);
     @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
+    cfg_in_reset = 0;
     @(posedge clk);
     core_reset_command = 2;
 
