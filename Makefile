@@ -124,3 +124,15 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Continuous integration, the command that .ci/run calls
+# The bench, its coverage and mutants on the RTL, then the flow through
+# placement with its checks, equivalence and the early sign-off.
+SIGNOFF_CI_OUT := $(BUILD)/signoff_ci
+
+.PHONY: ci ci-bench
+ci-bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT)
+
+ci: ci-bench ci-flow equiv early check-floorplan
+	@echo "ci: passed"
