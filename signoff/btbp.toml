@@ -48,6 +48,66 @@ module = "btbp_bank"
 text = ["expired[youngest] && !writing"]
 reason = "a bank takes one entry a cycle and ages both alike up to 255, so the younger entry never reaches the wait limit while the older one is below it"
 
+# scan data: half the shift period outside in shift mode, half the core period elsewhere
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.4445]
+output_ns = [0.0, 0.4445]
+
+# MBIST status: registered on clk, half the period outside
+[[timing.port]]
+name = "mbist_*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.4445]
+
+[[timing.port]]
+name = "mbist_*"
+modes = ["shift"]
+output_ns = [0.0, 2.5]
+
+# functional ports keep their budgets in shift mode
+[[timing.port]]
+name = "fill_*"
+modes = ["shift"]
+input_ns = [0.0, 0.490]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "lkp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.310]
+output_ns = [0.0, 0.310]
+
+[[timing.port]]
+name = "fetched_*"
+modes = ["shift"]
+input_ns = [0.0, 0.310]
+
+[[timing.port]]
+name = "l2_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# every port: the driving cell and load of the specification
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 # lockup latches where a scan chain passes between clk and cfg_clk
 [[allow]]
 what = "latch"
