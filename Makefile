@@ -13,7 +13,7 @@ FLOW_COMMON := flow/btbp/setup.tcl $(sort $(wildcard flow/lib/*.tcl)) $(CONSTRAI
 
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan place cts route finish ci-flow equiv early check-floorplan pictures clean FORCE
+.PHONY: all synth floorplan place cts route finish gds signoff ci-flow equiv early check-floorplan pictures clean FORCE
 all: place
 
 # Stage keys
@@ -86,7 +86,22 @@ $(BUILD)/final.key: $(BUILD)/route.odb FORCE
 $(BUILD)/final.odb: $(BUILD)/final.key
 	$(call run_stage,finish,$(PNR_RUN) flow/btbp/eco.tcl)
 
-finish: $(BUILD)/final.odb
+# GDS of the finished block
+# The cells' GDS is merged from the kit, and the fakeram macros, which have
+# none, stay black boxes with their pins on the top.
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb scripts/def2gds.py
+	$(call run_stage,gds,klayout -zz -r scripts/def2gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd black_boxes='fakeram_.*' \
+	  -rd def=$(BUILD)/final.def -rd gds=$@ -rd top=$(DESIGN))
+
+gds: $(BUILD)/final.gds
+
+finish: $(BUILD)/final.gds
 
 # Continuous integration: through global placement, then the checks
 # A check fails on an unconstrained endpoint, a misplaced macro or a floating
@@ -113,12 +128,33 @@ check-floorplan: $(BUILD)/place.odb
 	$(call run_stage,check_floorplan,$(PNR_RUN) scripts/check_floorplan.tcl)
 
 # Layout picture
-pictures: $(BUILD)/place.odb
+# The routed picture is copied to doc/btbp_layout.png, which is committed.
+pictures: $(BUILD)/place.odb $(BUILD)/final.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/btbp/picture.tcl > $(LOGS)/pictures.log 2>&1
-	@echo "pictures: $(BUILD)/reports/place.png"
+	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/btbp/picture.tcl >> $(LOGS)/pictures.log 2>&1
+	cp $(BUILD)/reports/final.png doc/btbp_layout.png
+	@echo "pictures: $(BUILD)/reports/place.png, $(BUILD)/reports/final.png, doc/btbp_layout.png"
 
 # Checks of the routed block
 include scripts/checks.mk
+
+# Full build and sign-off
+# Every stage is brought up to date first. Then the sign-off run and each
+# check run to their end, even after a failure, and the target fails if any
+# of them failed.
+SIGNOFF_CHECKS := check-floorplan scan-shift check-vt clock-report four-state
+
+signoff:
+	$(MAKE) finish
+	@failed=""; \
+	 echo "signoff: running the sign-off, log in $(LOGS)/signoff.log"; \
+	 signoff run signoff/$(DESIGN).toml > $(LOGS)/signoff.log 2>&1 || failed="$$failed sign-off"; \
+	 tail -3 $(LOGS)/signoff.log; \
+	 for check in $(SIGNOFF_CHECKS); do \
+	   $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	 done; \
+	 if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	 echo "signoff: PASS, sign-off and $(SIGNOFF_CHECKS)"
 
 clean:
 	rm -rf $(BUILD)
