@@ -1,0 +1,62 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Setup figures are
+at the slow corner (SS, 0.63 V, 100 C) in the functional mode, with 5% OCV
+and the 27 ps setup uncertainty; hold figures are at the fast corner with
+8 ps. Area is the standard-cell area without the 25,281 um2 of macros,
+unless the row says otherwise. A record of each run follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1, first synthesis at 16 and 8 slots
+     - ``35ede65``
+     - synthesis
+     - +8 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 5,583 at 16 slots, 5,264 at 8
+     - ``synthesis_slots.rst``
+   * - 2, first placement on the floorplan
+     - ``f505236``
+     - detailed placement
+     - +19.6
+     - 0
+     - +19.0
+     - 0.099 (placer)
+     - n/a
+     - 7,470, 54% utilization
+     - ``placement_first.rst``
+   * - 3, first routing
+     - ``8d7d8ed``
+     - detailed routing
+     - -16.9 (global-route wires)
+     - -72.5
+     - +6.8
+     - 0
+     - 0 router markers
+     - 8,314
+     - ``placement_first.rst``
+   * - 4, first whole sign-off
+     - ``6c08daa``
+     - filled and extracted
+     - +34.0
+     - 0
+     - +4.3
+     - 0
+     - 0 router markers, decks not run
+     - 8,111, 55.8% utilization
+     - ``signoff_first.rst``
