@@ -142,13 +142,14 @@ include scripts/checks.mk
 # Every stage is brought up to date first. Then the sign-off run and each
 # check run to their end, even after a failure, and the target fails if any
 # of them failed.
+SIGNOFF_RUN ?= signoff run -j $(THREADS)
 SIGNOFF_CHECKS := check-floorplan scan-shift check-vt clock-report four-state
 
 signoff:
 	$(MAKE) finish
 	@failed=""; \
 	 echo "signoff: running the sign-off, log in $(LOGS)/signoff.log"; \
-	 signoff run signoff/$(DESIGN).toml > $(LOGS)/signoff.log 2>&1 || failed="$$failed sign-off"; \
+	 $(SIGNOFF_RUN) signoff/$(DESIGN).toml > $(LOGS)/signoff.log 2>&1 || failed="$$failed sign-off"; \
 	 tail -3 $(LOGS)/signoff.log; \
 	 for check in $(SIGNOFF_CHECKS); do \
 	   $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
