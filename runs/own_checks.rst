@@ -229,3 +229,21 @@ Not covered
   modes were not reported.
 * Register to macro setup with the measured lead was not timed.
 * The threshold share counts instances, not area or leakage.
+
+Floorplan and scan targets
+==========================
+
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the placed
+design. On the build of commit ``ab16b9b`` it ended ``CHECK PASS``:
+utilization 54.84% (cells 7,204, taps 262 and macros 25,281 um2 over the
+59,711 um2 of core outside the keep-out), the keep-out blocked and empty of
+cells and of wires and vias below M5, every macro in its planned orientation
+with its pins facing a 10 um channel, 931 pins on their edges, signals on M1
+to M7 and supply pins on M9, and 16 chains of 628 to 629 flops.
+
+It was seen to fail on bad copies of a placed design: a bank macro flipped
+from MY to R0 (macros FAIL, pins not facing the channel), one cell moved into
+the keep-out (keep-out FAIL), an M2 via in the keep-out and a signal pin on
+M8 (keep-out and layers FAIL), a pin moved off its edge (pins FAIL), and a
+netlist stitched into unbalanced chains of 63 to 183 flops (scan FAIL). Each
+ended ``CHECK FAIL`` with exit status 1.

@@ -43,6 +43,11 @@ dict for {name value} $floorplan_defaults {
   }
 }
 set floorplan_script flow/btbp/floorplan.tcl
+
+# Outline frozen at RTL freeze
+# Placement read 54.8% on this outline, so the floorplan check now fails a
+# utilization more than one point away from 54%.
+set outline_frozen 1
 set pdn_script flow/btbp/pdn.tcl
 if {[info exists ::env(FLOORPLAN_SCRIPT)]} {
   set floorplan_script $::env(FLOORPLAN_SCRIPT)
