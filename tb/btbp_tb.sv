@@ -693,7 +693,7 @@ module btbp_tb;
       record = lookups_pending.pop_front();
       found = 1;
     end
-    if (lkp_rsp_valid === 1'b1) begin
+    if (lkp_rsp_valid === 1'b1 && edge_number >= 4) begin
       if (!found) begin
         fail($sformatf("response at edge %0d without a lookup four edges before", edge_number));
       end
@@ -736,11 +736,11 @@ module btbp_tb;
         fail($sformatf("L2 request %h withdrawn or changed before it transferred", l2_waiting_addr));
       end
     end
-    l2_waiting = (l2_req_valid === 1'b1) && !l2_req_ready;
+    l2_waiting = (l2_req_valid === 1'b1) && !l2_req_ready && edge_number >= 4;
     l2_waiting_addr = l2_req_addr;
 
-    // L2 transfer
-    if (l2_req_valid === 1'b1 && l2_req_ready) begin
+    // L2 transfer, judged once the power-up reset has cleared the port
+    if (l2_req_valid === 1'b1 && l2_req_ready && edge_number >= 4) begin
       l2_transfers++;
       if (l2_req_addr[41:5] == watch_region) begin
         if (watch_count == 0) begin
