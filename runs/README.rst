@@ -7,6 +7,8 @@ and the 27 ps setup uncertainty; hold figures are at the fast corner with
 8 ps. Area is the standard-cell area without the 25,281 um2 of macros,
 unless the row says otherwise. A record of each run follows the table.
 
+The RTL is frozen at commit ``35ede65`` (``rtl_freeze.rst``).
+
 .. list-table::
    :header-rows: 1
 
