@@ -17,6 +17,8 @@ front end, one flat ASAP7 block with 20 macros at 1.125 GHz.
    * - `Interface <interface.rst>`_
      - Ports, protocols, encodings, registers, resets and the outcome where
        requests meet, complete enough to verify from.
+   * - `Integration <integration.rst>`_
+     - Views of the block, pins, clocks, resets, budgets, MBIST and scan for the chip team.
    * - `Design review <design_review.rst>`_
      - The faults found in the plan, their fixes and the runs that cover
        them.
