@@ -533,9 +533,10 @@ below M5, and the supply rails are cut there.
 Pins
 ----
 
-Pins on the north and south edges use vertical layers (M5), and pins on the
-west and east edges horizontal layers (M4). The pitch is about four tracks
-or more on each edge.
+Pins on the north and south edges use the vertical layers M5 and M7 in
+turn, and pins on the west and east edges the horizontal layers M4 and M6 in
+turn, so that neighbouring pins sit on different layers. The pitch is about
+four tracks or more on each edge.
 
 .. list-table:: Pin edges
    :header-rows: 1
