@@ -62,3 +62,13 @@ The RTL is frozen at commit ``35ede65`` (``rtl_freeze.rst``).
      - 0 router markers, decks not run
      - 8,111, 55.8% utilization
      - ``signoff_first.rst``
+   * - 5, second whole sign-off, PASS
+     - ``6f5e715``
+     - GDS, whole sign-off
+     - +35.7
+     - 0
+     - +6.1
+     - 0
+     - 0 counted markers
+     - 8,051, 55.7% utilization
+     - ``signoff_pass.rst``
