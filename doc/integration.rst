@@ -239,9 +239,10 @@ against the clock directly.
 Power and IR drop
 =================
 
-The first whole sign-off run measured 139.9 mW at TT with the activity of the
-workload run, of which the macros draw 118.5 mW, and a static drop of
-10.8 mV, 1.54% of the supply. The limit is 3% on each rail. That drop is the
+The passing sign-off run of the layout built at commit ``6f5e715`` measured
+139.8 mW at TT with the activity of the workload run, of which the macros
+draw 118.5 mW, and a static drop of 11.1 mV, 1.59% of the supply. Both are
+estimates, because the macros have typical-only views. The limit is 3% on each rail. That drop is the
 block's own share, measured with the supply at its M9 straps. The drop of
 your grid down to the straps adds to it, and the sum must stay within the
 drop that your chip allows at the block.
