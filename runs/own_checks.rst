@@ -217,8 +217,13 @@ f0a0f22 passed::
    BENCH PASS
    PASS: four-state run
 
-No failing input was made for this target. It fails when the simulator
-exits non-zero or the log holds no ``BENCH PASS`` line.
+It fails when the simulator exits non-zero or the log holds no ``BENCH
+PASS`` line. A copy of the project whose top drives ``mbist_fail`` with an
+unknown value failed it: ``four_state: 1098 errors``, ``BENCH FAIL``, exit
+status 2. A copy without the reset of ``l2_req_valid`` still passed, because
+the bench holds ``l2_req_ready`` high from the start and the queue clears the
+flop in the first cycle, so the run does not show a reset that a ready input
+can stand in for.
 
 Not covered
 ===========
@@ -247,3 +252,13 @@ the keep-out (keep-out FAIL), an M2 via in the keep-out and a signal pin on
 M8 (keep-out and layers FAIL), a pin moved off its edge (pins FAIL), and a
 netlist stitched into unbalanced chains of 63 to 183 flops (scan FAIL). Each
 ended ``CHECK FAIL`` with exit status 1.
+
+Flow checks in CI
+=================
+
+``make ci-flow`` fails on an unconstrained endpoint, a misplaced macro or a
+floating supply pin (from the placement stage's checks) and on a constraint
+that matches nothing (from the logs). A copy of the project with
+``set_load 5 [get_ports no_such_port]`` added to the func SDC failed it at
+the synthesis log's warning that nothing is named ``no_such_port``, with exit
+status 2.
