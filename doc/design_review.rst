@@ -146,4 +146,5 @@ Second review
      - A four-entry queue of hit footprints stands in front of the replay
        scanner. A footprint that finds it full is dropped and counted. The
        table and the trackers never wait for replay.
-     - ``test=regions``
+     - ``test=regions`` (exactly three of seven hits dropped with L2 held
+       off), ``test=footprint`` (queue depths)
