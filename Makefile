@@ -128,10 +128,11 @@ check-floorplan: $(BUILD)/place.odb
 	$(call run_stage,check_floorplan,$(PNR_RUN) scripts/check_floorplan.tcl)
 
 # Layout picture
-# The routed picture is copied to doc/btbp_layout.png, which is committed.
+# The placed and routed pictures are copied to doc/, where they are committed.
 pictures: $(BUILD)/place.odb $(BUILD)/final.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/btbp/picture.tcl > $(LOGS)/pictures.log 2>&1
 	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/btbp/picture.tcl >> $(LOGS)/pictures.log 2>&1
+	cp $(BUILD)/reports/place.png doc/btbp_placed.png
 	cp $(BUILD)/reports/final.png doc/btbp_layout.png
 	@echo "pictures: $(BUILD)/reports/place.png, $(BUILD)/reports/final.png, doc/btbp_layout.png"
 
