@@ -429,8 +429,11 @@ interface, section Resets.
 Floorplan
 =========
 
-The figures in this section are estimates. The outline is fixed at RTL
-freeze from the measured cell area, with the same derivation.
+The derivation below was made from the plan's cell estimate. At RTL freeze
+the placed cells measured 7,204 um\ :sup:`2` and the taps 262 um\ :sup:`2`,
+which give 54.8% on the core of 289.98 x 207.90 um, within one point of the
+target, so that core (and the die of 294.30 x 212.22 um) was kept and
+frozen. The run record RTL freeze has the figures.
 
 Outline
 -------
@@ -746,9 +749,8 @@ interface, section MBIST pins.
 Status of the figures
 =====================
 
-The figures in this document are estimates made before the RTL. None has
-been measured yet. The cell count, the outline and the pin spans follow the
-first synthesis and are fixed at RTL freeze. Measured figures are kept in
-the run records under ``runs/``. The macro timing and power figures
+The figures in this document, other than the frozen outline, are
+estimates made before the RTL. Measured figures are kept in the run records
+under ``runs/``. The macro timing and power figures
 rest on a typical-only macro model and on the customer's power estimates,
 and stay estimates after sign-off.
