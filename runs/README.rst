@@ -72,3 +72,13 @@ The RTL is frozen at commit ``35ede65`` (``rtl_freeze.rst``).
      - 0 counted markers
      - 8,051, 55.7% utilization
      - ``signoff_pass.rst``
+   * - 6, ``make signoff`` from a clean clone, PASS
+     - ``7582bcb``
+     - GDS, whole sign-off, own checks
+     - +35.7
+     - 0
+     - +6.1
+     - 0
+     - 0 counted markers
+     - 8,051, 55.7% utilization
+     - ``signoff_pass.rst``

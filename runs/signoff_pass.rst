@@ -8,7 +8,18 @@ SS, TT and FF corners, with ``--record``. It ended::
    SIGNOFF PASS btbp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The record check is not applicable in the run that writes
-``runs/signoff.csv``. The project's own checks passed on the same build:
+``runs/signoff.csv``.
+
+``make signoff`` then ran in a clean clone of commit ``7582bcb``: it rebuilt
+every stage from the RTL to the GDS, ran the whole sign-off and the
+project's own checks, and ended::
+
+   SIGNOFF PASS btbp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: PASS, sign-off and check-floorplan scan-shift check-vt clock-report four-state
+
+It took 38 minutes, and its figures equal those below, since the flow runs
+at a pinned thread count and gives the same layout. The record check held
+17 figures to ``runs/signoff.csv``. The project's own checks passed on the same build:
 ``check-floorplan``, ``scan-shift`` (16 chains), ``check-vt`` (SLVT 2.9% of
 52,618 cells), ``clock-report`` and ``four-state``.
 
