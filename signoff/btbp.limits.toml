@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 50,000 cells; the ceiling is twice that
-cells = 100000
+# planned size, the specification's estimate of about 50,000 cells
+# (synthesis may reach 1.5 times it)
+cells = 50000
 
 [limits]
 ir_drop_pct = 3
@@ -82,3 +83,11 @@ min = 900
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 20000
+
+# outline at 54% utilization, fixed at RTL freeze: 32,747 um2 of cells,
+# taps and macros at placement give a core of 61,219 um2 with the keep-out,
+# 292.8 x 209.1 um at 1.4:1, and a die of 297.1 x 213.4 um with the 2.16 um
+# core margin
+[[goal]]
+figure = "die_area_um2"
+max = 63410
