@@ -101,21 +101,23 @@ set_output_delay {*}$core_outside -min 0 $scan_outputs
 # was first sampled, and the bounds stay below that: 1600 ps into clk (two core
 # periods less setup, uncertainty and derate) and 6000 ps into cfg_clk (two
 # configuration periods less the 2000 ps that reg_rdata has outside). Hold has
-# no meaning between unrelated clocks, so it is cut on the same paths. In shift
-# mode the clocks run in phase, but no functional crossing is captured while
-# scan_en is 1, and a chain crosses only through a lockup latch, which holds
-# for half a period, so the same cut applies there with 4000 ps both ways.
+# no meaning between unrelated clocks, so it is cut on the same paths.
+# In shift mode the tester drives both clocks from one 5 ns clock in phase, so
+# there they are related clocks and every path between them, the lockup hops
+# included, is timed for setup and hold with its clock latencies.
+# Their functional crossings end on the flops' D inputs, which no flop
+# captures while scan_en is 1, so those alone are cut in shift mode.
 if {$btbp_mode eq "shift"} {
-  set into_core_bound 4000
-  set into_cfg_bound 4000
+  set core_data [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]
+  set cfg_data [get_pins -of_objects [all_registers -clock cfg_clk -edge_triggered] -filter "lib_pin_name == D"]
+  set_false_path -from [get_clocks cfg_clk] -to $core_data
+  set_false_path -from [get_clocks clk] -to $cfg_data
 } else {
-  set into_core_bound 1600
-  set into_cfg_bound 6000
+  set_max_delay 1600 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+  set_max_delay 6000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 }
-set_max_delay $into_core_bound -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_max_delay $into_cfg_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
 # Bound the asynchronous pins
 # rst_n, cfg_rst_n and mbist_en have no clock and reach only their
