@@ -54,7 +54,7 @@ floorplan: $(BUILD)/floorplan.odb
 
 # Placement and scan stitch
 $(BUILD)/place.key: $(BUILD)/floorplan.odb FORCE
-	$(call stage_key,$(BUILD)/floorplan.def $(FLOW_COMMON) flow/btbp/place.tcl flow/btbp/scan_stitch.tcl)
+	$(call stage_key,$(BUILD)/floorplan.def $(FLOW_COMMON) flow/btbp/place.tcl flow/btbp/scan_procs.tcl flow/btbp/scan_stitch.tcl)
 
 $(BUILD)/place.odb: $(BUILD)/place.key
 	$(call run_stage,place,$(PNR_RUN) flow/btbp/place.tcl)
@@ -63,7 +63,7 @@ place: $(BUILD)/place.odb
 
 # Clock tree
 $(BUILD)/cts.key: $(BUILD)/place.odb FORCE
-	$(call stage_key,$(BUILD)/place.def $(FLOW_COMMON) flow/btbp/clock.tcl)
+	$(call stage_key,$(BUILD)/place.def $(FLOW_COMMON) flow/btbp/clock.tcl flow/btbp/scan_procs.tcl flow/btbp/scan_restitch.tcl)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.key
 	$(call run_stage,cts,$(PNR_RUN) flow/btbp/clock.tcl)

@@ -189,7 +189,14 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup, then hold, and legalize
+# Stitch the chains again by clock leaf
+# The chains stitched by location at placement hang neighbours on different
+# leaves, so most of their hops would need hold buffers.
+source flow/btbp/scan_restitch.tcl
+estimate_parasitics -placement
+
+# Repair slew and load of the new scan nets, then setup, then hold, and legalize
+repair_design
 repair_timing -setup
 repair_timing -hold
 detailed_placement
