@@ -12,6 +12,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/btbp/setup.tcl $(sort $(wildcard flow/lib/*.tcl)) $(CONSTRAINTS) tools/tools.mk
 
 export BUILD_DIR := $(BUILD)
+export PLATFORM_DIR
 
 .PHONY: all synth floorplan place cts route finish gds signoff ci-flow equiv early check-floorplan pictures clean FORCE
 all: place

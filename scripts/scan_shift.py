@@ -195,7 +195,7 @@ def main():
     parser.add_argument("--netlist", default="build/btbp/final.v")
     parser.add_argument("--chains", default="build/btbp/reports/scan_chains.txt")
     parser.add_argument("--work", default="build/btbp/scan_shift")
-    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"))
     parser.add_argument("--fault", choices=("swap", "cut", "enable"), help="check a copy of the netlist with this fault")
     arguments = parser.parse_args()
 
@@ -246,6 +246,9 @@ def main():
     # Write the chain table, the models and the file list
     chain_table = work / "chains.txt"
     chain_table.write_text("\n".join(table) + "\n")
+    if not arguments.platform:
+        say("FAIL, no platform folder given (--platform or PLATFORM_DIR)")
+        return 1
     models = write_models(Path(arguments.platform), work)
     file_list = work / "files.f"
     sources = [models] + sorted((ROOT / "tb" / "macros").glob("*.v")) + [netlist_path.resolve(),

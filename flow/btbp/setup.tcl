@@ -6,7 +6,10 @@ set build_dir build/btbp
 if {[info exists ::env(BUILD_DIR)]} {
   set build_dir $::env(BUILD_DIR)
 }
-set platform_dir /opt/orfs/flow/platforms/asap7
+if {![info exists ::env(PLATFORM_DIR)]} {
+  error "setup: PLATFORM_DIR is not set; run the flow through make"
+}
+set platform_dir $::env(PLATFORM_DIR)
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {L R SL} { string cat $platform_dir/lef/asap7sc7p5t_28_ $vt _1x_220121a.lef }]
 set macro_names {fakeram_256x128 fakeram_256x64}
