@@ -20,10 +20,11 @@ all: place
 # Stage keys
 # A key holds the hash of a stage's inputs and is rewritten only when that
 # hash changes, so a stage reruns when its inputs' content changes and not
-# when their dates do.
+# when their dates do. Only the content is hashed, so a build copied to
+# another folder keeps its keys.
 define stage_key
 	@mkdir -p $(BUILD)/reports $(LOGS)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@{ for file in $(1); do sha256sum < $$file || echo missing; done; echo '$(2)'; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 endef
 
