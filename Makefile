@@ -178,19 +178,12 @@ ci: ci-bench ci-flow equiv early check-floorplan
 	@echo "ci: passed"
 
 # Hand-off views
-# The timing models are written from a copy of the func constraints without
-# the driving cell, which the model would otherwise count into every arc.
+# Each part of the views has its own include, and make views builds them all
+# from the finished block.
 VIEWS := $(BUILD)/views
-VIEW_STEPS := slow typical fast layout
+
+-include scripts/views_layout.mk scripts/views_timing.mk scripts/views_mbist.mk
 
 .PHONY: views
-views: $(BUILD)/final.odb
-	@mkdir -p $(VIEWS)/model
-	cp constraints/btbp_func.sdc $(VIEWS)/model/btbp_func.sdc
-	grep -v '^set_driving_cell' constraints/btbp.sdc > $(VIEWS)/model/btbp.sdc
-	@for step in $(VIEW_STEPS); do \
-	   echo "views: $$step, log in $(VIEWS)/$$step.log"; \
-	   VIEWS_STEP=$$step $(PNR_RUN) flow/btbp/views.tcl > $(VIEWS)/$$step.log 2>&1 \
-	     || { tail -20 $(VIEWS)/$$step.log; exit 1; }; \
-	 done
-	@grep -h "^views:" $(VIEWS)/layout.log
+views: views-layout views-timing views-mbist
+	@echo "views: written to $(VIEWS)"
