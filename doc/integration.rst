@@ -1,21 +1,63 @@
-=========================
+=======================
 Comrie-BTBP integration
-=========================
+=======================
 
-Comrie-BTBP is delivered as one hardened block, ``btbp``, placed once in each
-core of the CPU. It is a flat ASAP7 layout of about 44,000 cells and 20
-fakeram macros, with a core clock ``clk`` of 888.9 ps and a configuration
-clock ``cfg_clk`` of 4.0 ns. This document tells you what you get with the
-block and what the block expects of the chip around it. The behaviour at the
-ports is given in the Comrie-BTBP interface, and how the block is built in
-the Comrie-BTBP specification.
+Comrie-BTBP is delivered as one hardened block, ``btbp``, which you place
+once in each core of the CPU. It is a flat ASAP7 layout with 20 fakeram
+macros. The core clock ``clk`` runs at 888.9 ps (1.125 GHz) and the
+configuration clock ``cfg_clk`` at 4.0 ns (250 MHz), asynchronous to it.
+This guide describes the files that you receive and what the block expects
+of the chip around it. The behaviour at the ports is given in the
+Comrie-BTBP interface, and the way the block is built in the Comrie-BTBP
+specification. Every measured figure is listed once, with the run that
+produced it, in the table under Measured figures.
+
+Building the views
+==================
+
+You build the block with ``make finish``. It runs every stage from the RTL
+to the filled, routed layout and streams the GDS, all under
+``build/btbp``. A stage reruns only when the content of its inputs has
+changed.
+
+You then write the hand-off views with ``make views``. It runs three parts,
+and each part can also be run alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - What it writes
+   * - ``views-layout``
+     - The GDS, routed netlist and SPEF, copied from the finished build, and
+       the abstract, pin order file and scan description. It then checks the
+       abstract against the layout (size, pins, and the keep-out on each of
+       M1 to M4), the pin order file against the layout, and the scan
+       description against the chain report of the stitch.
+   * - ``views-timing``
+     - The Liberty models at SS, TT and FF and the standalone constraints of
+       the three modes. It then times every port of each mode at each corner
+       with the standalone constraints and with the flow's own, and compares
+       the SS model with the routed netlist port by port.
+       It also checks that every clock-to-output time of the FF model is
+       shorter than that of the SS model.
+   * - ``views-mbist``
+     - The MBIST pattern, recorded from a run of the RTL and replayed on the
+       routed netlist.
+
+Run ``make finish`` first. The layout and timing parts depend on the
+finished layout, and make brings it up to date before they write anything.
+Every deliverable
+lands in ``build/btbp/views``. The layout and MBIST parts leave their logs
+there (``layout.log``, ``check_abstract.log``, ``check_pins.log``,
+``check_scan.log``, ``scan_description.log`` and ``mbist.log``), and the
+timing part keeps one log for each session in ``build/btbp/views/timing``.
+Each part ends with a PASS or FAIL line and fails when one of its checks
+fails.
 
 Deliverables
 ============
-
-You write the views with ``make views`` on a finished build. The target
-reads the routed, filled layout and puts every file in ``build/btbp/views/``.
-It rebuilds no stage of the layout, and it takes about half a minute.
 
 .. list-table::
    :header-rows: 1
@@ -23,72 +65,45 @@ It rebuilds no stage of the layout, and it takes about half a minute.
 
    * - File
      - Contents
+   * - ``btbp.gds``
+     - Stream of the filled layout. The kit's cells are merged in, and the
+       fakeram macros are empty cells (see What the views leave out).
+   * - ``btbp.v``
+     - Routed netlist, flat, with the scan chains, lockup latches and clock
+       tree.
+   * - ``btbp.spef``
+     - Extracted parasitics of the routed block, one set for every corner.
    * - ``btbp.lef``
-     - Abstract of the block, with its outline, every pin and the routing
-       obstructions on M1 to M9.
+     - Abstract with the die outline, every signal pin, the M9 supply pins,
+       the block's wiring as obstructions, and the keep-out as an
+       obstruction of its own on M1 to M4 and the vias V1 to V4.
    * - ``btbp_ss.lib``, ``btbp_tt.lib``, ``btbp_ff.lib``
      - Liberty timing models of the cell ``btbp`` at SS (0.63 V, 100 C), TT
        and FF, in ps and fF.
-   * - ``btbp.v``
-     - Routed netlist, scan chains and clock tree included.
-   * - ``btbp.spef``
-     - Extracted parasitics of the routed block. The flow extracts one set,
-       which serves every corner.
-   * - ``btbp.gds``
-     - Stream of the filled layout.
+   * - ``constraints/btbp_func.sdc``, ``btbp_shift.sdc``, ``btbp_mbist.sdc``
+     - Standalone constraints of each mode, with every port delay resolved
+       to a number at each corner.
    * - ``btbp_pins.txt``
-     - Table of every pin shape with its name, direction, edge, layer and
-       centre (x and y in um from the lower left die corner).
+     - Pin order file. It lists every pin shape by edge, in order along the
+       edge, with its direction, layer, the centre along the edge and its
+       box in um from the lower left die corner.
    * - ``btbp_scan_chains.txt``
-     - Chain report of the scan stitch.
-   * - ``constraints/``
-     - The func, shift and mbist constraints of the block, as the flow and
-       the sign-off read them.
-
-Each timing model is written in a session of its own with one corner
-loaded, because with several corners the fast model would carry the slow
-clock-to-output times. The models are written from the func constraints
-without the driving cell on the inputs, so that no arc counts a driver that
-your own netlist already has. The target checks that the abstract has the
-size and pins of the layout and that every clock-to-output arc of the FF
-model is shorter than the SS one, and prints the figures in
-``build/btbp/views/layout.log``.
-
-.. list-table:: Figures of the current views
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure
-     - SS
-     - FF
-   * - ``lkp_rsp_valid`` clock-to-output
-     - 620.5 ps
-     - 374.0 ps
-   * - ``fill_ready`` clock-to-output
-     - 539.4 ps
-     - 308.8 ps
-   * - ``l2_req_valid`` clock-to-output
-     - 526.3 ps
-     - 308.9 ps
-   * - ``reg_ack`` clock-to-output (``cfg_clk``)
-     - 210.7 ps
-     - 113.9 ps
-   * - ``clk`` insertion delay, latest register
-     - 364 ps
-     - 229 ps
-
-The clock-to-output times count from the clock pin, so they include the
-insertion delay of the block's own clock tree.
+     - Scan description, traced from the routed netlist.
+   * - ``btbp_mbist.pat``
+     - MBIST pattern, one passing run of the memory test cycle by cycle.
 
 Outline and pins
 ================
 
-The die is 294.30 x 212.22 um and the core 289.98 x 207.90 um, set in from
-the die by 2.16 um on each side. The abstract has the size of the die. Signal
-pins stand on all four die edges, grouped by port as the specification's
-floorplan places the logic behind them.
+The die is 294.30 x 212.22 um and the core 289.98 x 207.90 um, set in by
+2.16 um on each side. The abstract has the size of the die. The signal
+pins stand on all four edges, grouped by port so that each group lies next
+to the logic that serves it. Adjacent pins alternate between the two layers
+of their edge. The spans below are those that the run record Layout views
+gives for its build, and the exact place of each pin is in the pin order
+file.
 
-.. list-table::
+.. list-table:: Pin edges
    :header-rows: 1
    :widths: 10 38 8 26 18
 
@@ -119,25 +134,38 @@ floorplan places the logic behind them.
      - x from 198.4 to 245.6
      - M5, M7
 
-Adjacent pins alternate between the two layers of their edge. The exact
-place of each pin is in ``btbp_pins.txt``.
+The block routes signals on M1 to M7 and uses M8 and M9 for power only.
 
 A keep-out of 24 x 24 um at the southeast core corner (x from 268.14 to
 292.14 um, y from 2.16 to 26.16 um) is reserved for the core's droop and
-thermal monitor, which you place there. The block has no cells in it, and
-its rails are cut there. No wire or via of the block below M5 enters the
-keep-out or the strip between it and the die corner. The abstract has no
-obstruction over the keep-out, so your monitor and its wiring can use every
-layer there, but only M9 supply pins cross it.
+thermal monitor. The block has no cells there and its rails are cut. No
+wire or via of the block below M5 enters the keep-out or the strip between
+it and the die corner. The abstract marks that whole area (x from 268.14 to
+294.30 um, y from 0 to 26.16 um) as an obstruction on M1 to M4 and the vias
+V1 to V4, so that your router keeps out of it as the block does. From M5
+up the block's wiring and supply straps may cross it.
 
-The supply pins are the M9 straps of the block's grid, 1.6 um wide, which
-run the full height of the core. ``VDD`` has 13 straps at x = 18.36 um and
-every 21.6 um after, and ``VSS`` has 14 straps at x = 7.56 um and every
-21.6 um after. You join them along their length from the chip's grid above.
-The block routes signals on M1 to M7 and uses M8 and M9 for power only.
+Supply and IR drop
+==================
 
-Clocks and resets
-=================
+The supply pins are the M9 straps of the block's grid. They are 1.6 um
+wide and run the full height of the core. ``VDD`` has 13 straps at
+x = 18.36 um and every 21.6 um after, and ``VSS`` has 14 straps at
+x = 7.56 um and every 21.6 um after, in the same build. You join them
+along their length from the chip's grid above.
+
+The specification allows a static drop of 3% on each rail, measured at TT
+with the activity of the workload run. The block is flat, so the whole 3% is
+its share. The sign-off measures the drop with ideal supplies at the M9 pin
+shapes. The drop of your grid down to the straps adds to it, and the sum
+must stay within the drop that your chip allows at the block. The power and
+the drop that the block measured are under Measured figures. Both are
+estimates, because the macros have typical-only views and their power comes
+from those views and the specification's figures of 3.0 mW for each
+``fakeram_256x128`` and 1.5 mW for each ``fakeram_256x64``.
+
+Clocks
+======
 
 .. list-table::
    :header-rows: 1
@@ -150,46 +178,86 @@ Clocks and resets
    * - ``clk``
      - 888.9 ps
      - west
-     - Rising-edge clock with 27 ps of setup and 8 ps of hold uncertainty.
-       In scan shift it runs at 5.0 ns in phase with ``cfg_clk``.
+     - Rising-edge clock for all logic but the register port front end.
    * - ``cfg_clk``
      - 4.0 ns
      - south
-     - Asynchronous to ``clk``. In scan shift it runs at 5.0 ns in phase
-       with ``clk``.
+     - Clock of the register port front end, asynchronous to ``clk``.
 
-The block has its own clock tree, so you drive each clock pin with one net.
-The port budgets count from the mean clock arrival at the block's registers,
-so your clock tree must be balanced against the insertion delay that the
-models give, not against the pin.
+The block was closed with 27 ps of setup and 8 ps of hold uncertainty on
+both clocks in every mode. It has its own clock tree, and you drive each
+clock pin with one net. The crossings between the two clocks are inside the
+block and are closed there. In scan shift both pins take one 5.0 ns clock
+in phase (see Scan).
+
+The port budgets count from the mean arrival of the clock at the block's
+registers, not from the pin. Your registers that talk to a port must
+therefore see their edge when the block's registers do, which means that
+the clock reaches the block's pin earlier by the block's insertion delay.
+The Liberty models carry that delay in their arcs, because they count from
+the clock pin. The latency and skew of the block's tree are under Measured
+figures.
+
+Resets
+======
 
 Each domain has an active-low reset pin, ``rst_n`` for ``clk`` and
 ``cfg_rst_n`` for ``cfg_clk``. You can change either pin at any time,
-because each passes a three-stage synchronizer inside, and the resets that
-it gives are synchronous in every flop. The clock of the domain must run while its
-reset is low, for at least 4 cycles.
+because each passes a three-stage synchronizer inside. The clock of the
+domain must run while its reset pin is low, for at least 4 cycles, because
+every flop of the block has a synchronous reset.
 
-If *A* is the first edge that samples the pin low, the handshake outputs of
-the domain (``fill_ready``, ``lkp_rsp_valid`` and ``l2_req_valid``, or
-``reg_ack``) are low from edge *A* + 2, and the logic behind them is reset
-from edge *A* + 3. If *R* is the first edge that samples the pin high again,
-the domain takes new requests from edge *R* + 3. After a
-core reset the block clears its arrays for 256 cycles from edge *R* + 3, and
-``fill_ready`` rises no later than 300 cycles after *R*. The register port
-keeps working through a core reset. The exact behaviour of each port is given
-in the Comrie-BTBP interface, section Resets.
+The synchronizer gives two resets in each domain, ``port_rst`` from its
+second stage and ``logic_rst`` from its third. ``port_rst`` closes the
+handshake outputs (``fill_ready``, ``lkp_rsp_valid`` and ``l2_req_valid``
+for ``clk``, ``reg_ack`` for ``cfg_clk``) and stops the input registers
+from taking a request. ``logic_rst`` clears everything else one edge
+later. If *A* is the first edge that samples the pin low, the handshake
+outputs are low from edge *A* + 2 and the logic is reset from edge *A* + 3.
+The outputs therefore change only after a clock edge, and no transfer is
+taken into logic that is in reset. Both resets fall together. If *R* is the
+first edge that samples the pin high again, the domain takes new requests
+from edge *R* + 3.
 
-The paths from ``rst_n`` and ``mbist_en`` to their synchronizers are bounded
-to 800 ps and the path from ``cfg_rst_n`` to 2.0 ns, with no hold check.
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+   :widths: 22 78
 
-Ports
-=====
+   * - Reset
+     - What it does
+   * - ``rst_n``
+     - Returns all ``clk`` state to its reset values, the configuration
+       registers and counters included. After release the block clears its
+       arrays for 256 cycles from edge *R* + 3, and ``fill_ready`` rises no
+       later than 300 cycles after *R*. Lookups from edge *R* + 3 are
+       answered, with ``lkp_rsp_hit`` at 0 while the clear runs. Queued L2
+       requests are lost. The register port keeps working, and a transfer
+       that is open across the reset completes once.
+   * - ``cfg_rst_n``
+     - Clears ``reg_ack`` from ``cfg_clk`` edge *A* + 2. An open transfer
+       ends without an acknowledge, and its access may or may not have been
+       performed. The configuration registers and counters keep their
+       values, because they are in the ``clk`` domain. The core's traffic
+       is not affected.
 
-The budget of a port is the largest delay outside the block, counted from
-the mean clock arrival at the block's registers. The smallest outside delay
-is 0 for every port. The block was closed with each input other than the
-clocks driven by a ``BUFx4_ASAP7_75t_R`` cell and each output loaded with 5 fF. The models
-carry no driving cell, so your own driver is timed in your netlist.
+You can release the two resets in either order, because neither depends on
+the other. A register request that you raise while the core is in reset is
+performed after edge *R* + 3. The exact edges at which each port stops and
+starts working are given in the Comrie-BTBP interface, section Resets.
+
+With ``test_mode`` at 1 both resets come straight from their pins, past the
+synchronizers. The paths from ``rst_n`` and ``mbist_en`` to their
+synchronizers are bounded to 800 ps and the path from ``cfg_rst_n`` to
+2.0 ns, with no hold check. In shift mode the reset bound is 4.0 ns.
+
+Port budgets
+============
+
+The budget of a port is the largest delay outside the block (input delay
+for an input, output delay for an output), counted from the mean clock
+arrival at the block's registers. The smallest outside delay is 0 for every
+port. The inside time is the period less the budget and the 27 ps of
+setup uncertainty, as the specification derives it.
 
 .. list-table::
    :header-rows: 1
@@ -223,46 +291,51 @@ carry no driving cell, so your own driver is timed in your netlist.
      - ``cfg_clk``
      - 2.0 ns
      - 1,973 ps
-   * - ``scan_in``, ``scan_out``, ``scan_en``
+   * - ``scan_in``, ``scan_out``
      - shift clock
      - 2.5 ns
      - 2,473 ps
 
-``test_mode`` is static. The per-port table, with the meaning of each port,
-is in the Comrie-BTBP interface, section Ports.
+``rst_n``, ``cfg_rst_n`` and ``mbist_en`` are asynchronous, and
+``test_mode`` and ``scan_en`` are static outside shift. The table of every
+port, with its meaning, is in the Comrie-BTBP interface, section Ports.
 
-The constraints in ``constraints/`` place each budget on the register nearest
-the mean clock arrival, with procedures that they source from the sign-off
-installation. Outside that installation you can apply the budgets above
-against the clock directly.
+The block was closed with every input driven by a ``BUFx4_ASAP7_75t_R``
+cell and every output loaded with 5 fF. The standalone constraints carry
+that driving cell and load. The Liberty models carry no driving cell, so
+that your own driver is timed once, in your netlist.
 
-Power and IR drop
-=================
-
-The passing sign-off run of the layout built at commit ``6f5e715`` measured
-139.8 mW at TT with the activity of the workload run, of which the macros
-draw 118.5 mW, and a static drop of 11.1 mV, 1.59% of the supply. Both are
-estimates, because the macros have typical-only views. The limit is 3% on each rail. That drop is the
-block's own share, measured with the supply at its M9 straps. The drop of
-your grid down to the straps adds to it, and the sum must stay within the
-drop that your chip allows at the block.
+The standalone constraints give each port delay as a number from the clock
+edge at the pin. Each file holds a table, ``btbp_arrival``, with the early
+and late arrival of each clock at a reference register, the register nearest
+the mean arrival of its clock, for SS, TT and FF. An input's late delay is
+its budget plus the late arrival, and an output's late delay is its budget
+less the early arrival. The early delays are the early arrival for an input
+and 0 less the late arrival for an output. You set ``btbp_corner`` to
+``ss``, ``tt`` or ``ff`` before you read a file, and the file stops with an
+error if it is not set. The mean arrivals that the clock report measured are
+under Measured figures. The arrivals of the current build are the ones in
+the files.
 
 MBIST
 =====
 
-The memory test runs at speed on ``clk`` with the functional constraints.
-``mbist_en`` is an asynchronous input that must stay static during a test.
-Raise it only after the clear that follows a core reset has finished
-(``STATUS.clear_done`` = 1), hold it low while ``rst_n`` is low, and keep the
-fill, lookup and fetched ports idle during the test. On its rise the block
-runs March C- on all 20 macros with two backgrounds and then clears every
-word to zero, so the prefetch buffer and footprint table are empty
-afterwards. The test must finish within 20,000 ``clk`` cycles, and the
-testbench measured 5,380.
+The memory test runs at speed on ``clk`` under the mbist mode, which has the
+functional constraints. To run it:
 
-When the test ends, the block raises ``mbist_done`` and shows the result on
-``mbist_fail``. Both come from flops and stay static until ``mbist_en``
-falls. The same results can be read in the ``STATUS`` register at 0x010.
+#. Release ``rst_n`` and wait for the clear to finish. ``fill_ready`` rises,
+   and ``STATUS.clear_done`` reads 1.
+#. Keep the fill, lookup and fetched ports idle, and raise ``mbist_en``.
+   It is asynchronous and must stay static during the test.
+#. Wait for ``mbist_done``. The block runs March C- on all 20 macros with a
+   solid and a checkerboard background and then clears every word to zero,
+   so the prefetch buffer and footprint table are empty afterwards. The
+   test must finish within 20,000 ``clk`` cycles.
+#. Read the result on ``mbist_fail``. Both outputs come from flops and stay
+   static until ``mbist_en`` falls, when both return to 0.
+
+Hold ``mbist_en`` low while ``rst_n`` is low. The same results can be read
+in the ``STATUS`` register at 0x010.
 
 .. list-table::
    :header-rows: 1
@@ -278,58 +351,234 @@ falls. The same results can be read in the ``STATUS`` register at 0x010.
      - Lowest number of a failing macro, valid while ``mbist_fail`` is 1.
 
 Way *w* of prefetch buffer bank *b* is macro 2\ *b* + *w* (0 to 15), and way
-*k* of the footprint table is macro 16 + *k* (16 to 19). The pattern is given
-in the Comrie-BTBP interface, section MBIST pins.
+*k* of the footprint table is macro 16 + *k* (16 to 19). The data pattern of
+the test is given in the Comrie-BTBP interface, section MBIST pins.
+
+Pattern file
+------------
+
+``btbp_mbist.pat`` holds one passing run for a tester. It starts with both
+resets low, releases them, raises ``mbist_en`` once the clear has finished,
+strobes the done and fail results, and drops ``mbist_en`` again. The file is
+plain text. Lines that begin with ``#`` are comments, and the comments
+inside the vectors mark the steps. A header of keyword lines comes first,
+then one vector line per cycle, then ``end``.
+
+.. list-table:: Header
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Line
+     - Meaning
+   * - ``pattern btbp_mbist``
+     - Name of the pattern.
+   * - ``period 889ps``
+     - Length of a cycle, the 888.9 ps of ``clk`` in whole picoseconds.
+   * - ``clk rise 445ps fall 889ps``
+     - ``clk`` is low in the first half of each cycle.
+   * - ``cfg_clk drive 222ps``
+     - ``cfg_clk`` is driven as data from its column at 222 ps, so that its
+       edges never meet those of ``clk`` or of the other inputs.
+   * - ``drive 0ps``
+     - The other inputs change at the start of the cycle.
+   * - ``strobe 845ps``
+     - The outputs are compared at 845 ps, after the rising edge of the same
+       cycle.
+   * - ``inputs``
+     - Order of the input columns: ``cfg_clk rst_n cfg_rst_n scan_en
+       test_mode mbist_en``.
+   * - ``outputs``
+     - Order of the output columns: ``fill_ready mbist_done mbist_fail``.
+   * - ``hold 0``
+     - Inputs held at 0 for the whole pattern: ``fill_*``, ``lkp_valid``,
+       ``lkp_addr``, ``fetched_*``, ``l2_req_ready``, ``reg_req``,
+       ``reg_wr``, ``reg_addr``, ``reg_wdata`` and ``scan_in``.
+   * - ``cycles``
+     - Number of vector lines.
+   * - ``vectors``
+     - Start of the vector lines.
+
+A vector line holds the cycle number, one digit per input and one code per
+output. ``L`` expects a 0, ``H`` expects a 1 and ``X`` is not strobed. The
+done strobe, for example, reads::
+
+   5681 011001 LHL
+
+Every output is strobed in every cycle once the core reset has taken
+effect, so the pattern fixes the exact cycle of each change. That holds on a
+tester only if ``rst_n`` and ``mbist_en`` change at 0 ps as stated, so that
+their synchronizers take them at a fixed edge. ``cfg_clk`` runs at 5.33 ns
+in the pattern, three cycles high and three low, which does no harm because
+the register port is only reset there.
 
 Scan
 ====
 
-The block holds 10,053 scan flops in 16 chains of 628 or 629 flops, from
-``scan_in[n]`` to ``scan_out[n]`` on the south edge. Both domains share the
-chains. Chains 0 to 2 start in the ``cfg_clk`` domain and pass into ``clk``
-through one lockup latch each.
+The block holds its flops in 16 scan chains, from ``scan_in[n]`` to
+``scan_out[n]`` on the south edge. Both domains share the chains, and a
+chain that passes from one clock to the other does so through a lockup
+latch. The chain lengths lie within 5% of each other. The counts, lengths
+and lockups of the current build are under Measured figures.
 
-.. list-table::
+.. list-table:: Pins in shift
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 22 36 42
 
    * - Pin
      - Functional and MBIST use
      - Scan shift
    * - ``scan_en``
-     - low
-     - high, selects the scan inputs and opens the clock gates
+     - 0
+     - 1, selects the scan inputs of the flops and opens the clock gates
    * - ``test_mode``
-     - low
-     - high, takes both resets straight from their pins past the
-       synchronizers and opens the clock gates
+     - 0
+     - 1, takes both resets straight from their pins and opens the clock
+       gates
    * - ``clk``, ``cfg_clk``
      - their own clocks
-     - one 5.0 ns clock on both pins, in phase
+     - one 5.0 ns tester clock on both pins, in phase
+   * - ``rst_n``, ``cfg_rst_n``
+     - as needed
+     - 1
+   * - other inputs
+     - as needed
+     - 0
 
-One load takes about 3.1 us. The ASAP7 scan flop has only an inverted
-output, so the polarity of each chain depends on the flops and inverters
-along it. ``btbp_scan_chains.txt`` gives the length, the lockup count and
-the first and last flop of each chain, and the full order and polarity are
-traced from ``btbp.v``. The run record Scan shift of the netlist describes
-the trace and the shift test that passes through every chain.
+These are the conditions under which the shift test passed through every
+chain of the routed netlist (the run record Scan shift of the netlist). You
+must drive both clock pins from the same tester clock, because the shift
+mode times them as one clock, the lockup hops included. A load takes as many
+cycles as the longest chain has flops, about 3.1 us at 200 MHz.
+
+The ASAP7 scan flop has only an inverted output, and timing repair has put
+inverters on some scan paths. The polarity of each chain therefore depends
+on what lies along it, and the scan description gives it. Its first table
+has one line per chain with the scan input and output, the flop, lockup and
+inverter counts, the polarity at ``scan_out`` against the bit given at
+``scan_in``, and the runs of flops on each clock. The second lists each
+lockup latch with its chain, the flop that it follows and its clock. The
+third lists every flop in chain order with its clock, its polarity at SI,
+its cell and its instance name. Positions count the flops from 1 at
+``scan_in``.
 
 What the views leave out
 ========================
 
-The fakeram macros have a typical timing view only. The SS and FF models use
-that view with a derate of 10% in place of the 5% on cells and nets, so every
-figure that touches a macro is an estimate, and so are the power and the IR
-drop. The macros are black boxes in ``btbp.gds``, with only their pins
-drawn, and you must supply their layout or leave them black boxes in your
-DRC and LVS.
+The fakeram macros have a typical timing view only. The models use that
+view at every corner, with a derate of 10% in place of the 5% on cells and
+nets.
+Every figure that touches a macro is therefore an estimate, and so are the
+power and the IR drop. The macros are empty cells in ``btbp.gds``. You must
+supply their layout or keep them as black boxes in your DRC and LVS.
 
-The models describe the func mode, with ``scan_en`` and ``test_mode`` held
-at 0. You time the shift and mbist modes from the netlist, the SPEF and the
-constraints of those modes. The model writer leaves out path exceptions
-given with ``-to`` or ``-through``, which in this block are the bounds of
-the crossings between ``clk`` and ``cfg_clk``. Those paths lie inside the
-block and are closed there.
+The DRC deck checks a sample of the die in each run. In the passing
+sign-off it checked 132 of the die's 660 windows (the run record Second
+whole sign-off run: PASS), and most of the die has not been through DRC.
+ASAP7 has no LVS deck. The LVS traced the GDS's metal and vias to the
+cells' pins and extracted no device.
 
-Every corner uses the one SPEF of the flow, so the SS and FF models differ in
-cell delays only.
+The obstructions of the abstract overlap nearly every signal pin shape on
+its own layer. A trial route reached one pin on each edge without a
+violation, and the other pins were not tried (the run record Layout
+views).
+
+Every corner uses the one SPEF of the flow, and the SS, TT and FF models
+differ in cell delays only. A port delay given as a number earns no credit
+for clock reconvergence pessimism, so the standalone constraints can be a
+little more pessimistic at a port than the flow's own.
+
+The models describe the func mode, with ``scan_en`` and ``test_mode`` at 0.
+You time the shift and mbist modes from the netlist, the SPEF and the
+standalone constraints of those modes. The model writer leaves out path
+exceptions given with ``-to`` or ``-through``, which in this block are the
+bounds of the crossings between ``clk`` and ``cfg_clk``. Those paths lie
+inside the block and are closed there.
+
+The scan views cover shift only. No capture was simulated and no test
+patterns come with the block. The MBIST pattern's expected values come from
+the RTL, and its replay on the netlist runs without timing. The at-speed
+test therefore rests on the sign-off's mbist mode.
+
+Measured figures
+================
+
+Setup figures are at SS (0.63 V, 100 C) with 5% on-chip variation and
+27 ps of uncertainty, hold figures at FF with 8 ps, and power and IR drop
+at TT with the activity of the workload run. Each figure names the run
+record that holds it. The passing sign-off record covers the whole
+sign-off of the layout built at commit ``6f5e715`` and ``make signoff`` at
+commit ``7582bcb``, which gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Figure
+     - Value
+     - Run record
+   * - cells after synthesis
+     - 38,663, of which 10,053 registers
+     - RTL freeze, and the figures that the passing sign-off run of commit
+       ``6f5e715`` recorded
+   * - cells in the finished layout, without fill, decap and taps
+     - 52,618
+     - Second whole sign-off run: PASS
+   * - standard-cell area
+     - 8,051 um\ :sup:`2`
+     - Second whole sign-off run: PASS
+   * - hold buffers
+     - about 7,000 (5,000 at the clock tree, 2,000 after routing), mostly
+       on scan hops
+     - First placement and routing
+   * - setup slack, func and mbist
+     - +35.7 ps
+     - Second whole sign-off run: PASS
+   * - setup slack, shift
+     - +729.8 ps
+     - Second whole sign-off run: PASS
+   * - hold slack, all modes
+     - +6.1 ps
+     - Second whole sign-off run: PASS
+   * - clock latency at SS
+     - 353 ps
+     - Second whole sign-off run: PASS
+   * - clock skew
+     - 33 ps
+     - Second whole sign-off run: PASS
+   * - port skew
+     - 18 ps
+     - Second whole sign-off run: PASS
+   * - mean arrival of ``clk`` at the registers, SS and FF
+     - 346.9 ps, 217.1 ps
+     - Checks of the routed block
+   * - mean arrival of ``cfg_clk`` at the registers, SS and FF
+     - 104.4 ps, 57.9 ps
+     - Checks of the routed block
+   * - power
+     - 139.8 mW, of which the macros 118.5 mW (estimate)
+     - Second whole sign-off run: PASS
+   * - static IR drop
+     - 11.1 mV, 1.59% of the supply (estimate)
+     - Second whole sign-off run: PASS
+   * - scan flops and chains
+     - 10,053 in 16 chains of 628 or 629
+     - Layout views
+   * - lockup latches
+     - one in each of chains 0 to 2, after their first 14, 41 and 3 flops
+       on ``cfg_clk``
+     - Layout views
+   * - chains inverted at ``scan_out``
+     - 3, 6, 9, 12 and 15
+     - Layout views
+   * - MBIST cycles from the rise of ``mbist_en``
+     - 5,380 (limit 20,000)
+     - MBIST pattern of the views
+   * - MBIST pattern
+     - 5,705 cycles, done strobe in cycle 5,681, 17,106 strobes replayed
+       on the netlist without a mismatch
+     - MBIST pattern of the views
+
+The clock report takes the arrival at each clock pin midway between its
+early and late values. It ran on a routed build with the flow files of
+commit ``ab16b9b``, which is older than the layout that the passing
+sign-off judged.
