@@ -66,8 +66,9 @@ First review
      - high
      - ``SLOTS`` is 16 or 8 only. The estimates are restated as about
        55,000 cells at 16 and 49,000 at 8, and the outline follows the
-       measured area.
-     - the first synthesis record, ``runs/synthesis_slots.rst``
+       measured area. Synthesis later measured 38,663 cells at 16 slots,
+       which is the block's size.
+     - the run record First synthesis and the slot count
    * - 6
      - The kit's behavioural macro models OR each write into the stored
        word. The clear after reset then leaves unknowns, March C- fails all

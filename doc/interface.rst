@@ -17,8 +17,8 @@ Ports
 The budget is the largest external delay of the port (input delay for inputs,
 output delay for outputs). Budgets count from the mean clock arrival at the
 registers. The smallest input and output delay of each port is 0.
-The inputs other than ``clk`` and ``cfg_clk`` are driven by a
-``BUFx4_ASAP7_75t_R`` cell, and each output drives a load of 5 fF.
+Every input, the clock pins included, is driven by a ``BUFx4_ASAP7_75t_R``
+cell, and each output drives a load of 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -411,11 +411,14 @@ that failed.
 Scan pins
 ---------
 
-``scan_en``, ``test_mode`` and ``scan_in`` are unused in the RTL except that
-``test_mode`` = 1 takes both domain resets straight from their pins, past the
-synchronizers. ``scan_out`` is 0 in the RTL. The 16 chains are inserted and
-stitched by the flow, with lengths within 5% of each other. Hold
-``scan_en`` and ``test_mode`` low in functional and MBIST use.
+In the RTL, ``scan_en`` or ``test_mode`` at 1 drives the test enable of
+every clock gate, so that the gated clocks run in test. ``test_mode`` = 1
+also takes both domain resets straight from their pins, past the
+synchronizers. ``scan_in`` is unused in the RTL, and ``scan_out`` is 0
+there. The flow replaces the flops with scan flops, connects their scan
+enables to ``scan_en``, and stitches the 16 chains, with lengths within 5%
+of each other. Hold ``scan_en`` and ``test_mode`` low in functional and
+MBIST use.
 
 Encodings
 =========

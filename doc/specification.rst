@@ -106,12 +106,18 @@ core reset.
      -
      - 4,000
 
-The estimates add up to about 55,000 cells with 16 slots, against the
-customer's estimate of about 50,000, and to about 49,000 with 8. The
-parameter ``SLOTS`` takes only 16 or 8, so that each pass covers whole fetch
-blocks. The first synthesis counts the real figure, and ``SLOTS`` is set to
-whichever of the two comes nearer 50,000. With 8 slots a line takes two
+The estimates add up to about 55,000 cells with 16 slots and about 49,000
+with 8, against a planned size of about 50,000 cells. The parameter
+``SLOTS`` takes only 16 or 8, so that each pass covers whole fetch blocks.
+The first synthesis counted the real figure, and ``SLOTS`` was set to
+whichever of the two came nearer 50,000. With 8 slots a line takes two
 passes and the throughput target becomes 0.45 lines a cycle.
+
+The design synthesizes to 38,663 cells at 16 slots (the run record RTL
+freeze), and that measured count is its size. ``SLOTS`` is 16, which came
+nearer 50,000 in the first synthesis (the run record First synthesis and the
+slot count). The 50,000 cells stay the planned size in the block's limits,
+which synthesis may reach 1.5 times.
 
 Install path
 ------------
@@ -372,7 +378,7 @@ Clocks and resets
 
 The two clocks are asynchronous. In scan shift both clock pins run at
 5.0 ns in phase. Register groups that load rarely are clocked through the
-clock gate wrapper, which holds an ``ICGx1_ASAP7_75t_L`` cell with its test
+clock gate wrapper, which holds an ``ICGx1_ASAP7_75t_R`` cell with its test
 enable driven by ``scan_en`` or ``test_mode``.
 
 .. list-table:: Clock domain crossings
@@ -679,7 +685,7 @@ only where repair needs them, at most 35% of all cells.
 Power
 =====
 
-The macros draw 54 mW at the customer's estimates (16 x 3.0 mW and
+The macros draw 54 mW at the planned macro power figures (16 x 3.0 mW and
 4 x 1.5 mW). The grid is sized for about 100 mW in all, which leaves about
 46 mW for logic and clock. At 0.7 V this is about 143 mA, and the 3% limit
 allows 21 mV of static drop on each rail. The limit is checked at TT with
@@ -749,8 +755,8 @@ interface, section MBIST pins.
 Status of the figures
 =====================
 
-The figures in this document, other than the frozen outline, are
-estimates made before the RTL. Measured figures are kept in the run records
-under ``runs/``. The macro timing and power figures
-rest on a typical-only macro model and on the customer's power estimates,
+The figures in this document, other than the frozen outline and the
+measured size, are estimates made before the RTL. Measured figures are kept
+in the run records under ``runs/``. The macro timing and power figures
+rest on a typical-only macro model and on the planned macro power figures,
 and stay estimates after sign-off.

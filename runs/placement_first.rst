@@ -33,10 +33,12 @@ Routing
 
 The first routing ended with no router markers. Setup read -16.9 ps
 (-72.5 ps total) on global-route wires before repair, on the eight-to-one
-response mux (``read2_slot`` to ``lkp_rsp_payload``), which is the customer's
-one-cycle read path. After repair on the global routes and the detailed
-route, the filled and extracted layout met setup with +24 ps in the flow's
-own timing, and +34 ps in the sign-off (see ``signoff_first.rst``).
+response mux (``read2_slot`` to ``lkp_rsp_payload``), which lies in the
+one-cycle read of the L3 stage, the critical cycle of the specification
+(sections Lookup and L3 read cycle). After repair on the global routes and
+the detailed route, the filled and extracted layout met setup with +24 ps in
+the flow's own timing, and +34 ps in the sign-off (see the run record First
+whole sign-off run).
 
 Hold repair added about 5,000 buffers at the clock tree and 2,000 after
 routing, mostly on scan hops between flops. The chains are stitched before
