@@ -56,7 +56,7 @@ proc data_source {net} {
   return {logic {}}
 }
 
-# Remove tie cells and buffers that drive nothing
+# Remove tie cells, buffers and inverters that drive nothing
 # Port buffers, which are kept from repair, stay.
 proc remove_dangling {net} {
   if {[llength [$net getBTerms]]} {
@@ -71,7 +71,7 @@ proc remove_dangling {net} {
     return
   }
   set inst [$driver getInst]
-  if {[$inst isDoNotTouch] || ![regexp {^(TIE|BUF|HB)} [[$inst getMaster] getName]]} {
+  if {[$inst isDoNotTouch] || ![regexp {^(TIE|BUF|HB|INV)} [[$inst getMaster] getName]]} {
     return
   }
   set inputs {}

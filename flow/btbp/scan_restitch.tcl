@@ -15,23 +15,24 @@ proc leaf_arrival {pin} {
 }
 
 # Take the chains apart
-# The flops keep their functional nets. Latches, buffers left without a load
-# and the scan output hookups go. The port buffers stay.
+# The flops keep their functional nets. Buffers and inverters left without a
+# load, the latches and the scan output hookups go. The port buffers stay.
+proc remove_all_dangling {names} {
+  global block
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      remove_dangling $net
+    }
+  }
+}
+set count_before [llength [$block getInsts]]
 set old_nets {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
     set pin [$inst findITerm SI]
     lappend old_nets [[$pin getNet] getName]
     $pin disconnect
-  }
-}
-foreach inst [$block getInsts] {
-  if {[string match scan_lockup_* [$inst getName]]} {
-    lappend old_nets [[[$inst findITerm D] getNet] getName]
-    set latch_net [[$inst findITerm Q] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $latch_net
   }
 }
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -40,15 +41,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend old_nets [[[$buffer findITerm A] getNet] getName]
   [$buffer findITerm A] disconnect
 }
-set removed [llength [$block getInsts]]
-foreach name [lsort -unique $old_nets] {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    remove_dangling $net
+remove_all_dangling $old_nets
+set old_nets {}
+foreach inst [$block getInsts] {
+  if {[string match scan_lockup_* [$inst getName]]} {
+    set latch_net [[$inst findITerm Q] getNet]
+    if {[llength [$latch_net getITerms]] > 1} {
+      error "scan stitch: [$inst getName] still drives a load"
+    }
+    lappend old_nets [[[$inst findITerm D] getNet] getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $latch_net
   }
 }
-set removed [expr {$removed - [llength [$block getInsts]]}]
-puts "scan stitch: chains taken apart, $removed buffers left without a load removed"
+remove_all_dangling $old_nets
+set removed [expr {$count_before - [llength [$block getInsts]]}]
+puts "scan stitch: chains taken apart, $removed latches, buffers and inverters left without a load removed"
 
 # Group the flops by clock leaf
 # A leaf is the net at a flop's clock pin. Its arrival is read at the driver.
