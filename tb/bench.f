@@ -26,6 +26,6 @@ rtl/btbp_register_block.sv
 rtl/btbp.sv
 tb/macros/fakeram_256x128.v
 tb/macros/fakeram_256x64.v
-/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+${PLATFORM_DIR}/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 model/btbp_model.sv
 tb/btbp_tb.sv
