@@ -6,11 +6,11 @@ CHECK_SIM_RUN = SIM=$(SIM) THREADS=$(THREADS) sh tools/sim.sh
 VT_LIMIT ?= 35
 TOOL_NOISE := '^\[(INFO|WARNING) |^  |generated-by:'
 
-.PHONY: scan-shift check-vt clock-report four-state
+.PHONY: scan-shift check-vt clock-report four-state bank-bypass
 
 # Keep a failing stage's exit status through the log's pipe
-scan-shift check-vt clock-report four-state: SHELL := /bin/bash
-scan-shift check-vt clock-report four-state: .SHELLFLAGS := -o pipefail -c
+scan-shift check-vt clock-report four-state bank-bypass: SHELL := /bin/bash
+scan-shift check-vt clock-report four-state bank-bypass: .SHELLFLAGS := -o pipefail -c
 
 # Scan shift through every chain of the routed netlist
 scan-shift: $(BUILD)/final.odb
@@ -41,3 +41,27 @@ four-state:
 	$(CHECK_SIM_RUN) rtl $(BUILD)/four_state/files.f btbp_four_state_tb 2>&1 | tee $(LOGS)/four_state.log \
 	  && grep -qx "BENCH PASS" $(LOGS)/four_state.log \
 	  && echo "PASS: four-state run" || { echo "FAIL: four-state run, log in $(LOGS)/four_state.log"; exit 1; }
+
+# Bank bypass flag held to its pending flag over every bench run
+# The bench's runs are taken from design.json, and each runs with the watch
+# wrapper on top of the bench. The refill run must reach the flag.
+BYPASS_WORK := $(BUILD)/bank_bypass
+bank-bypass:
+	@mkdir -p $(BYPASS_WORK) $(LOGS)
+	{ cat tb/bench.f; echo tests/bank_bypass_tb.sv; } > $(BYPASS_WORK)/files.f
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BYPASS_WORK)/runs.txt
+	@test -s $(BYPASS_WORK)/runs.txt
+	@failed=0; runs=0; \
+	 while read -r arguments; do \
+	   runs=$$((runs + 1)); \
+	   log=$(BYPASS_WORK)/run_$$runs.log; \
+	   echo "bank bypass: run $$runs, $$arguments"; \
+	   $(CHECK_SIM_RUN) rtl $(BYPASS_WORK)/files.f btbp_bypass_check $$arguments +period_ns=0.8889 > $$log 2>&1; \
+	   status=$$?; \
+	   grep -h "^bypass check:" $$log; \
+	   if [ $$status -ne 0 ] || ! grep -qx "BENCH PASS" $$log || grep -q "BENCH FAIL" $$log; then \
+	     echo "bank bypass: run $$runs failed, log in $$log"; failed=$$((failed + 1)); \
+	   fi; \
+	 done < $(BYPASS_WORK)/runs.txt; \
+	 if [ $$failed -ne 0 ]; then echo "FAIL: bank bypass, $$failed of $$runs runs"; exit 1; fi; \
+	 echo "PASS: bank bypass, $$runs runs" | tee $(LOGS)/bank_bypass.log

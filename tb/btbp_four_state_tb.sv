@@ -118,8 +118,11 @@ module btbp_four_state_tb;
     end
   end
 
-  // Traffic on every port, driven at falling edges.
+  // Traffic on every port, driven at falling edges. L2 takes nothing until
+  // the clear has finished, so that only the reset can have cleared
+  // l2_req_valid.
   bit traffic = 0;
+  bit l2_hold = 1;
   always @(negedge clk) begin
     logic [31:0] roll;
     if (traffic) begin
@@ -137,7 +140,7 @@ module btbp_four_state_tb;
       lookups++;
       fetched_valid = roll[5];
       fetched_addr = {37'h00AB_CDEF ^ 37'(roll[7:6]), 5'(next_random())};
-      l2_req_ready = roll[24];
+      l2_req_ready = roll[24] && !l2_hold;
     end
   end
 
@@ -179,7 +182,7 @@ module btbp_four_state_tb;
     lkp_addr = '0;
     fetched_valid = 1'b0;
     fetched_addr = '0;
-    l2_req_ready = 1'b1;
+    l2_req_ready = 1'b0;
     reg_req = 1'b0;
     reg_wr = 1'b0;
     reg_addr = '0;
@@ -205,6 +208,12 @@ module btbp_four_state_tb;
       fail("fill_ready never rose after the clear");
     end
     $display("four_state: clear done at cycle %0d", cycle);
+
+    // check the L2 port after its reset alone, then let L2 take requests
+    if (l2_req_valid !== 1'b0) begin
+      fail($sformatf("l2_req_valid is %b after reset with l2_req_ready held low", l2_req_valid));
+    end
+    l2_hold = 0;
 
     // register accesses during traffic
     reg_access(1'b0, 12'h000, 32'h0);

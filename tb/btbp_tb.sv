@@ -155,6 +155,9 @@ module btbp_tb;
   longint watch_last;
   bit footprint_loose;
   int filler_count;
+  int held_busy_table;
+  int held_fresh_victim;
+  int held_replays;
 
   // register port state
   bit cfg_abort;
@@ -180,6 +183,8 @@ module btbp_tb;
   endtask
 
   task automatic finish_run();
+    $display("%s: region entries held back %0d times for a busy table, %0d for a fresh victim, %0d for queued replays",
+             test_name, held_busy_table, held_fresh_victim, held_replays);
     if (lookups_pending.size() > 0 && lookups_pending[0].must && lookups_pending[0].sample + 4 < cycle) begin
       fail("lookup left without a response");
     end
@@ -446,13 +451,16 @@ module btbp_tb;
       return 1'b1;
     end
     if (model.footprint.entries_since(edge_number - FETCH_GAP) > 1) begin
+      held_busy_table++;
       return 1'b0;
     end
     if (model.footprint.victim_allocated_since(edge_number - FETCH_GAP)) begin
+      held_fresh_victim++;
       return 1'b0;
     end
     if (replay_gate && model.footprint.would_hit(line) &&
         model.footprint.replays_outstanding(edge_number, REPLAY_SETTLE) > 2) begin
+      held_replays++;
       return 1'b0;
     end
     return 1'b1;
@@ -976,6 +984,9 @@ module btbp_tb;
     end
     wait_cycles(8);
     $display("%s: swept %0d blocks at cycle %0d", test_name, count, cycle);
+    if (count == 0) begin
+      fail("sweep found no filled block to look up");
+    end
   endtask
 
   task automatic clear_counters();
@@ -1317,20 +1328,34 @@ module btbp_tb;
     wait_cycles(12);
   endtask
 
-  // Drop tests over every bank, with the lookup gap at each offset.
+  // Drop tests over every bank, with the lookup gap at each offset. Every
+  // bank must write both entries, only the younger, and neither at least
+  // once. The younger entry arrives eight cycles later than the older one,
+  // so it is never dropped while the older one is written.
   task automatic drop_trials();
     int outcomes [4];
+    int totals [4];
     set_install_wait(16);
-    outcomes = '{0, 0, 0, 0};
+    totals = '{0, 0, 0, 0};
     for (int bank = 0; bank < 8; bank++) begin
+      outcomes = '{0, 0, 0, 0};
       for (int gap = 4; gap < 14; gap++) begin
         for (int resume = 2; resume < 12; resume += 3) begin
           drop_trial(bank, gap, resume, outcomes);
         end
       end
+      $display("%s: bank %0d drop tests wrote both %0d, the younger %0d, the older %0d, neither %0d", test_name, bank,
+               outcomes[3], outcomes[1], outcomes[2], outcomes[0]);
+      if (outcomes[3] == 0 || outcomes[1] == 0 || outcomes[0] == 0) begin
+        fail($sformatf("bank %0d drop tests missed an outcome: both %0d, the younger %0d, neither %0d", bank,
+                       outcomes[3], outcomes[1], outcomes[0]));
+      end
+      for (int k = 0; k < 4; k++) begin
+        totals[k] += outcomes[k];
+      end
     end
-    $display("%s: drop tests wrote both %0d, the younger %0d, the older %0d, neither %0d", test_name, outcomes[3],
-             outcomes[1], outcomes[2], outcomes[0]);
+    $display("%s: drop tests wrote both %0d, the younger %0d, the older %0d, neither %0d", test_name, totals[3],
+             totals[1], totals[2], totals[0]);
     set_install_wait(0);
   endtask
 
@@ -1673,8 +1698,10 @@ module btbp_tb;
   // touched, so the newcomer is the oldest while its table read is pending,
   // and a sixth enters in the next cycle. Its victim is the newcomer once the
   // read has returned, else the oldest of the rest. The last two touched
-  // must still be tracked.
+  // must still be tracked, and the newcomer too, since its read is still
+  // pending four cycles after it entered.
   task automatic victim_with_pending_read();
+    logic [31:0] value;
     logic [36:0] regions [4];
     logic [36:0] newcomer;
     logic [36:0] last;
@@ -1702,6 +1729,20 @@ module btbp_tb;
     reg_expect(12'h040 + 12'(4 * EVENT_REGION_ENTRIES), 32'd6, "region entries around a pending read");
     reg_expect(12'h040 + 12'(4 * EVENT_REGION_DROPS), 32'd0, "region drops around a pending read");
     reg_expect(12'h040 + 12'(4 * EVENT_TABLE_HITS), 32'd0, "table hits around a pending read");
+
+    // the newcomer is still tracked and the second region was taken over
+    fetched_script.push_back({newcomer, 5'd3});
+    wait_fetched();
+    wait_cycles(20);
+    reg_read(12'h040 + 12'(4 * EVENT_REGION_ENTRIES), value);
+    if (value != 32'd6) begin
+      fail("the newcomer lost its tracker, so the sixth region did not meet its pending read");
+    end
+    fetched_script.push_back({regions[1], 5'd3});
+    wait_fetched();
+    wait_cycles(20);
+    reg_expect(12'h040 + 12'(4 * EVENT_REGION_ENTRIES), 32'd7, "region entries after the victim beside a pending read");
+    $display("footprint: %0d region entries after the newcomer came back, 6 while its read was pending", value);
     footprint_loose = 0;
   endtask
 
@@ -1784,6 +1825,41 @@ module btbp_tb;
     progress("footprint L2 queue");
   endtask
 
+  // Four regions and a newcomer as above, now checked against the model.
+  // The bench holds the sixth region back until the newcomer's read is
+  // over, so the newcomer is the victim. It enters again later and its
+  // stored line is replayed.
+  task automatic victim_after_gap();
+    logic [36:0] regions [4];
+    logic [36:0] newcomer;
+    int held;
+    held = held_fresh_victim;
+    for (int t = 0; t < 4; t++) begin
+      regions[t] = {29'h0234_5670 + 29'(t), 8'h30 + 8'(t)};
+      fetched_script.push_back({regions[t], 5'd0});
+      wait_fetched();
+      wait_cycles(20);
+    end
+    newcomer = {29'h0234_5680, 8'h40};
+    fetched_script.push_back({newcomer, 5'd0});
+    for (int t = 1; t < 4; t++) begin
+      fetched_script.push_back({regions[t], 5'd1});
+    end
+    fetched_script.push_back({29'h0234_5681, 8'h41, 5'd0});
+    wait_fetched();
+    wait_cycles(20);
+    $display("footprint: sixth region held back %0d cycles behind a fresh victim", held_fresh_victim - held);
+    if (held_fresh_victim == held) begin
+      fail("the sixth region was not held back, so the victim was not allocated within FETCH_GAP cycles");
+    end
+
+    // the newcomer enters again and replays line 0
+    fetched_script.push_back({newcomer, 5'd7});
+    wait_fetched();
+    quiesce(40);
+    progress("footprint victim after the gap");
+  endtask
+
   // footprint: victim choice, filter neighbours, L2 queue depth
   task automatic run_footprint();
     power_on();
@@ -1798,6 +1874,7 @@ module btbp_tb;
     clear_counters();
     filter_neighbours();
     l2_queue_depth();
+    victim_after_gap();
     check_counters("footprint");
   endtask
 
@@ -1863,6 +1940,8 @@ module btbp_tb;
   task automatic run_core_reset();
     logic [31:0] value;
     bit done;
+    int earlier [2];
+    int later [2];
     make_code_space(6, 512);
     make_region_pool(2, 5);
     power_on();
@@ -1915,6 +1994,8 @@ module btbp_tb;
     end
 
     // register transfers across a core reset at several phases
+    earlier = '{0, 0};
+    later = '{0, 0};
     lookup_rate = 100;
     lookup_auto = 1;
     for (int phase = 0; phase < 68; phase++) begin
@@ -1953,16 +2034,27 @@ module btbp_tb;
           fail($sformatf("REPLAY_MIN after a write across core reset at phase %0d reads %h", phase, value));
         end
         $display("core_reset: write across reset, lead %0d cycles, REPLAY_MIN %0d", lead, value);
+        earlier[0] += (value == 32'h1);
+        later[0] += (value == 32'h2A);
       end
       else begin
         if (value != 32'h7 && (raised_in_reset || value != 32'h3)) begin
           fail($sformatf("CONTROL read across core reset at phase %0d returned %h", phase, value));
         end
         $display("core_reset: read across reset, lead %0d cycles, CONTROL %0d", lead, value);
+        earlier[1] += (value == 32'h3);
+        later[1] += (value == 32'h7);
       end
       set_replay_min(1);
       set_control(32'h7);
       set_install_wait(0);
+    end
+
+    // check that transfers were performed on both sides of a reset
+    $display("core_reset: writes across reset performed before it %0d, after it %0d; reads before %0d, after %0d",
+             earlier[0], later[0], earlier[1], later[1]);
+    if (earlier[0] == 0 || later[0] == 0 || earlier[1] == 0 || later[1] == 0) begin
+      fail("a transfer across core reset was never performed on one side of it");
     end
 
     // after the last reset, a clean stretch
@@ -1976,10 +2068,24 @@ module btbp_tb;
     test_mode_reset();
   endtask
 
+  // Assert cfg_rst_n at this falling edge and end the open transfer.
+  task automatic cfg_reset_low();
+    cfg_rst_n = 1'b0;
+    cfg_reset_assert = cfg_cycle + 1;
+    cfg_in_reset = 1;
+    cfg_abort = 1;
+  endtask
+
   // cfg_reset: cfg_rst_n alone while the core keeps working
+  // In the last two rounds the reset leads the request by two and three
+  // edges, so the port is already closed and the write is never performed.
   task automatic run_cfg_reset();
     logic [31:0] value;
     bit done;
+    int performed;
+    int lost;
+    performed = 0;
+    lost = 0;
     make_code_space(6, 512);
     make_region_pool(2, 5);
     power_on();
@@ -1987,21 +2093,30 @@ module btbp_tb;
     set_replay_min(2);
     clear_counters();
     full_traffic();
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 8; round++) begin
       fetched_auto = 0;
       wait_cycles(40);
-      fork
-        begin
-          reg_transfer(1'b1, 12'h00C, 32'h3, value, done);
-        end
-        begin
-          repeat (1 + round) @(negedge cfg_clk);
-          cfg_rst_n = 1'b0;
-          cfg_reset_assert = cfg_cycle + 1;
-          cfg_in_reset = 1;
-          cfg_abort = 1;
-        end
-      join
+      if (round < 6) begin
+        fork
+          begin
+            reg_transfer(1'b1, 12'h00C, 32'h3, value, done);
+          end
+          begin
+            repeat (1 + round) @(negedge cfg_clk);
+            cfg_reset_low();
+          end
+        join
+      end
+      else begin
+        @(negedge cfg_clk);
+        cfg_reset_low();
+        repeat (round - 4) @(negedge cfg_clk);
+        reg_wr = 1'b1;
+        reg_addr = 12'h00C;
+        reg_wdata = 32'h3;
+        reg_req = 1'b1;
+        repeat (2) @(negedge cfg_clk);
+      end
       reg_req = 1'b0;
       repeat (6) @(negedge cfg_clk);
       cfg_rst_n = 1'b1;
@@ -2020,10 +2135,16 @@ module btbp_tb;
       if (value != 32'h2 && value != 32'h3) begin
         fail($sformatf("REPLAY_MIN after an interrupted write reads %h", value));
       end
-      set_replay_min(value == 32'h3 ? 32'h2 : 32'h3);
+      performed += (value == 32'h3);
+      lost += (value == 32'h2);
+      set_replay_min(2);
       fetched_auto = 1;
       $display("cfg_reset: round %0d, interrupted write left REPLAY_MIN %0d", round, value);
       wait_cycles(300 + int'(test_below(300)));
+    end
+    $display("cfg_reset: %0d interrupted writes performed, %0d not performed", performed, lost);
+    if (performed == 0 || lost == 0) begin
+      fail("interrupted writes were all performed or all lost");
     end
     progress("cfg_reset");
     fetched_auto = 0;
@@ -2476,6 +2597,9 @@ module btbp_tb;
     replay_gate = 1;
     footprint_loose = 0;
     filler_count = 0;
+    held_busy_table = 0;
+    held_fresh_victim = 0;
+    held_replays = 0;
     watch_region = '1;
     watch_count = 0;
     watch_first = 0;
