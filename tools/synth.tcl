@@ -16,7 +16,10 @@ file mkdir $out
 set_thread_count $setting(threads)
 
 # Read the SS libraries in three thresholds, the macros last
-set platform /opt/orfs/flow/platforms/asap7
+if {![info exists ::env(PLATFORM_DIR)]} {
+  error "synthesis: PLATFORM_DIR is not set; run it through make"
+}
+set platform $::env(PLATFORM_DIR)
 foreach vt {LVT RVT SLVT} {
   foreach group {INVBUF_${vt}_SS_nldm_220122.lib.gz AO_${vt}_SS_nldm_211120.lib.gz OA_${vt}_SS_nldm_211120.lib.gz
                  SIMPLE_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib} {
