@@ -6,11 +6,11 @@ CHECK_SIM_RUN = SIM=$(SIM) THREADS=$(THREADS) sh tools/sim.sh
 VT_LIMIT ?= 35
 TOOL_NOISE := '^\[(INFO|WARNING) |^  |generated-by:'
 
-.PHONY: scan-shift check-vt clock-report four-state bank-bypass
+.PHONY: scan-shift check-vt clock-report four-state bank-bypass lockup-report
 
 # Keep a failing stage's exit status through the log's pipe
-scan-shift check-vt clock-report four-state bank-bypass: SHELL := /bin/bash
-scan-shift check-vt clock-report four-state bank-bypass: .SHELLFLAGS := -o pipefail -c
+scan-shift check-vt clock-report four-state bank-bypass lockup-report: SHELL := /bin/bash
+scan-shift check-vt clock-report four-state bank-bypass lockup-report: .SHELLFLAGS := -o pipefail -c
 
 # Scan shift through every chain of the routed netlist
 scan-shift: $(BUILD)/final.odb
@@ -65,3 +65,10 @@ bank-bypass:
 	 done < $(BYPASS_WORK)/runs.txt; \
 	 if [ $$failed -ne 0 ]; then echo "FAIL: bank bypass, $$failed of $$runs runs"; exit 1; fi; \
 	 echo "PASS: bank bypass, $$runs runs" | tee $(LOGS)/bank_bypass.log
+
+# Slack of the hops through the lockup latches in shift mode, at SS and FF
+lockup-report: $(BUILD)/final.odb
+	@mkdir -p $(LOGS)
+	for corner in slow fast; do \
+	  LOCKUP_CORNER=$$corner $(PNR_RUN) scripts/lockup_report.tcl 2>&1 | grep -v -E $(TOOL_NOISE) || exit 1; \
+	done | tee $(LOGS)/lockup_report.log
