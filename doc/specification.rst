@@ -611,13 +611,22 @@ L3 read cycle
 Macro inputs and hold
 ---------------------
 
-The macros require 50 ps of hold on their inputs at every corner. The clock
-tree clocks the macros about 50 ps (at FF) ahead of their bank input
-registers. The data then meets hold with the clock-to-output time of the
-registers alone, and no delay cells are needed on the 2,208 input bits. The
-input path (register, collar mux and up to 84 um of channel wire) gives up
-those 50 ps and the macro's 50 ps setup and still has about 720 ps, and the
-L3 cycle gains the same skew as further margin.
+The macros require 50 ps of hold on their inputs at every corner. Each macro
+has a clock buffer of its own, fed from the clock tree ahead of its bank
+input registers. On the extracted layout at FF the macro clock leads the
+mean arrival of its input registers by 70 to 110 ps, and the earliest of
+them by at least 50 ps. The data then meets hold with the clock-to-output
+time of the registers alone, and no delay cells are needed on the 2,208
+input bits. The input path (register, collar mux and up to 84 um of channel
+wire) gives up the lead and the macro's 50 ps setup and still has about
+120 ps of slack at SS, and the read path out of the macro gains the same
+lead.
+
+The clock tree stage picks each macro's tap on estimated wires, where it
+aims at a lead of 50 ps. Extraction adds about 40 ps to the registers' side
+and little to the macros' own short branch, which gives the range above.
+The clock report of the routed block measures the lead and holds it to that
+range.
 
 Ports
 -----

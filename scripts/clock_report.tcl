@@ -14,7 +14,9 @@ set layout [setting CLOCK_REPORT_DEF $build_dir/final.def]
 set parasitics [setting CLOCK_REPORT_SPEF $build_dir/final.spef]
 set port_share [setting CLOCK_PORT_SHARE 5]
 set port_floor [setting CLOCK_PORT_FLOOR 30]
-set lead_floor [setting CLOCK_LEAD_MIN 0]
+set lead_floor [setting CLOCK_LEAD_MIN 70]
+set lead_ceiling [setting CLOCK_LEAD_MAX 110]
+set least_floor [setting CLOCK_LEAD_LEAST 50]
 set port_patterns [setting CLOCK_PORTS {fill_* lkp_* fetched_* l2_* reg_*}]
 set corners {slow fast}
 
@@ -124,8 +126,8 @@ foreach row $rows {
 
 # Measure the macros' lead over their input registers at FF
 # The lead is the mean arrival of the registers that feed a macro's inputs
-# less the macro's arrival. The earliest register sets the hold margin, so
-# that register's lead is the one held to the bound.
+# less the macro's arrival, and the specification bounds it. The earliest
+# register sets the hold margin, so its lead must cover the macro's 50 ps hold.
 puts ""
 puts "Macro clock lead over the input registers at the fast corner (ps)"
 puts [format "%-50s %5s %7s %7s %7s %7s" macro regs regmean macro lead least]
@@ -153,10 +155,42 @@ foreach name [dict keys $macro_pins] {
     set lead [expr {$mean - $macro_time}]
     set least [expr {$low - $macro_time}]
     puts [format "%-50s %5d %7.1f %7.1f %7.1f %7.1f" $macro [llength $times] $mean $macro_time $lead $least]
-    if {$least < $lead_floor} {
-      lappend failures "$macro: leads its earliest input register by [format %.1f $least] ps, below $lead_floor ps"
+    if {$lead < $lead_floor || $lead > $lead_ceiling} {
+      lappend failures "$macro: leads its input registers by [format %.1f $lead] ps, outside $lead_floor to $lead_ceiling ps"
+    }
+    if {$least < $least_floor} {
+      lappend failures "$macro: leads its earliest input register by [format %.1f $least] ps, below $least_floor ps"
     }
   }
+}
+
+# Report the slack of the macro paths that the lead moves
+# The lead takes time from the paths into the macros and gives it to the
+# read paths out of them, so both are shown at each corner.
+set macro_cells [get_cells -filter "ref_name =~ fakeram_*"]
+set macro_inputs [get_pins -of_objects $macro_cells -filter "direction == input"]
+set macro_outputs [get_pins -of_objects $macro_cells -filter "direction == output"]
+puts ""
+puts "Worst slack of the macro paths (ps)"
+puts [format "%-28s %8s %8s" paths "SS setup" "FF hold"]
+foreach {label from to} [list "registers to macro inputs" {} $macro_inputs "macro read to registers" $macro_outputs {}] {
+  set slacks {}
+  foreach {corner delay} {slow max fast min} {
+    set arguments [list -path_delay $delay -scene $corner]
+    if {[llength $from]} {
+      lappend arguments -through $from
+    } else {
+      lappend arguments -to $to
+    }
+    set paths [find_timing_paths {*}$arguments]
+    if {![llength $paths]} {
+      lappend failures "$label: no timed path found at $corner"
+      lappend slacks -
+      continue
+    }
+    lappend slacks [format %.1f [get_property [lindex $paths 0] slack]]
+  }
+  puts [format "%-28s %8s %8s" $label {*}$slacks]
 }
 
 # Give the verdict
@@ -168,5 +202,5 @@ if {[llength $failures]} {
   puts "FAIL: clock report, [llength $failures] bounds missed"
   exit 1
 }
-puts "PASS: clock report, port registers within ${port_share}% of the period or ${port_floor} ps of the mean, macros lead by at least $lead_floor ps"
+puts "PASS: clock report, port registers within ${port_share}% of the period or ${port_floor} ps of the mean, macros lead their input registers by $lead_floor to $lead_ceiling ps and their earliest by at least $least_floor ps"
 exit 0
