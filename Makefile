@@ -182,7 +182,7 @@ ci: ci-bench ci-flow equiv early check-floorplan
 # from the finished block.
 VIEWS := $(BUILD)/views
 
--include scripts/views_layout.mk scripts/views_timing.mk scripts/views_mbist.mk
+include scripts/views_layout.mk scripts/views_timing.mk scripts/views_mbist.mk
 
 .PHONY: views
 views: views-layout views-timing views-mbist
