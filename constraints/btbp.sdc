@@ -106,12 +106,15 @@ set_output_delay {*}$core_outside -min 0 $scan_outputs
 # there they are related clocks and every path between them, the lockup hops
 # included, is timed for setup and hold with its clock latencies.
 # Their functional crossings end on the flops' D inputs, which no flop
-# captures while scan_en is 1, so those alone are cut in shift mode.
+# captures while scan_en is 1, so those alone keep the asynchronous treatment
+# in shift mode, with a 4000 ps bound below the shift period and no hold check.
 if {$btbp_mode eq "shift"} {
   set core_data [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]
   set cfg_data [get_pins -of_objects [all_registers -clock cfg_clk -edge_triggered] -filter "lib_pin_name == D"]
-  set_false_path -from [get_clocks cfg_clk] -to $core_data
-  set_false_path -from [get_clocks clk] -to $cfg_data
+  set_max_delay 4000 -ignore_clock_latency -from [get_clocks cfg_clk] -to $core_data
+  set_false_path -hold -from [get_clocks cfg_clk] -to $core_data
+  set_max_delay 4000 -ignore_clock_latency -from [get_clocks clk] -to $cfg_data
+  set_false_path -hold -from [get_clocks clk] -to $cfg_data
 } else {
   set_max_delay 1600 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
   set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
