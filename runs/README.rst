@@ -82,3 +82,35 @@ The RTL is frozen at commit ``35ede65`` (``rtl_freeze.rst``).
      - 0 counted markers
      - 8,051, 55.7% utilization
      - ``signoff_pass.rst``
+   * - 7, first layout with the chains stitched by clock leaf, whole
+       sign-off FAIL (structure: an undriven inverter; constrained: shift
+       crossings without a bound)
+     - ``179c9b6``
+     - GDS, whole sign-off
+     - +38.0
+     - 0
+     - +3.0
+     - 0
+     - 0 counted markers
+     - 7,753, 4,725 hold buffers
+     - ``scan_restitch.rst``, ``shift_constraints.rst``
+   * - 8, shift crossings bounded, timing checks only, PASS
+     - ``9eeadcf``
+     - timing on the layout of ``92f753c``
+     - +22.8
+     - 0
+     - +5.8
+     - n/a
+     - n/a
+     - n/a
+     - ``shift_constraints.rst``
+   * - 9, whole sign-off recorded, PASS
+     - ``9eeadcf``
+     - GDS, whole sign-off
+     - +22.8
+     - 0
+     - +5.8
+     - 0
+     - 0 counted markers
+     - 7,762, 55.2% utilization, 4,790 hold buffers
+     - ``scan_restitch.rst``, ``macro_lead.rst``
