@@ -146,7 +146,7 @@ include scripts/checks.mk
 # check run to their end, even after a failure, and the target fails if any
 # of them failed.
 SIGNOFF_RUN ?= signoff run -j $(THREADS)
-SIGNOFF_CHECKS := check-floorplan scan-shift check-vt clock-report four-state bank-bypass
+SIGNOFF_CHECKS := check-floorplan scan-shift check-vt clock-report four-state bank-bypass lockup-report
 
 signoff:
 	$(MAKE) finish
