@@ -472,8 +472,8 @@ power and the IR drop. The macros are empty cells in ``btbp.gds``. You must
 supply their layout or keep them as black boxes in your DRC and LVS.
 
 The DRC deck checks a sample of the die in each run. In the passing
-sign-off it checked 132 of the die's 660 windows (the run record Second
-whole sign-off run: PASS), and most of the die has not been through DRC.
+sign-off it checked 132 of the die's 660 windows (run 9 of the run
+table), and most of the die has not been through DRC.
 ASAP7 has no LVS deck. The LVS traced the GDS's metal and vias to the
 cells' pins and extracted no device.
 
@@ -484,8 +484,15 @@ views).
 
 Every corner uses the one SPEF of the flow, and the SS, TT and FF models
 differ in cell delays only. A port delay given as a number earns no credit
-for clock reconvergence pessimism, so the standalone constraints can be a
-little more pessimistic at a port than the flow's own.
+for clock reconvergence pessimism, so the standalone constraints read up to
+34.4 ps less slack at an output than the flow's own (the run record Timing
+views). They are pessimistic, not wrong.
+
+The model lumps each input's wire into one pin capacitance. Against flat
+timing it reads setup up to 19.7 ps worse and hold up to 15.7 ps better on
+the ``fetched_*`` inputs (the run record Timing views). Leave that much hold
+margin on those inputs at the top, or time them flat with the netlist and
+the SPEF.
 
 The models describe the func mode, with ``scan_en`` and ``test_mode`` at 0.
 You time the shift and mbist modes from the netlist, the SPEF and the
@@ -504,10 +511,11 @@ Measured figures
 
 Setup figures are at SS (0.63 V, 100 C) with 5% on-chip variation and
 27 ps of uncertainty, hold figures at FF with 8 ps, and power and IR drop
-at TT with the activity of the workload run. Each figure names the run
-record that holds it. The passing sign-off record covers the whole
-sign-off of the layout built at commit ``6f5e715`` and ``make signoff`` at
-commit ``7582bcb``, which gave the same figures.
+at TT with the activity of the workload run. Unless a row says otherwise,
+the figures come from the whole sign-off recorded at commit ``9eeadcf`` on
+the layout of the flow of commit ``92f753c`` (run 9 of the run table, with
+the run records Scan chains stitched by clock leaf and Macro clock lead).
+The flow and constraints of the release commit give the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -518,67 +526,69 @@ commit ``7582bcb``, which gave the same figures.
      - Run record
    * - cells after synthesis
      - 38,663, of which 10,053 registers
-     - RTL freeze, and the figures that the passing sign-off run of commit
-       ``6f5e715`` recorded
-   * - cells in the finished layout, without fill, decap and taps
-     - 52,618
-     - Second whole sign-off run: PASS
+     - RTL freeze, and run 9
+   * - cells placed in the finished layout (sign-off count)
+     - 49,305
+     - run 9
    * - standard-cell area
-     - 8,051 um\ :sup:`2`
-     - Second whole sign-off run: PASS
+     - 7,762 um\ :sup:`2`
+     - run 9
    * - hold buffers
-     - about 7,000 (5,000 at the clock tree, 2,000 after routing), mostly
-       on scan hops
-     - First placement and routing
+     - 4,790, of which 221 on scan hops and most of the rest on input
+       ports
+     - Scan chains stitched by clock leaf
    * - setup slack, func and mbist
-     - +35.7 ps
-     - Second whole sign-off run: PASS
+     - +22.8 ps
+     - run 9
    * - setup slack, shift
-     - +729.8 ps
-     - Second whole sign-off run: PASS
+     - +730.6 ps
+     - run 9
    * - hold slack, all modes
-     - +6.1 ps
-     - Second whole sign-off run: PASS
+     - +5.8 ps
+     - run 9
    * - clock latency at SS
-     - 353 ps
-     - Second whole sign-off run: PASS
+     - 349 ps
+     - run 9
    * - clock skew
-     - 33 ps
-     - Second whole sign-off run: PASS
+     - 31 ps
+     - run 9
    * - port skew
-     - 18 ps
-     - Second whole sign-off run: PASS
-   * - mean arrival of ``clk`` at the registers, SS and FF
-     - 346.9 ps, 217.1 ps
-     - Checks of the routed block
-   * - mean arrival of ``cfg_clk`` at the registers, SS and FF
-     - 104.4 ps, 57.9 ps
-     - Checks of the routed block
+     - 15 ps
+     - run 9
+   * - mean arrival of ``clk`` at the registers, SS, TT and FF
+     - 348.7 ps, 264.9 ps, 219.0 ps
+     - run 9
+   * - mean arrival of ``cfg_clk`` at the registers, SS, TT and FF
+     - 105.2 ps, 74.7 ps, 58.2 ps
+     - run 9
+   * - macro clock lead over the mean of the input registers, FF
+     - 79.7 to 102.0 ps
+     - Macro clock lead
    * - power
-     - 139.8 mW, of which the macros 118.5 mW (estimate)
-     - Second whole sign-off run: PASS
+     - 139.6 mW, of which the macros 118.5 mW (estimate)
+     - run 9
    * - static IR drop
-     - 11.1 mV, 1.59% of the supply (estimate)
-     - Second whole sign-off run: PASS
+     - 10.8 mV, 1.54% of the supply on VDD, 0.93% on VSS (estimate)
+     - run 9
    * - scan flops and chains
      - 10,053 in 16 chains of 628 or 629
-     - Layout views
+     - Layout views, on the layout of run 9
    * - lockup latches
-     - one in each of chains 0 to 2, after their first 14, 41 and 3 flops
-       on ``cfg_clk``
-     - Layout views
+     - one, in chain 7, after its first 58 flops on ``cfg_clk``
+     - Layout views, on the layout of run 9
    * - chains inverted at ``scan_out``
-     - 3, 6, 9, 12 and 15
-     - Layout views
+     - 0, 1, 8, 11 and 14
+     - Layout views, on the layout of run 9
+   * - lockup hops in shift, worst hold at FF
+     - +22.7 ps into the latch, +2,344.9 ps out of it
+     - Shift-mode clock crossings
    * - MBIST cycles from the rise of ``mbist_en``
      - 5,380 (limit 20,000)
-     - MBIST pattern of the views
+     - run 9, MBIST pattern of the views
    * - MBIST pattern
      - 5,705 cycles, done strobe in cycle 5,681, 17,106 strobes replayed
        on the netlist without a mismatch
      - MBIST pattern of the views
 
-The clock report takes the arrival at each clock pin midway between its
-early and late values. It ran on a routed build with the flow files of
-commit ``ab16b9b``, which is older than the layout that the passing
-sign-off judged.
+The clock arrivals are the sign-off's, each midway between its early and
+late value.

@@ -618,8 +618,8 @@ mean arrival of its input registers by 70 to 110 ps, and the earliest of
 them by at least 50 ps. The data then meets hold with the clock-to-output
 time of the registers alone, and no delay cells are needed on the 2,208
 input bits. The input path (register, collar mux and up to 84 um of channel
-wire) gives up the lead and the macro's 50 ps setup and still has about
-120 ps of slack at SS, and the read path out of the macro gains the same
+wire) gives up the lead and the macro's 50 ps setup and still has more than
+100 ps of slack at SS, and the read path out of the macro gains the same
 lead.
 
 The clock tree stage picks each macro's tap on estimated wires, where it

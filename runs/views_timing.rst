@@ -298,6 +298,11 @@ checked only for their order against SS. The model's ports bound by a
 not judged, and the shift and mbist modes have no model. The standalone
 files are checked in the router's timer alone. Another timer may read the
 Tcl in them (``dict``, ``lassign``, ``expr``) differently, and the shift
-file names every D pin that its false paths end on, 758 kB of them. The
+file names every D pin that its crossing bounds end on, 758 kB of them. The
 layout of this run predates the scan restitch of commit ``179c9b6``, so the
 figures change with the next build.
+
+On the layout of commit ``d48ed75`` (flow unchanged since ``92f753c``), with
+the constraints of that commit, ``make views`` passed all three parts. The
+standalone constraints gave up at most 34.4 ps of reconvergence credit, and
+the model check compared 1,794 port figures within 0.82 ps.
