@@ -18,8 +18,17 @@ mode, so that they are related clocks there and each hop gets its setup and
 hold check with the real latencies. One exception stays in that mode. The
 functional crossings end on the flops' D inputs, and every flop is a scan
 flop whose D input is not captured while ``scan_en`` is 1, so the paths from
-one clock to the D inputs of the other clock's flops are cut. The SI inputs,
-the lockup latches and the scan ports stay timed. The bounds on the static
+one clock to the D inputs of the other clock's flops were cut. The whole
+sign-off on the first re-stitched layout (run 7 of the run table) then
+failed its constrained check, which wants every crossing bounded::
+
+   fail crossings/shift: clk to cfg_clk: no bound on the paths to u_registers.u_reg_port.reg_rdata[0]$_DFFE_PP_/D, ... and 31 more; cfg_clk to clk: no bound on the paths to u_registers.u_registers.control[0]$_SDFFE_PP1P_/D, ... and 433 more
+
+Commit ``9eeadcf`` gives those D-input paths a 4000 ps bound without
+latency and without a hold check, below the 5000 ps shift period, in place
+of the cut. The SI inputs, the lockup latches and the scan ports stay fully
+timed. The constrained, exceptions, slack and sdc checks then passed in all
+three modes (run 8), and so did the whole sign-off (run 9). The bounds on the static
 pins (``rst_n``, ``cfg_rst_n``, ``mbist_en``) are port bounds, not crossings,
 and are unchanged. The functional and MBIST modes keep their crossing bounds.
 
@@ -44,8 +53,8 @@ The chains stitched by clock leaf (the run record Scan chains stitched by
 clock leaf) cross the domains once, in chain 7, through ``scan_lockup_7``.
 ``make lockup-report`` times each hop in and out of every lockup latch, and
 the worst hop between the domains each way, with the shift constraints at
-SS and at FF, one corner a session. On the layout of commit ``d48ed75``
-(flow unchanged since ``92f753c``) it gave, in ps:
+SS and at FF, one corner a session. On the layout of the flow of commit
+``92f753c`` with the constraints of commit ``9eeadcf`` it gave, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -66,11 +75,18 @@ SS and at FF, one corner a session. On the layout of commit ``d48ed75``
      - 2,286.2
      - 2,556.8
      - 2,344.9
-   * - worst ``clk`` to ``cfg_clk`` (``scan_in[7]`` to the first flop)
-     - 2,134.1
+   * - worst ``clk`` to ``cfg_clk``: setup on ``u_sync_done.first`` against
+       its 4000 ps bound, hold from ``scan_in[7]`` to the first flop
+     - 3,843.5
      - 226.1
-     - 2,263.6
+     - 3,924.6
      - 142.1
+   * - worst ``cfg_clk`` to ``clk``: setup on a read data register against
+       its 4000 ps bound, hold out of ``scan_lockup_7``
+     - 3,074.7
+     - 2,286.2
+     - 3,555.0
+     - 2,344.9
 
 The latch is transparent while its clock is low, so the hop out of it has
 half a period of hold. The report fails when it finds no latch or a hop with
@@ -80,3 +96,9 @@ What was not checked
 ====================
 
 The report covers SS and FF. TT is judged only by the sign-off's timing check.
+
+On the floorplan database, which holds no chain and no lockup latch, with an
+empty parasitics file, the report stopped with the timer's error on that
+file and exit status 1. A database without latches but with valid
+parasitics was not tried, so the report's own ``FAIL: lockup report, no
+lockup latch found`` was not seen.

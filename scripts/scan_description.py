@@ -6,20 +6,16 @@ import re
 import sys
 from pathlib import Path
 
-INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
-PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^(){},\s]+)\s*\)")
-ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[^\s=]+)\s*=\s*(\\\S+\s|[^\s;]+)\s*;", re.M)
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from scan_shift import ASSIGN, INSTANCE, PIN, plain  # noqa: E402
+
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+\s|\w+)\s*;", re.M)
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 
 
 def say(text):
     print(f"scan description: {text}", flush=True)
-
-
-def plain(name):
-    name = name.strip()
-    return name[1:] if name.startswith("\\") else name
 
 
 # Classify a cell by its role in a chain or a clock path
