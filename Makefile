@@ -96,7 +96,10 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(BUILD)/final.gds: $(BUILD)/final.odb scripts/def2gds.py
+$(BUILD)/gds.key: $(BUILD)/final.odb FORCE
+	$(call stage_key,$(BUILD)/final.def scripts/def2gds.py $(GDS_LEFS) $(GDS_CELLS))
+
+$(BUILD)/final.gds: $(BUILD)/gds.key
 	$(call run_stage,gds,klayout -zz -r scripts/def2gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd black_boxes='fakeram_.*' \
 	  -rd def=$(BUILD)/final.def -rd gds=$@ -rd top=$(DESIGN))
