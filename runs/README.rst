@@ -114,3 +114,14 @@ The RTL is frozen at commit ``35ede65`` (``rtl_freeze.rst``).
      - 0 counted markers
      - 7,762, 55.2% utilization, 4,790 hold buffers
      - ``scan_restitch.rst``, ``macro_lead.rst``
+   * - 10, release 1.0 from a fresh clone: ``make signoff``, ``--release``
+       and ``make views``, all PASS
+     - ``26eb5ec``
+     - GDS, whole sign-off twice, own checks, views
+     - +22.8
+     - 0
+     - +5.8
+     - 0
+     - 0 counted markers
+     - 7,762, 55.2% utilization, 4,790 hold buffers
+     - ``release_1_0.rst``
