@@ -10,8 +10,10 @@ SYNTH_CLOCK_GATING := 1
 SYNTH_RUN = EDA_NO_STAMP=1 $(SYNTH) $(SYNTH_SCRIPT) threads=$(THREADS) clock_gating=$(SYNTH_CLOCK_GATING)
 
 # Place and route
+# The clock stage builds its requested skew through the hook.
 PNR := laypnr
-PNR_RUN = EDA_NO_STAMP=1 $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+CLOCK_SKEW_HOOK := tools/clock_skew.tcl
+PNR_RUN = EDA_NO_STAMP=1 CLOCK_SKEW_HOOK=$(CLOCK_SKEW_HOOK) $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 
 # Equivalence, through tools/equiv.sh
 EQUIV := eqcheck
