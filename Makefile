@@ -65,7 +65,7 @@ place: $(BUILD)/place.odb
 
 # Clock tree
 $(BUILD)/cts.key: $(BUILD)/place.odb FORCE
-	$(call stage_key,$(BUILD)/place.def $(FLOW_COMMON) flow/btbp/clock.tcl flow/btbp/scan_procs.tcl flow/btbp/scan_restitch.tcl)
+	$(call stage_key,$(BUILD)/place.def $(FLOW_COMMON) flow/btbp/clock.tcl flow/btbp/scan_procs.tcl flow/btbp/scan_restitch.tcl $(CLOCK_SKEW_HOOK))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.key
 	$(call run_stage,cts,$(PNR_RUN) flow/btbp/clock.tcl)

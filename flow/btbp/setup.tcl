@@ -75,11 +75,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFASRHQN* DHL*
 # Clock tree
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
-# The lead is aimed at on estimated wires. Extraction adds about 40 ps on
-# the registers' side, which gives the specification's 70 to 110 ps.
-set macro_clock_lead 50
-set macro_clock_buffer BUFx8_ASAP7_75t_L
-set macro_buffer_delay 20
+# Macro clock pins are asked to arrive 160 ps ahead of the tree at SS, which
+# gives the specification's lead of 70 to 110 ps at FF.
+set macro_clock_latency 160
 
 # Routing and finishing
 # Each threshold's rows need its own fill, so every flavour is listed.
