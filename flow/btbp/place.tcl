@@ -5,26 +5,93 @@ source flow/lib/stage.tcl
 source flow/lib/checks.tcl
 load_stage floorplan
 set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# Buffer the ports
+# Find the buffer that a port alone connects to
+proc port_buffer {port} {
+  set net [$port getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    return ""
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return $inst
+}
+
+# Hold a port buffer at its pin and keep the net between them
+# The timing models lump the wire between a pin and its first cell into the
+# pin capacitance, which slows the driver outside on a long wire. The buffer
+# stays fixed until legalization, because global placement draws it toward
+# its loads, and the marked net keeps the repairs from taking the buffer out
+# or putting hold buffers ahead of it.
+proc hold_at_pin {port buffer} {
+  global dbu
+  set core [[ord::get_db_block] getCoreArea]
+  set master [$buffer getMaster]
+  lassign [$port getFirstPinLocation] found px py
+  set x [expr {min(max($px - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($py - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  place_inst -name [$buffer getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -status FIRM
+  [$port getNet] setDoNotTouch 1
+}
+
+# Buffer the ports and hold the buffers at their pins
+# Only the buffers that buffer_ports adds are taken here, because the scan
+# stitch rebuilds the nets of the scan outputs after placement.
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
 buffer_ports
+set port_buffers {}
+foreach port [$block getBTerms] {
+  set buffer [port_buffer $port]
+  if {$buffer ne "" && ![dict exists $existing [$buffer getName]]} {
+    hold_at_pin $port $buffer
+    lappend port_buffers $buffer
+  }
+}
+puts "place: [llength $port_buffers] port buffers held at their pins"
 
 # Place globally
 global_placement -timing_driven -density $place_density
 save_stage global
 
-# Stitch the scan chains by location
+# Stitch the scan chains by location and hold their port buffers too
 source flow/btbp/scan_stitch.tcl
+foreach port [$block getBTerms] {
+  set buffer [port_buffer $port]
+  if {$buffer ne "" && $buffer ni $port_buffers} {
+    hold_at_pin $port $buffer
+    lappend port_buffers $buffer
+  }
+}
+puts "place: [llength $port_buffers] port buffers held at their pins after the scan stitch"
 
 # Check constraints, macros and supplies
 global_connect
 check_stage global
 
-# Repair slew, load, fanout and setup, then legalize
+# Repair slew, load, fanout and setup
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# Legalize, then fix the port buffers where they stand
+# Annealing and the later repairs would draw them toward their loads again.
+# A buffer that grew in place could overlap a fixed neighbour, so their sizes
+# are kept from here on too.
+foreach buffer $port_buffers {
+  $buffer setPlacementStatus PLACED
+}
 detailed_placement
+foreach buffer $port_buffers {
+  $buffer setPlacementStatus FIRM
+  $buffer setDoNotTouch 1
+}
 improve_placement
 global_connect
 check_placement -verbose
