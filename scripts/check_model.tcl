@@ -7,8 +7,10 @@ set tolerance 2.0
 
 # Write each port's figures
 # For an input, the latest and earliest arrivals that still meet setup and
-# hold, counted from the clock edge at the block's clock pin. For an output,
-# the latest and earliest arrivals at the pin, so its clock-to-output times.
+# hold, counted from the clock edge at the block's clock pin. With a driving
+# cell the timer gives a port the arrival at the cell's input, so the cell's
+# delay into the pin's load counts in these figures. For an output, the
+# latest and earliest arrivals at the pin, so its clock-to-output times.
 # Each side is marked by the kind of its worst path: clocked, bound by a
 # set_max_delay, on a clock source, or untimed.
 proc is_time {value} {
@@ -65,21 +67,23 @@ proc write_port_figures {path} {
 }
 
 # Pick the constraints
-# The model is checked under the constraints it was written with, the func
-# mode's without driving cells. With the driving cells the comparison is
-# only shown, because the model holds an input's wire as a lumped pin
-# capacitance, which slows the driver on long input nets.
+# The model is written without the driving cells, and it is judged with
+# them, as the top times the block. Each input's wire stands in the model as
+# a lumped pin capacitance, so only a short wire between a pin and its first
+# cell lets both readings agree. The bare comparison stays at SS to show the
+# model's own error.
 set constraint_files [list bare $work_dir/btbp_func_model.sdc driven $views_dir/constraints/btbp_func.sdc]
 
-# Time the routed netlist at SS
+# Time the routed netlist at one corner
 if {$step eq "flat"} {
+  set corner [views_setting VIEWS_CORNER $corners]
   set constraints [views_setting VIEWS_CONSTRAINTS [dict keys $constraint_files]]
-  puts "check model: flat netlist at ss, $constraints constraints"
-  read_corner_libraries ss
+  puts "check model: flat netlist at $corner, $constraints constraints"
+  read_corner_libraries $corner
   read_routed_netlist
-  set ::btbp_corner ss
+  set ::btbp_corner $corner
   read_sdc [need_file [dict get $constraint_files $constraints]]
-  write_port_figures $work_dir/model_flat_ss_$constraints.txt
+  write_port_figures $work_dir/model_flat_${corner}_$constraints.txt
   exit
 }
 
@@ -165,22 +169,24 @@ proc port_group {name} {
   return $name
 }
 
-# Compare the SS model with the flat netlist
+# Compare one corner's model with the flat netlist under one set of constraints
 # Every clocked side of every port must agree within the tolerance. Sides
 # whose worst path is bound by a set_max_delay are left out, because the
 # model holds the clock latency in its arcs, which -ignore_clock_latency then
 # cannot take off. Clock sources are left out too.
-try {
+proc compare_figures {corner constraints} {
+  global work_dir tolerance
+  set label "$corner $constraints"
   set failures 0
   set skipped 0
   set compared 0
   set worst 0.0
-  set flat [read_figures $work_dir/model_flat_ss_bare.txt]
-  set model [read_figures $work_dir/model_wrapper_ss_bare.txt]
+  set flat [read_figures $work_dir/model_flat_${corner}_$constraints.txt]
+  set model [read_figures $work_dir/model_wrapper_${corner}_$constraints.txt]
   set groups {}
   foreach port [lsort -unique -dictionary [concat [dict keys $flat] [dict keys $model]]] {
     if {![dict exists $flat $port] || ![dict exists $model $port]} {
-      puts "check model: $port is in one session only"
+      puts "check model: $label: $port is in one session only"
       incr failures
       continue
     }
@@ -194,7 +200,7 @@ try {
       }
       if {$kind eq "untimed" || ![is_time $flat_time] || ![is_time $model_time]} {
         if {$flat_time ne $model_time && [incr failures] <= 20} {
-          puts "check model: $port $side: flat $flat_time, model $model_time"
+          puts "check model: $label: $port $side: flat $flat_time, model $model_time"
         }
         continue
       }
@@ -202,7 +208,7 @@ try {
       set difference [expr {$model_time - $flat_time}]
       set worst [expr {max($worst, abs($difference))}]
       if {abs($difference) > $tolerance && [incr failures] <= 20} {
-        puts [format "check model: %s %s: flat %.2f ps, model %.2f ps" $port $side $flat_time $model_time]
+        puts [format "check model: %s: %s %s: flat %.2f ps, model %.2f ps" $label $port $side $flat_time $model_time]
       }
       set key [list [port_group $port] $side]
       if {![dict exists $groups $key] || abs($difference) > abs([lindex [dict get $groups $key] 3])} {
@@ -213,7 +219,7 @@ try {
 
   # Print the largest difference in each port group
   puts ""
-  puts "SS model against the flat netlist, largest difference in each port group (ps)"
+  puts "[string toupper $corner] model against the flat netlist, $constraints constraints, largest difference in each port group (ps)"
   puts "  inputs: latest and earliest arrival that meet setup and hold; outputs: clock-to-output"
   puts [format "  %-22s %-6s %-9s %9s %9s %7s" group dir figure flat model diff]
   dict for {key row} $groups {
@@ -221,36 +227,27 @@ try {
     lassign $row direction flat_time model_time difference
     puts [format "  %-22s %-6s %-9s %9.1f %9.1f %7.2f" $group $direction $side $flat_time $model_time $difference]
   }
+  return [list $compared $skipped $worst $failures]
+}
 
-  # Show the same comparison with the driving cells
-  set driven_flat [read_figures $work_dir/model_flat_ss_driven.txt]
-  set driven_model [read_figures $work_dir/model_wrapper_ss_driven.txt]
-  set driven_worst {}
-  dict for {port row} $driven_flat {
-    lassign $row direction flat_late flat_early late_kind early_kind
-    if {![dict exists $driven_model $port]} {
-      continue
+# Run each comparison, then check that every FF clock-to-output is below the SS one
+try {
+  set verdicts {}
+  foreach check [views_setting VIEWS_MODEL_CHECKS] {
+    lassign [split $check _] corner constraints
+    if {$corner ni $corners || ![dict exists $constraint_files $constraints]} {
+      error "not a comparison: $check"
     }
-    lassign [dict get $driven_model $port] - model_late model_early
-    foreach kind [list $late_kind $early_kind] flat_time [list $flat_late $flat_early] model_time [list $model_late $model_early] {
-      if {$kind eq "clocked" && [is_time $flat_time] && [is_time $model_time]} {
-        set group [port_group $port]
-        set difference [expr {abs($model_time - $flat_time)}]
-        if {![dict exists $driven_worst $group] || $difference > [dict get $driven_worst $group]} {
-          dict set driven_worst $group $difference
-        }
-      }
-    }
-  }
-  puts ""
-  puts "With the driving cells, groups whose largest difference exceeds $tolerance ps (shown only)"
-  dict for {group difference} $driven_worst {
-    if {$difference > $tolerance} {
-      puts [format "  %-22s %7.2f" $group $difference]
+    lassign [compare_figures $corner $constraints] compared skipped worst failures
+    if {$failures} {
+      lappend verdicts [format "FAIL: model %s %s, %d port figures differ from the flat netlist by more than %.1f ps or are missing" \
+                          $corner $constraints $failures $tolerance]
+    } else {
+      lappend verdicts [format "PASS: model %s %s, %d port figures within %.1f ps of the flat netlist (largest %.2f ps, %d bound or clock sides left out)" \
+                          $corner $constraints $compared $tolerance $worst $skipped]
     }
   }
 
-  # Check that every FF clock-to-output is below the SS one
   set outputs {}
   foreach corner $corners {
     set figures [read_figures $work_dir/model_wrapper_${corner}_bare.txt]
@@ -275,12 +272,10 @@ try {
               [dict get $times ss] [dict get $times tt] [dict get $times ff]]
     }
   }
-  set reasons {}
-  if {$failures} {
-    lappend reasons [format "%d port figures differ by more than %.1f ps or are missing" $failures $tolerance]
-  }
   if {$slower || ![dict size $outputs]} {
-    lappend reasons "$slower of [dict size $outputs] outputs are not faster in the FF model than in the SS one"
+    lappend verdicts "FAIL: model order, $slower of [dict size $outputs] outputs are not faster in the FF model than in the SS one"
+  } else {
+    lappend verdicts "PASS: model order, FF clock-to-output below SS on [dict size $outputs] outputs"
   }
 } on error message {
   puts "FAIL: model, the comparison could not run: $message"
@@ -288,10 +283,11 @@ try {
 }
 
 # Give the verdict
-if {[llength $reasons]} {
-  puts "FAIL: model, [join $reasons { and }]"
+puts ""
+foreach line $verdicts {
+  puts $line
+}
+if {[lsearch -glob $verdicts "FAIL:*"] >= 0} {
   exit 1
 }
-puts [format "PASS: model, %d port figures of the SS model within %.1f ps of the flat netlist (largest %.2f ps, %d bound or clock sides left out); FF clock-to-output below SS on %d outputs" \
-        $compared $tolerance $worst $skipped [dict size $outputs]]
 exit 0

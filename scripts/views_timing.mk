@@ -5,9 +5,13 @@ VIEWS_TIMING := $(VIEWS)/timing
 VIEWS_MODES := func shift mbist
 VIEWS_CORNERS := ss tt ff
 VIEWS_TIMEOUT := 600
+VIEWS_MODEL_CHECKS := ss_driven ff_driven ss_bare
 VIEWS_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD)
 
 .PHONY: views-timing
+
+# Split a model comparison such as ff_driven into its corner and constraints
+model_check_settings = VIEWS_CORNER=$(word 1,$(subst _, ,$(1))) VIEWS_CONSTRAINTS=$(word 2,$(subst _, ,$(1)))
 
 # Run one router session with its log and time
 # A session that fails stops the target, unless it belongs to a check, whose
@@ -42,10 +46,12 @@ views-timing: $(BUILD)/final.odb
 	$(call views_timing_session,check_sdc,VIEWS_STEP=compare,scripts/check_views_sdc.tcl,views-sdc)
 
 # Time the ports flat and through the models
-	$(foreach constraints,bare driven,$(call views_timing_session,check_model_flat_$(constraints),VIEWS_STEP=flat VIEWS_CONSTRAINTS=$(constraints),scripts/check_model.tcl,model))
-	$(call views_timing_session,check_model_wrapper_ss_driven,VIEWS_STEP=wrapper VIEWS_CORNER=ss VIEWS_CONSTRAINTS=driven,scripts/check_model.tcl,model)
+# Each comparison is a corner and a set of constraints. The bare models of
+# every corner are timed as well, for the order of their clock-to-output.
+	$(foreach check,$(VIEWS_MODEL_CHECKS),$(call views_timing_session,check_model_flat_$(check),VIEWS_STEP=flat $(call model_check_settings,$(check)),scripts/check_model.tcl,model))
+	$(foreach check,$(filter-out %_bare,$(VIEWS_MODEL_CHECKS)),$(call views_timing_session,check_model_wrapper_$(check),VIEWS_STEP=wrapper $(call model_check_settings,$(check)),scripts/check_model.tcl,model))
 	$(foreach corner,$(VIEWS_CORNERS),$(call views_timing_session,check_model_wrapper_$(corner)_bare,VIEWS_STEP=wrapper VIEWS_CORNER=$(corner) VIEWS_CONSTRAINTS=bare,scripts/check_model.tcl,model))
-	$(call views_timing_session,check_model,VIEWS_STEP=compare,scripts/check_model.tcl,model)
+	$(call views_timing_session,check_model,VIEWS_STEP=compare VIEWS_MODEL_CHECKS='$(VIEWS_MODEL_CHECKS)',scripts/check_model.tcl,model)
 
 # Give the verdict
 	@grep -h -E '^(PASS|FAIL): ' $(VIEWS_TIMING)/check_sdc.log $(VIEWS_TIMING)/check_model.log || true
