@@ -4,13 +4,14 @@ BUILD ?= build/btbp
 LOGS ?= $(BUILD)/logs
 CHECK_SIM_RUN = SIM=$(SIM) THREADS=$(THREADS) sh tools/sim.sh
 VT_LIMIT ?= 35
+HOLD_BUFFER_LIMIT ?= 1000
 TOOL_NOISE := '^\[(INFO|WARNING) |^  |generated-by:'
 
-.PHONY: scan-shift check-vt clock-report four-state bank-bypass lockup-report
+.PHONY: scan-shift check-vt hold-buffers clock-report four-state bank-bypass lockup-report
 
 # Keep a failing stage's exit status through the log's pipe
-scan-shift check-vt clock-report four-state bank-bypass lockup-report: SHELL := /bin/bash
-scan-shift check-vt clock-report four-state bank-bypass lockup-report: .SHELLFLAGS := -o pipefail -c
+scan-shift check-vt hold-buffers clock-report four-state bank-bypass lockup-report: SHELL := /bin/bash
+scan-shift check-vt hold-buffers clock-report four-state bank-bypass lockup-report: .SHELLFLAGS := -o pipefail -c
 
 # Scan shift through every chain of the routed netlist
 scan-shift: $(BUILD)/final.odb
@@ -23,6 +24,11 @@ scan-shift: $(BUILD)/final.odb
 check-vt: $(BUILD)/final.odb
 	@mkdir -p $(LOGS)
 	python3 scripts/check_vt.py $(BUILD)/final.def --limit $(VT_LIMIT) 2>&1 | tee $(LOGS)/check_vt.log
+
+# Hold buffers of the routed netlist by the pin they protect
+hold-buffers: $(BUILD)/final.odb
+	@mkdir -p $(LOGS)
+	python3 scripts/hold_buffers.py $(BUILD)/final.v --limit $(HOLD_BUFFER_LIMIT) 2>&1 | tee $(LOGS)/hold_buffers.log
 
 # Clock latency, skew and macro lead on the extracted layout
 clock-report: $(BUILD)/final.odb
