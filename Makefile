@@ -14,7 +14,7 @@ FLOW_COMMON := flow/btbp/setup.tcl $(sort $(wildcard flow/lib/*.tcl)) $(CONSTRAI
 export BUILD_DIR := $(BUILD)
 export PLATFORM_DIR
 
-.PHONY: all synth floorplan place cts route finish gds signoff ci-flow equiv early check-floorplan pictures clean FORCE
+.PHONY: all synth floorplan place cts route hold finish gds signoff ci-flow equiv early check-floorplan pictures clean FORCE
 all: place
 
 # Stage keys
@@ -81,9 +81,18 @@ $(BUILD)/route.odb: $(BUILD)/route.key
 
 route: $(BUILD)/route.odb
 
-# Fill, repairs and hand-off views
-$(BUILD)/final.key: $(BUILD)/route.odb FORCE
-	$(call stage_key,$(BUILD)/route.def $(FLOW_COMMON) flow/btbp/eco.tcl)
+# Hold repair on the extracted wires of the routed block
+$(BUILD)/hold.key: $(BUILD)/route.odb FORCE
+	$(call stage_key,$(BUILD)/route.def $(FLOW_COMMON) flow/btbp/hold.tcl)
+
+$(BUILD)/hold.odb: $(BUILD)/hold.key
+	$(call run_stage,hold,$(PNR_RUN) flow/btbp/hold.tcl)
+
+hold: $(BUILD)/hold.odb
+
+# Fill and final timing
+$(BUILD)/final.key: $(BUILD)/hold.odb FORCE
+	$(call stage_key,$(BUILD)/hold.def $(FLOW_COMMON) flow/btbp/eco.tcl)
 
 $(BUILD)/final.odb: $(BUILD)/final.key
 	$(call run_stage,finish,$(PNR_RUN) flow/btbp/eco.tcl)

@@ -93,10 +93,10 @@ estimate_parasitics -placement
 source flow/btbp/scan_restitch.tcl
 estimate_parasitics -placement
 
-# Repair slew and load of the new scan nets, then setup, then hold, and legalize
+# Repair slew and load of the new scan nets and setup, and legalize
+# Hold is repaired once the block is routed, on extracted wires.
 repair_design
 repair_timing -setup
-repair_timing -hold
 detailed_placement
 check_placement -verbose
 

@@ -7,13 +7,12 @@ load_stage cts {slow fast}
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
-# Route globally and repair slew, setup and hold on the global routes
+# Route globally and repair slew and setup on the global routes
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_report_file $build_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-repair_timing -hold
 detailed_placement
 check_placement -verbose
 

@@ -79,6 +79,12 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 # gives the specification's lead of 70 to 110 ps at FF.
 set macro_clock_latency 160
 
+# Hold repair on the routed block
+# Repair may use the kit's hold buffers there, which the placement and
+# tree stages never use.
+set hold_cells [lmap size {1 2 3 4} { string cat */HB $size xp67_ASAP7_75t_R }]
+set hold_trim_margin 14.0
+
 # Routing and finishing
 # Each threshold's rows need its own fill, so every flavour is listed.
 set fill_cells {}
