@@ -148,8 +148,11 @@ proc spare_hold_cells {} {
 # cells where one large cell gives the delay. The typical delay of each size
 # is read from the cells in the block. A chain keeps its first cell, sized to
 # the smallest size that gives the delay the loads need, and the rest go.
+# The merge keeps a smaller margin than taking cells off, because a cell of
+# the right size stays where the chain began, and its delay came within 4 ps
+# of the typical one.
 proc merged_hold_chains {} {
-  global hold_cells hold_trim_margin
+  global hold_merge_margin
   set sums [dict create]
   set counts [dict create]
   set chains [hold_chains]
@@ -186,7 +189,7 @@ proc merged_hold_chains {} {
     if {$total eq ""} {
       continue
     }
-    set needed [expr {$total - ($slack - $hold_trim_margin)}]
+    set needed [expr {$total - ($slack - $hold_merge_margin)}]
     foreach size $sizes {
       lassign $size master delay
       if {$delay >= $needed} {
