@@ -41,9 +41,9 @@ proc register_clock_net {macro} {
 
 # Build a first tree and read the constraints on it
 # The input delays then count from the mean clock arrival as at sign-off
-# while the kept tree is built. On this layout the finished block held 4,244
-# hold buffers with the first tree and 5,229 without it (the run record Port
-# hold buffers).
+# while the kept tree is built. On this layout the finished block held 1,365
+# hold cells with the first tree and 2,277 without it (the run record Hold
+# buffers).
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1

@@ -149,8 +149,8 @@ proc spare_hold_cells {} {
 # is read from the cells in the block. A chain keeps its first cell, sized to
 # the smallest size that gives the delay the loads need, and the rest go.
 # The merge keeps a smaller margin than taking cells off, because a cell of
-# the right size stays where the chain began, and its delay came within 4 ps
-# of the typical one.
+# the right size stays where the chain began. Its delay came within 4 ps of
+# the typical one, and the sign-off read such a path 2.5 ps below the flow.
 proc merged_hold_chains {} {
   global hold_merge_margin
   set sums [dict create]

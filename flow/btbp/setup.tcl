@@ -84,7 +84,7 @@ set macro_clock_latency 160
 # tree stages never use.
 set hold_cells [lmap size {1 2 3 4} { string cat */HB $size xp67_ASAP7_75t_R }]
 set hold_trim_margin 14.0
-set hold_merge_margin 5.0
+set hold_merge_margin 10.0
 
 # Routing and finishing
 # Each threshold's rows need its own fill, so every flavour is listed.
