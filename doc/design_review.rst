@@ -7,7 +7,9 @@ had only the requirements and the plan. They worked concrete cases through
 it step by step, recomputed its budgets, and reported only faults that they
 could show with a failing case. The plan was then fixed, and the
 Comrie-BTBP specification and interface carry each fix. The changed plan was reviewed again in the
-same way, and three more cases were found.
+same way, and three more cases were found. A third review took the changed
+clock plan of release 1.1 (the macro lead built by the tree, port buffers
+held at their pins, hold at the inputs met after the port buffer).
 
 Bench runs are named by their plusargs.
 
@@ -149,3 +151,79 @@ Second review
        table and the trackers never wait for replay.
      - ``test=regions`` (exactly three of seven hits dropped with L2 held
        off), ``test=footprint`` (queue depths)
+
+Clock plan of release 1.1
+=========================
+
+The reader had the requirements and the sections Clocks and resets and
+Timing budgets of the specification. Cases that the plan already met, but
+did not say, were fixed in the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - The input delays seem to come from one mean taken on a first tree.
+       The SS mean of about 400 ps used at FF, where the registers arrive at
+       about 227 ps, would show 162 ps of hold slack that is not there.
+     - high
+     - None needed in the design: the constraints are read again on the
+       kept tree and after routing, and their reference pin gives the mean
+       arrival at each corner. The specification now says so.
+     - Sign-off timing at SS, TT and FF in every mode (release run)
+   * - 14
+     - Hold is said to close at FF and setup at SS only.
+     - medium
+     - The flow repairs with both corners loaded, and the sign-off times
+       setup and hold at SS, TT and FF in every mode. The text says so.
+     - Sign-off timing (release run)
+   * - 15
+     - ``port_rst`` taken from the second stage alone falls one edge before
+       ``logic_rst`` on release, so a port could take a transfer while the
+       logic behind it is still in reset.
+     - medium
+     - The RTL already drives ``port_rst`` from the second or the third
+       stage; the table named only the second. The table is corrected.
+     - ``test=core_reset``, ``test=cfg_reset``
+   * - 16
+     - Shift paths from ``cfg_clk`` flops to ``clk`` flops would miss hold
+       by about 160 ps with both clocks in phase.
+     - medium
+     - None needed: a lockup latch joins the domains wherever a chain
+       passes between them (Scan and MBIST). The clock plan now names it.
+     - ``make lockup-report``, sign-off shift timing
+   * - 17
+     - The input hold miss may count the derate twice, if the launch from
+       the outside delay is not derated.
+     - low
+     - None: the launch counts from the reference register's early clock
+       arrival, which is derated, as the path reports of the clock stage
+       show (the run record Port hold buffers).
+     - Sign-off hold at FF
+   * - 18
+     - The window of the port registers, "44.4 ps about the mean", can be
+       read as 22.2 ps each side.
+     - low
+     - The text gives it as 44.4 ps on each side of the mean.
+     - ``make clock-report``, sign-off clocks
+   * - 19
+     - The 2,208 macro input bits leave out the four footprint macros
+       (296 bits), and the lead bound names only bank registers, while the
+       MBIST collar registers also drive macro pins.
+     - low
+     - The count is 2,504 bits. The clock report takes every register that
+       drives a macro input, collar registers included, and holds each
+       macro's lead over their mean and earliest arrival.
+     - ``make clock-report``
+   * - 20
+     - The clock table reads as if ``clk`` did not drive the macros and
+       MBIST.
+     - low
+     - Reworded.
+     - none needed

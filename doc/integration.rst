@@ -38,10 +38,12 @@ and each part can also be run alone:
    * - ``views-timing``
      - The Liberty models at SS, TT and FF and the standalone constraints of
        the three modes. It then times every port of each mode at each corner
-       with the standalone constraints and with the flow's own, and compares
-       the SS model with the routed netlist port by port.
-       It also checks that every clock-to-output time of the FF model is
-       shorter than that of the SS model.
+       with the standalone constraints and with the flow's own. It compares
+       the SS and FF models with the routed netlist and SPEF port by port,
+       with the driving cell and load of the constraints, within 2 ps: the
+       setup and hold requirement of every input and the clock-to-output
+       times of every output. It also checks that every clock-to-output time
+       of the FF model is shorter than that of the SS model.
    * - ``views-mbist``
      - The MBIST pattern, recorded from a run of the RTL and replayed on the
        routed netlist.
@@ -303,7 +305,9 @@ port, with its meaning, is in the Comrie-BTBP interface, section Ports.
 The block was closed with every input driven by a ``BUFx4_ASAP7_75t_R``
 cell and every output loaded with 5 fF. The standalone constraints carry
 that driving cell and load. The Liberty models carry no driving cell, so
-that your own driver is timed once, in your netlist.
+that your own driver is timed once, in your netlist. Every port has its
+buffer within 3.2 um of the pin, with at most 0.4 fF of wire between them,
+so the pin capacitance of the models is the load that your driver sees.
 
 The standalone constraints give each port delay as a number from the clock
 edge at the pin. Each file holds a table, ``btbp_arrival``, with the early
@@ -485,14 +489,8 @@ views).
 Every corner uses the one SPEF of the flow, and the SS, TT and FF models
 differ in cell delays only. A port delay given as a number earns no credit
 for clock reconvergence pessimism, so the standalone constraints read up to
-34.4 ps less slack at an output than the flow's own (the run record Timing
-views). They are pessimistic, not wrong.
-
-The model lumps each input's wire into one pin capacitance. Against flat
-timing it reads setup up to 19.7 ps worse and hold up to 15.7 ps better on
-the ``fetched_*`` inputs (the run record Timing views). Leave that much hold
-margin on those inputs at the top, or time them flat with the netlist and
-the SPEF.
+45.5 ps less slack at an output than the flow's own (``make views`` on the
+release 1.1 layout, record Release 1.1). They are pessimistic, not wrong.
 
 The models describe the func mode, with ``scan_en`` and ``test_mode`` at 0.
 You time the shift and mbist modes from the netlist, the SPEF and the
@@ -512,10 +510,10 @@ Measured figures
 Setup figures are at SS (0.63 V, 100 C) with 5% on-chip variation and
 27 ps of uncertainty, hold figures at FF with 8 ps, and power and IR drop
 at TT with the activity of the workload run. Unless a row says otherwise,
-the figures come from the whole sign-off recorded at commit ``9eeadcf`` on
-the layout of the flow of commit ``92f753c`` (run 9 of the run table, with
-the run records Scan chains stitched by clock leaf and Macro clock lead).
-The flow and constraints of the release commit give the same layout.
+the figures come from the whole sign-off recorded at commit ``6248885``
+(run 17 of the run table, with the run records Hold buffers and Timing
+model at the inputs) and from ``make views`` and the project's own checks
+on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -526,65 +524,70 @@ The flow and constraints of the release commit give the same layout.
      - Run record
    * - cells after synthesis
      - 38,663, of which 10,053 registers
-     - RTL freeze, and run 9
+     - RTL freeze, and run 17
    * - cells placed in the finished layout (sign-off count)
-     - 49,305
-     - run 9
+     - 45,899
+     - run 17
    * - standard-cell area
-     - 7,762 um\ :sup:`2`
-     - run 9
-   * - hold buffers
-     - 4,790, of which 221 on scan hops and most of the rest on input
-       ports
-     - Scan chains stitched by clock leaf
+     - 7,540 um\ :sup:`2`
+     - run 17
+   * - hold cells
+     - 1,153, of which 693 on D pins fed from input ports and 165 on
+       scan inputs
+     - Hold buffers
    * - setup slack, func and mbist
-     - +22.8 ps
-     - run 9
+     - +33.1 ps
+     - run 17
    * - setup slack, shift
-     - +730.6 ps
-     - run 9
+     - +744.3 ps
+     - run 17
    * - hold slack, all modes
-     - +5.8 ps
-     - run 9
+     - +4.4 ps
+     - run 17
    * - clock latency at SS
-     - 349 ps
-     - run 9
+     - 382 ps
+     - run 17
    * - clock skew
-     - 31 ps
-     - run 9
+     - 29 ps
+     - run 17
    * - port skew
      - 15 ps
-     - run 9
+     - run 17
    * - mean arrival of ``clk`` at the registers, SS, TT and FF
-     - 348.7 ps, 264.9 ps, 219.0 ps
-     - run 9
+     - 382.0 ps, 284.7 ps, 230.3 ps
+     - run 17
    * - mean arrival of ``cfg_clk`` at the registers, SS, TT and FF
-     - 105.2 ps, 74.7 ps, 58.2 ps
-     - run 9
+     - 148.2 ps, 106.4 ps, 83.4 ps
+     - run 17
    * - macro clock lead over the mean of the input registers, FF
-     - 79.7 to 102.0 ps
-     - Macro clock lead
+     - 86.3 to 97.0 ps
+     - Hold buffers
    * - power
-     - 139.6 mW, of which the macros 118.5 mW (estimate)
-     - run 9
+     - 139.7 mW, of which the macros 118.5 mW and the clock network
+       6.5 mW (estimate)
+     - run 17
    * - static IR drop
-     - 10.8 mV, 1.54% of the supply on VDD, 0.93% on VSS (estimate)
-     - run 9
+     - 8.4 mV, 1.20% of the supply on VSS, 1.03% on VDD (estimate)
+     - run 17
    * - scan flops and chains
      - 10,053 in 16 chains of 628 or 629
-     - Layout views, on the layout of run 9
+     - run 17, scan description of the views
    * - lockup latches
-     - one, in chain 7, after its first 58 flops on ``cfg_clk``
-     - Layout views, on the layout of run 9
+     - two, in chain 7 after its first 55 flops and in chain 10 after
+       its first 3, both on ``cfg_clk``
+     - run 17, scan description of the views
    * - chains inverted at ``scan_out``
      - 0, 1, 8, 11 and 14
-     - Layout views, on the layout of run 9
+     - run 17, scan description of the views
    * - lockup hops in shift, worst hold at FF
-     - +22.7 ps into the latch, +2,344.9 ps out of it
-     - Shift-mode clock crossings
+     - +24.9 ps into a latch, +2,362.2 ps out of one
+     - run 17, lockup report
+   * - timing models against flat timing, with the driving cells
+     - within 1.64 ps at SS and 1.42 ps at FF
+     - Timing model at the inputs
    * - MBIST cycles from the rise of ``mbist_en``
      - 5,380 (limit 20,000)
-     - run 9, MBIST pattern of the views
+     - run 17, MBIST pattern of the views
    * - MBIST pattern
      - 5,705 cycles, done strobe in cycle 5,681, 17,106 strobes replayed
        on the netlist without a mismatch

@@ -370,14 +370,16 @@ Clocks and resets
    * - ``clk``
      - 888.9 ps
      - west
-     - all logic but the register front end, the macros and MBIST
+     - all logic except the register front end, the macros and MBIST
+       included
    * - ``cfg_clk``
      - 4.0 ns
      - south
      - the register port front end
 
 The two clocks are asynchronous. In scan shift both clock pins run at
-5.0 ns in phase. Register groups that load rarely are clocked through the
+5.0 ns in phase, and a lockup latch joins the two domains wherever a chain
+passes from ``cfg_clk`` flops to ``clk`` flops. Register groups that load rarely are clocked through the
 clock gate wrapper, which holds an ``ICGx1_ASAP7_75t_R`` cell with its test
 enable driven by ``scan_en`` or ``test_mode``.
 
@@ -417,7 +419,7 @@ stages, which gives two active-high resets:
      - Source
      - Clears
    * - ``port_rst``
-     - second stage
+     - second or third stage
      - the port handshake flops (``fill_ready``, ``lkp_rsp_valid``,
        ``l2_req_valid``, ``reg_ack``), and it stops the input registers
        from taking a request
@@ -611,22 +613,28 @@ L3 read cycle
 Macro inputs and hold
 ---------------------
 
-The macros require 50 ps of hold on their inputs at every corner. Each macro
-has a clock buffer of its own, fed from the clock tree ahead of its bank
-input registers. On the extracted layout at FF the macro clock leads the
-mean arrival of its input registers by 70 to 110 ps, and the earliest of
-them by at least 50 ps. The data then meets hold with the clock-to-output
-time of the registers alone, and no delay cells are needed on the 2,208
-input bits. The input path (register, collar mux and up to 84 um of channel
-wire) gives up the lead and the macro's 50 ps setup and still has more than
-100 ps of slack at SS, and the read path out of the macro gains the same
-lead.
+The macros require 50 ps of hold on their inputs at every corner. The clock
+tree builds each macro's clock ahead of its bank input registers. On the
+extracted layout at FF the macro clock leads the mean arrival of its input
+registers by 70 to 110 ps, and the earliest of them by at least 50 ps. The
+data then meets hold with the clock-to-output time of the registers alone,
+and no delay cells are needed on the 2,504 input bits. The input path
+(register, collar mux and up to 84 um of channel wire) gives up the lead and
+the macro's 50 ps setup and still has more than 100 ps of slack at SS, and
+the read path out of the macro gains the same lead.
 
-The clock tree stage picks each macro's tap on estimated wires, where it
-aims at a lead of 50 ps. Extraction adds about 40 ps to the registers' side
-and little to the macros' own short branch, which gives the range above.
-The clock report of the routed block measures the lead and holds it to that
-range.
+The lead is asked of the tree builder as a latency of -160 ps at SS on each
+macro clock pin, which the builder turns into skew inside the tree and then
+removes. The macros therefore hang on branches of the tree near them, and no
+upper net of the tree carries a long wire to a macro. An SS lead of 160 ps
+comes out as 85 to 97 ps at FF on the extracted layout. The clock report of
+the routed block measures the lead and holds it to the range above.
+
+The tree is built twice. The first tree lets the constraints count the input
+delays from the mean clock arrival, as the sign-off does, while the tree that
+is kept is built. The constraints are read again on the kept tree and after
+routing, and their reference register gives the mean arrival at each corner.
+The flow repairs setup and hold with the SS and FF corners loaded together.
 
 Ports
 -----
@@ -681,9 +689,26 @@ and the derate.
      - in shift (5.0 ns), half the period outside
 
 The tightest input is ``fill_valid``, which must reach the load enables of
-both fill buffer entries (1,126 flops) within 372 ps. Hold on the inputs,
-with a smallest outside delay of 0, is repaired in the flow. Hold on the
-scan chains is repaired in the flow too.
+both fill buffer entries (1,126 flops) within 372 ps.
+
+Each port has a buffer at its pin, with at most 0.4 fF of wire between them,
+so that the timing model of the block sees the same load at the pin as the
+routed wires do. The buffer and the net between it and the pin are kept out
+of timing repair.
+
+Hold on the inputs counts from the mean clock arrival with a smallest
+outside delay of 0. A register that captures an input at the mean arrival
+therefore misses hold at FF by the 5% early and late derates on the whole
+clock latency (about 22 ps at a mean of 227 ps), the 8 ps uncertainty and
+its hold time, less the port buffer's delay. A hold cell after the port
+buffer makes that up. Hold is repaired once, on the extracted wires of the
+routed block, with the kit's hold buffers (12 to 44 ps each at FF), so one
+cell serves an input bit and both fill buffer entries behind it. Clocking the input registers ahead of the mean would
+need about 25 ps at FF and about 40 ps at SS, against the window of 44.4 ps
+on each side of the mean that port registers must stay in at every corner, and it moves the hold
+misses to the next stage, whose paths from the fill buffer and the lookup
+input registers are short. Hold on the scan chains is repaired in the flow
+too.
 
 Threshold voltages
 ------------------

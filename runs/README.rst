@@ -125,3 +125,77 @@ The RTL is frozen at commit ``35ede65`` (``rtl_freeze.rst``).
      - 0 counted markers
      - 7,762, 55.2% utilization, 4,790 hold buffers
      - ``release_1_0.rst``
+   * - 11, macro lead built in the tree from the macros' pin latency,
+       port buffers held at their pins, flow only
+     - ``f50949a``
+     - GDS
+     - +19.0 (flow)
+     - 0
+     - +4.2 (flow)
+     - 0
+     - 0 router markers
+     - 4,244 hold cells
+     - ``hold_buffers.rst``, ``model_inputs.rst``
+   * - 12, input registers on earlier tree nets of their own, stopped at
+       the tree stage (the tree became 43 ps later)
+     - uncommitted script on ``afa2aa8``
+     - clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``hold_buffers.rst``
+   * - 13, tree builder's skew asked for the input registers, three runs
+     - uncommitted script on ``afa2aa8``
+     - GDS
+     - +8.2 to +26.7 (flow)
+     - 0
+     - +3.5 to +5.3 (flow)
+     - 0
+     - 0 router markers
+     - 6,285 to 6,736 hold cells
+     - ``hold_buffers.rst``
+   * - 14, macro buffers on a trunk of their own, flow only
+     - uncommitted script on ``afa2aa8``
+     - GDS
+     - +37.9 (flow)
+     - 0
+     - +9.2 (flow)
+     - 0
+     - 0 router markers
+     - 12,002 hold cells, macro lead negative
+     - ``hold_buffers.rst``
+   * - 15, hold repaired on extracted wires, whole sign-off stopped after
+       timing, slack PASS
+     - ``61481c0``
+     - GDS, sign-off timing
+     - +24.0 (flow)
+     - 0
+     - +7.0
+     - 0
+     - 0 router markers
+     - 1,365 hold cells
+     - ``hold_buffers.rst``
+   * - 16, hold chains merged at 5 ps, timing checks only, FAIL (hold at FF)
+     - ``fe73e95``
+     - GDS, sign-off timing
+     - +24.0 (flow)
+     - 0
+     - -1.4
+     - 0
+     - 0 router markers
+     - 1,076 hold cells
+     - ``hold_buffers.rst``
+   * - 17, hold chains merged at 10 ps, whole sign-off recorded, PASS;
+       ``make signoff`` OPEN on the hold cell count
+     - ``6248885``
+     - GDS, whole sign-off, own checks, views
+     - +33.1
+     - 0
+     - +4.4
+     - 0
+     - 0 counted markers
+     - 7,540, 54.9% utilization, 1,153 hold cells
+     - ``hold_buffers.rst``, ``model_inputs.rst``

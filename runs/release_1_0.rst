@@ -2,7 +2,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of Comrie-BTBP is commit ``26eb5ec``, tagged ``v1.0``. It was
+Release 1.0 of Comrie-BTBP is commit ``26eb5ec``. It was
 built and judged from a fresh clone of that commit, with ``build/`` a link
 to an empty folder, by these commands in turn::
 
