@@ -1,6 +1,6 @@
-=========================
+==========================
 Timing model at the inputs
-=========================
+==========================
 
 The timing views of release 1.0 were checked only under constraints without
 driving cells. With the driving cells of the func constraints, as a chip
