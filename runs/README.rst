@@ -199,3 +199,14 @@ The RTL is frozen at commit ``35ede65`` (``rtl_freeze.rst``).
      - 0 counted markers
      - 7,540, 54.9% utilization, 1,153 hold cells
      - ``hold_buffers.rst``, ``model_inputs.rst``
+   * - 18, release 1.1 from a fresh clone: ``make signoff`` (sign-off PASS,
+       OPEN on the hold cell count), ``--release`` and ``make views``
+     - ``b29b34c``
+     - GDS, whole sign-off twice, own checks, views
+     - +33.1
+     - 0
+     - +4.4
+     - 0
+     - 0 counted markers
+     - 7,540, 54.9% utilization, 1,153 hold cells
+     - ``release_1_1.rst``
