@@ -156,10 +156,9 @@ include scripts/checks.mk
 # Full build and sign-off
 # Every stage is brought up to date first. Then the sign-off run and each
 # check run to their end, even after a failure, and the target fails if any
-# of them failed. A check that fails while signoff/own_pending lists it under
+# of them failed. A check that fails while signoff/pending lists it under
 # its own name, with its figure and cause, is reported as open, and the
-# target then ends with OPEN. The sign-off's locked pending list admits no
-# row of the project's own checks, so they are kept in a list of their own.
+# target then ends with OPEN.
 SIGNOFF_RUN ?= signoff run -j $(THREADS)
 SIGNOFF_CHECKS := check-floorplan scan-shift check-vt hold-buffers clock-report four-state bank-bypass lockup-report
 
@@ -171,11 +170,11 @@ signoff:
 	 tail -3 $(LOGS)/signoff.log; \
 	 for check in $(SIGNOFF_CHECKS); do \
 	   if ! $(MAKE) --no-print-directory $$check; then \
-	     if grep -q "^$$check[[:space:]]" signoff/own_pending 2>/dev/null; then open="$$open $$check"; else failed="$$failed $$check"; fi; \
+	     if grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then open="$$open $$check"; else failed="$$failed $$check"; fi; \
 	   fi; \
 	 done; \
 	 if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	 if [ -n "$$open" ]; then echo "signoff: OPEN, the sign-off passed and these checks are listed in signoff/own_pending:$$open"; exit 0; fi; \
+	 if [ -n "$$open" ]; then echo "signoff: OPEN, the sign-off passed and these checks are listed in signoff/pending:$$open"; exit 0; fi; \
 	 echo "signoff: PASS, sign-off and $(SIGNOFF_CHECKS)"
 
 clean:

@@ -268,12 +268,12 @@ Open
 ====
 
 The finished layout holds 1,153 hold cells, more than the 1,000 aimed at
-(``signoff/own_pending``, row ``hold-buffers``). About 600 of them are the
+(``signoff/pending``, row ``hold-buffers``). About 600 of them are the
 one cell that each input bit of the fill, lookup and fetched ports needs for
 the reason above, and clocking those registers earlier within the window of
-port registers did not remove them in three attempts. The sign-off's locked
-pending list admits no row of a project's own check, so the row stands in
-``signoff/own_pending``, which ``make signoff`` reads.
+port registers did not remove them in three attempts. When this run was
+made, the row stood in a list of its own, ``signoff/own_pending``, because
+the locked pending list then admitted no row of a project's own check.
 
 Not checked: the clock power and the clock latency were not judged against
 any bound, and the 157 hold cells on scan inputs were not traced to their
