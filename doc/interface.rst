@@ -361,6 +361,33 @@ from flops. Once ``l2_req_valid`` is high it stays high, with
 a core reset, which withdraws the request. ``l2_req_ready`` may stay low for
 any number of cycles.
 
+From release 1.2, ``L2_GAP`` spaces the transfers out. With ``gap`` = *g*,
+two transfers at edges *t1* < *t2* always satisfy *t2* - *t1* >= *g* + 1.
+The gap counts from the edge of a transfer, whether or not the next request
+waited for ``l2_req_ready``. With *g* = 0 the port behaves as in release 1.1,
+and a new request can be offered in the cycle after a transfer.
+
+The gap holds a request back before it is offered, never after:
+
+* A line is loaded into the request flops only when the next transfer could
+  keep the gap. With *g* > 0, ``l2_req_valid`` is low after the edge *t1*
+  of a transfer and rises at edge *t1* + *g* at the earliest, so the next
+  transfer is at edge *t1* + *g* + 1 or later.
+* Once ``l2_req_valid`` is high it stays high with its address until the
+  request transfers, whatever is written to ``L2_GAP`` meanwhile.
+* A write to ``L2_GAP`` in the middle of a gap applies from the next core
+  cycle to the gap in progress, counted from the last transfer. A larger
+  value holds back a request that is not yet offered, and a smaller value or
+  0 lets it be offered at once if the new gap has already passed. A request
+  that is already offered is not withdrawn, so it keeps the gap that was in
+  force when it was offered. All later pairs keep the new gap. Because the
+  register port's latency is not fixed, the edge at which a write is
+  performed is known only to within the handshake (see Where requests
+  meet).
+* A core reset clears the spacing state. The first request after the reset
+  is offered as soon as it is queued, without a gap from a transfer before
+  the reset, and the port accepts nothing while the core is in reset.
+
 Register port
 -------------
 
@@ -731,6 +758,12 @@ is performed.
      - 0
      - [0] ``misaligned``, [1] ``clear_done``, [2] ``mbist_done``,
        [3] ``mbist_fail``, [8:4] ``fail_macro``.
+   * - 0x014
+     - ``L2_GAP``
+     - read/write
+     - 0
+     - [3:0] ``gap``, the least number of idle cycles between two transfers
+       at the L2 request port. From release 1.2.
    * - 0x040 + 4\ *i*
      - ``COUNTER`` *i* (0 to 11)
      - read only, any write clears
@@ -753,6 +786,10 @@ is performed.
 * ``footprint_en`` = 0 makes the block ignore fetched lines.
 * ``replay_en`` = 0 keeps new footprints out of replay. Footprints already
   queued are still replayed.
+
+``L2_GAP`` lets software space out each core's prefetch requests while the
+shared L2 is loaded. Release 1.1 has no such register, and 0x014 reads 0
+there. The rules are given under L2 request port.
 
 Counters
 --------
@@ -937,6 +974,13 @@ must accept both.
    * - A misaligned fill in the cycle of a write that clears
        ``STATUS.misaligned``
      - The order is free. The bit may stay set or be cleared.
+   * - A write to ``L2_GAP`` while L2 requests flow (from release 1.2)
+     - The core performs the write once, after ``reg_req`` is first sampled
+       high and before ``reg_ack`` rises, and the new value applies from
+       the next core cycle. A request offered before ``reg_req`` is raised
+       keeps the old gap to the transfer before it, and a request offered
+       after ``reg_ack`` rises keeps the new one. For a request offered in
+       between the order is free, and either gap is correct.
    * - A register access during a core reset
      - Completes once, before or after the reset (see Resets).
    * - A register access during a configuration reset
