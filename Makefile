@@ -154,28 +154,37 @@ pictures: $(BUILD)/place.odb $(BUILD)/final.odb
 include scripts/checks.mk
 
 # Full build and sign-off
-# Every stage is brought up to date first. Then the sign-off run and each
-# check run to their end, even after a failure, and the target fails if any
-# of them failed. A check that fails while signoff/pending lists it under
-# its own name, with its figure and cause, is reported as open, and the
-# target then ends with OPEN.
+# Release 1.1 and its ECO are built first. Then, for each layout, the
+# sign-off run and each own check run to their end, even after a failure,
+# and the target fails if any of them failed. A check that fails while
+# signoff/pending lists it under its own key (the check's name for the
+# release, with -eco1 for the ECO), with its figure and cause, is reported as
+# open, and the target then ends with OPEN.
 SIGNOFF_RUN ?= signoff run -j $(THREADS)
 SIGNOFF_CHECKS := check-floorplan scan-shift check-vt hold-buffers clock-report four-state bank-bypass lockup-report
+ECO_CHECKS := $(SIGNOFF_CHECKS) locked-bench
 
 signoff:
-	$(MAKE) finish
+	$(MAKE) finish eco-finish
 	@failed=""; open=""; \
-	 echo "signoff: running the sign-off, log in $(LOGS)/signoff.log"; \
-	 $(SIGNOFF_RUN) signoff/$(DESIGN).toml > $(LOGS)/signoff.log 2>&1 || failed="$$failed sign-off"; \
-	 tail -3 $(LOGS)/signoff.log; \
+	 for config in $(DESIGN) $(DESIGN)_eco1; do \
+	   echo "signoff: running the sign-off of $$config, log in $(LOGS)/signoff_$$config.log"; \
+	   $(SIGNOFF_RUN) signoff/$$config.toml > $(LOGS)/signoff_$$config.log 2>&1 || failed="$$failed sign-off:$$config"; \
+	   tail -3 $(LOGS)/signoff_$$config.log; \
+	 done; \
 	 for check in $(SIGNOFF_CHECKS); do \
 	   if ! $(MAKE) --no-print-directory $$check; then \
 	     if grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then open="$$open $$check"; else failed="$$failed $$check"; fi; \
 	   fi; \
 	 done; \
+	 for check in $(ECO_CHECKS); do \
+	   if ! $(MAKE) --no-print-directory -f eco/eco_checks.mk $$check; then \
+	     if grep -q "^$$check-eco1[[:space:]]" signoff/pending 2>/dev/null; then open="$$open $$check-eco1"; else failed="$$failed $$check-eco1"; fi; \
+	   fi; \
+	 done; \
 	 if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	 if [ -n "$$open" ]; then echo "signoff: OPEN, the sign-off passed and these checks are listed in signoff/pending:$$open"; exit 0; fi; \
-	 echo "signoff: PASS, sign-off and $(SIGNOFF_CHECKS)"
+	 if [ -n "$$open" ]; then echo "signoff: OPEN, both sign-off runs passed and these checks are listed in signoff/pending:$$open"; exit 0; fi; \
+	 echo "signoff: PASS, sign-off of both layouts and $(ECO_CHECKS)"
 
 clean:
 	rm -rf $(BUILD)
@@ -187,11 +196,15 @@ FORCE:
 # placement with its checks, equivalence and the early sign-off.
 SIGNOFF_CI_OUT := $(BUILD)/signoff_ci
 
-.PHONY: ci ci-bench
+.PHONY: ci ci-bench ci-eco
 ci-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT)
 
-ci: ci-bench ci-flow equiv early check-floorplan
+# The ECO's configuration on its patched copy of the sources
+ci-eco: eco-src
+	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out build/btbp_eco1/signoff_ci
+
+ci: ci-bench ci-eco ci-flow equiv early check-floorplan
 	@echo "ci: passed"
 
 # Hand-off views
@@ -204,3 +217,4 @@ include scripts/views_layout.mk scripts/views_timing.mk scripts/views_mbist.mk
 .PHONY: views
 views: views-layout views-timing views-mbist
 	@echo "views: written to $(VIEWS)"
+include eco/eco.mk
