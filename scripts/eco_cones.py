@@ -304,6 +304,80 @@ def dead_cells(netlist, skip=("TAPCELL", "FILLER", "DECAP", "fakeram")):
     return dead
 
 
+# The boundary that a net stands for: a port, a constant, or the output of
+# a register, latch, clock gate or macro
+def boundary_key(netlist, net):
+    name, pin = netlist.driver.get(net, ("", net))
+    if not name:
+        return ("port", pin)
+    if netlist.sequential(name):
+        if netlist.cells[name].startswith("fakeram"):
+            return ("macro", name, pin)
+        return ("state", register_key(name), pin)
+    return None
+
+
+# The boundaries that a net's function reads
+def support(netlist, net, cache):
+    if net in cache:
+        return cache[net]
+    result = set()
+    seen = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if current in cache and current != net:
+            result |= cache[current]
+            continue
+        key = boundary_key(netlist, current)
+        if key is not None:
+            if key[0] != "port" or key[1] not in HOLD_TIES:
+                result.add(key)
+            continue
+        name = netlist.driver[current][0]
+        stack.extend(other for pin, other in netlist.pins[name].items() if netlist.direction(name, pin) != "output")
+    cache[net] = frozenset(result)
+    return cache[net]
+
+
+# Values of a net over a given set of boundary values
+def cone_values(netlist, net, assigned, mask, simulator):
+    values = {}
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in values:
+            stack.pop()
+            continue
+        key = boundary_key(netlist, current)
+        if key is not None:
+            if key[0] == "port" and key[1] in HOLD_TIES:
+                values[current] = mask if HOLD_TIES[key[1]] else 0
+            elif key == ("port", CONSTANT_0):
+                values[current] = 0
+            elif key == ("port", CONSTANT_1):
+                values[current] = mask
+            else:
+                values[current] = assigned[key]
+            stack.pop()
+            continue
+        name = netlist.driver[current][0]
+        inputs = [other for pin, other in netlist.pins[name].items() if netlist.direction(name, pin) != "output"]
+        missing = [other for other in inputs if other not in values]
+        if missing:
+            stack.extend(missing)
+            continue
+        environment = {"v": {pin: values.get(other, 0) for pin, other in netlist.pins[name].items()}, "M": mask}
+        for pin in netlist.output_pins(name):
+            values[netlist.pins[name][pin]] = eval(simulator.function(netlist.library, netlist.cells[name], pin),
+                                                   environment) & mask
+        stack.pop()
+    return values[net]
+
+
 def balanced(value, width, margin):
     ones = bin(value).count("1")
     return margin <= ones <= width - margin
@@ -320,6 +394,8 @@ def main():
     parser.add_argument("--width", type=int, default=32768)
     parser.add_argument("--margin", type=int, default=64)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--exhaustive", type=int, default=16,
+                        help="largest number of boundaries for which a matched net is compared on every combination")
     parser.add_argument("--inverter", default="INVx3_ASAP7_75t_SL", help="cell for a substitution of the complement")
     parser.add_argument("--neutral", nargs="*", default=[],
                         help="REGISTER=STATE: states of new registers at which the patched logic acts as the old")
@@ -442,6 +518,35 @@ def main():
             cell = layout.cells.get(name, "")
         return (net in layout_inputs, cell.startswith("HB"), depth, net)
 
+    # A routed net may stand for a patched net only if both read the same
+    # boundaries, and, where those are 16 or fewer, agree on every
+    # combination of them. Equal random values alone once matched a routed
+    # net that differed from the patched one in rare cases.
+    new_support = {}
+    layout_support = {}
+    checked = {}
+
+    def same_function(net, other):
+        if (net, other) in checked:
+            return checked[(net, other)]
+        left = support(new, net, new_support)
+        right = support(layout, other, layout_support)
+        same = left == right
+        if same and len(left) <= args.exhaustive:
+            keys = sorted(left)
+            size = 1 << len(keys)
+            mask = (1 << size) - 1
+            assigned = {}
+            for index, key in enumerate(keys):
+                block = (1 << (1 << index)) - 1
+                pattern = 0
+                for start in range(1 << index, size, 2 << index):
+                    pattern |= block << start
+                assigned[key] = pattern & mask
+            same = cone_values(new, net, assigned, mask, simulator) == cone_values(layout, other, assigned, mask, simulator)
+        checked[(net, other)] = same
+        return same
+
     # Copy the cones
     edits = []
     created_cells = []
@@ -476,12 +581,13 @@ def main():
             return mapped[net]
         value = new_values.get(net)
         if net in new.inputs:
-            candidates = sorted([other for other in by_value.get(value, []) if other not in forbidden], key=rank)
+            candidates = sorted([other for other in by_value.get(value, [])
+                                 if other not in forbidden and same_function(net, other)], key=rank)
             mapped[net] = candidates[0] if candidates else net
             return mapped[net]
         candidates = []
         if value is not None and net not in tainted and balanced(value, width, margin):
-            candidates = [other for other in by_value.get(value, []) if other not in forbidden]
+            candidates = [other for other in by_value.get(value, []) if other not in forbidden and same_function(net, other)]
         if candidates:
             candidates = sorted(candidates, key=rank)
             mapped[net] = candidates[0]
@@ -743,9 +849,12 @@ def main():
             layout.index()
 
     # Check the edited netlist against the patched netlist at every endpoint
-    say("simulating the edited netlist")
+    # Other random values than those that the matching used
+    say("simulating the edited netlist with other random values")
     del layout_values
-    edited_values = simulator.run(layout)
+    check_simulator = Simulator(args.width, args.seed + 1)
+    new_values = check_simulator.run(new)
+    edited_values = check_simulator.run(layout)
     edited_points = endpoints(layout)
     failures = 0
     compared = 0
