@@ -88,4 +88,4 @@ $(ECO)/final.gds: $(ECO)/gds.key
 	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd black_boxes='fakeram_.*' \
 	  -rd def=$(ECO)/final.def -rd gds=$@ -rd top=$(DESIGN))
 
-eco-finish: $(ECO)/final.gds
+eco-finish: $(ECO)/final.gds $(ECO)/locked_src/design.json

@@ -14,10 +14,11 @@ include scripts/checks.mk
 
 .PHONY: check-floorplan locked-bench
 
-# Floorplan and scan targets on the finished ECO layout
+# Floorplan and scan targets on the finished ECO layout, with the clock tree
+# and hold cells left out of the utilization figure
 check-floorplan: $(BUILD)/final.odb
 	@mkdir -p $(LOGS)
-	FLOORPLAN_CHECK_INPUT=$(BUILD)/final.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
+	FLOORPLAN_CHECK_INPUT=$(BUILD)/final.odb FLOORPLAN_CHECK_FINISHED=1 $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
 	 status=$$?; grep "^check:" $(LOGS)/check_floorplan.log; exit $$status
 
 # The release's testbench and model, unchanged, on the patched RTL

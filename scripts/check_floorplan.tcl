@@ -50,13 +50,20 @@ set keepout_north [expr {[$core yMin] + $keepout}]
 set keepout_box [list $keepout_west [$core yMin] [$core xMax] $keepout_north]
 
 # Measure utilization
+# The target holds for the placed design. A finished layout, which an ECO
+# starts from, also holds the clock tree and the hold cells, so with
+# FLOORPLAN_CHECK_FINISHED set those are left out of the figure.
+set finished [info exists ::env(FLOORPLAN_CHECK_FINISHED)]
 set cell_area 0.0
 set tap_area 0.0
 set macro_area 0.0
+set left_out 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
-  if {[$master isBlock]} {
+  if {$finished && [regexp {^(clkbuf_|hold)} [$inst getName]]} {
+    incr left_out
+  } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     set tap_area [expr {$tap_area + $area}]
@@ -69,6 +76,9 @@ set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_ar
 set figures [format "%.2f%% (cells %.0f, taps %.0f, macros %.0f um2 over %.0f um2)" \
   $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$tap_area / $dbu / $dbu}] \
   [expr {$macro_area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}]]
+if {$finished} {
+  append figures ", $left_out clock tree and hold cells left out"
+}
 set target 54.0
 if {abs($utilization - $target) <= 1.0} {
   verdict utilization PASS $figures
