@@ -208,13 +208,20 @@ ci: ci-bench ci-eco ci-flow equiv early check-floorplan
 	@echo "ci: passed"
 
 # Hand-off views
-# Each part of the views has its own include, and make views builds them all
-# from the finished block.
+# Each part of the views has its own include. make views writes the views of
+# release 1.2 from the ECO's layout, after the layout views of release 1.1,
+# with which its abstract and pin order are compared. make views-1.1 writes
+# every view of release 1.1.
 VIEWS := $(BUILD)/views
 
 include scripts/views_layout.mk scripts/views_timing.mk scripts/views_mbist.mk
 
-.PHONY: views
-views: views-layout views-timing views-mbist
-	@echo "views: written to $(VIEWS)"
+.PHONY: views views-1.1
+views: eco-finish
+	$(MAKE) --no-print-directory views-layout
+	$(MAKE) --no-print-directory -f eco/eco_views.mk views-layout views-timing views-mbist views-release
+	@echo "views: release 1.2 written to build/btbp_eco1/views"
+
+views-1.1: views-layout views-timing views-mbist
+	@echo "views: release 1.1 written to $(VIEWS)"
 include eco/eco.mk
