@@ -9,7 +9,8 @@ could show with a failing case. The plan was then fixed, and the
 Comrie-BTBP specification and interface carry each fix. The changed plan was reviewed again in the
 same way, and three more cases were found. A third review took the changed
 clock plan of release 1.1 (the macro lead built by the tree, port buffers
-held at their pins, hold at the inputs met after the port buffer).
+held at their pins, hold at the inputs met after the port buffer). A fourth
+took the L2 request spacing of release 1.2 and its ECO plan.
 
 Bench runs are named by their plusargs.
 
@@ -227,3 +228,98 @@ did not say, were fixed in the text.
      - low
      - Reworded.
      - none needed
+
+L2 request spacing of release 1.2
+=================================
+
+The reader had the requirements, the interface's L2 request port, register
+map and resets, the specification's ECO section and the RTL patch. The
+reader also simulated the patched L2 queue against the released one for
+200,000 cycles per seed, with random gaps, writes and resets, and found no
+difference from the documented rules and none at a gap of 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - The change alters the next state of every endpoint of
+       ``l2_req_ready``, so copying the patched cones would replace the
+       whole path from ``l2_req_ready`` into ``waiting[4]``, the worst path
+       of release 1.0, with cells that synthesis sized, and no step of the
+       plan repairs or times setup.
+     - high
+     - The cone comparison replaces the changed load at its routed
+       counterpart and keeps the routed adder behind it. The stage repairs
+       setup with every release cell untouched, aiming at paths that the
+       ECO brought below the release's 24 ps. The path is recorded before
+       and after.
+     - Sign-off setup at SS, run record ECO 1
+   * - 22
+     - Equivalence of the resynthesized netlist with the RTL does not cover
+       the routed ECO netlist. A wiring error that drops ``gap_open`` from
+       ``load`` would pass, and the release's bench, which leaves the gap at
+       0, would not see it.
+     - high
+     - The ECO's configuration takes the patched copy as its design, so its
+       rtl check proves the routed ECO netlist against the patched RTL and
+       equiv compares it with the resynthesized netlist. The cone comparison
+       also simulates the edited netlist at every endpoint.
+     - Sign-off equiv and rtl of ``btbp-eco1``
+   * - 23
+     - No test patch is named, so the new logic would run only at a gap of
+       0 and its mutants would survive.
+     - medium
+     - The testbench and model patches test the register and the spacing
+       (see the interface), and the release's bench runs unchanged beside
+       them.
+     - ``test=registers``, ``test=footprint``, ``test=core_reset``,
+       sign-off mutants of ``btbp-eco1``, ``make -f eco/eco_checks.mk
+       locked-bench``
+   * - 24
+     - A new flop placed among ``cfg_clk`` flops and inserted into the chain
+       there adds two crossings between the clocks without a lockup latch.
+     - medium
+     - A new flop goes before a flop whose predecessor is also on a leaf of
+       the ungated ``clk`` tree, so no chain gains a crossing.
+     - ``make -f eco/eco_checks.mk scan-shift lockup-report``
+   * - 25
+     - The plan writes no chain order, so a shift check that reads the
+       release's record expects 628 flops where a chain now holds 629.
+     - medium
+     - The stage writes the chain report again from the edited chains.
+     - ``make -f eco/eco_checks.mk scan-shift``, the views' scan check
+   * - 26
+     - The edge at which a write to ``L2_GAP`` takes effect cannot be seen,
+       because the register port's latency is not fixed, and the text gives
+       no bound for a request offered before the write.
+     - medium
+     - The interface states the window (from ``reg_req`` to ``reg_ack``),
+       that a request keeps the gap in force when it was offered, and the
+       case in Where requests meet.
+     - ``test=footprint``, ``test=registers``
+   * - 27
+     - The filled database leaves no free site for new cells, and removing
+       the fill could count as removed cells.
+     - low
+     - The stage takes the fill out first and fills again at the end. The
+       frozen check held the placement with only the removed cone cells
+       listed.
+     - Sign-off frozen and placement of ``btbp-eco1``
+   * - 28
+     - Hold is repaired before the changed nets are routed.
+     - low
+     - The stage routes, extracts and repairs setup, routes again, extracts
+       and then repairs hold.
+     - Sign-off hold at FF
+   * - 29
+     - The nearest leaf of ``clk`` may lie behind a clock gate, which would
+       make the count advance only while the gate is open.
+     - low
+     - Only leaves of the ungated ``clk`` tree are taken.
+     - Sign-off clocks, ``test=footprint`` on the routed netlist (gatesim)
