@@ -15,13 +15,23 @@ produced it, in the table under Measured figures.
 Building the views
 ==================
 
-You build the block with ``make finish``. It runs every stage from the RTL
-to the filled, routed layout and streams the GDS, all under
-``build/btbp``. A stage reruns only when the content of its inputs has
-changed.
+The block you receive is release 1.2: the routed layout of release 1.1
+with ECO 1 (L2 request spacing, the Comrie-BTBP specification, section
+ECO 1) applied to it. You build it with ``make finish eco-finish``. The
+first target runs every stage of release 1.1 from the RTL to the filled,
+routed layout and streams the GDS under ``build/btbp``; the second applies
+the ECO to that database under ``build/btbp_eco1``. A stage reruns only
+when the content of its inputs has changed.
 
-You then write the hand-off views with ``make views``. It runs three parts,
-and each part can also be run alone:
+You then write the hand-off views with ``make views``. It writes the
+layout views of release 1.1 first, to compare with, then every view of
+release 1.2 into ``build/btbp_eco1/views``, and checks that the abstract's
+size and pins and the pin order file equal release 1.1's (the abstract's
+obstructions follow the wiring inside the core, which the ECO changes, and
+are left out of that comparison). ``make views-1.1`` writes the views of
+release 1.1 into ``build/btbp/views``. Each release's views come from three
+parts, and each part can also be run alone (for release 1.2 with
+``make -f eco/eco_views.mk``):
 
 .. list-table::
    :header-rows: 1
@@ -48,13 +58,13 @@ and each part can also be run alone:
      - The MBIST pattern, recorded from a run of the RTL and replayed on the
        routed netlist.
 
-Run ``make finish`` first. The layout and timing parts depend on the
-finished layout, and make brings it up to date before they write anything.
-Every deliverable
-lands in ``build/btbp/views``. The layout and MBIST parts leave their logs
-there (``layout.log``, ``check_abstract.log``, ``check_pins.log``,
-``check_scan.log``, ``scan_description.log`` and ``mbist.log``), and the
-timing part keeps one log for each session in ``build/btbp/views/timing``.
+The layout and timing parts depend on the finished layout, and make
+brings it up to date before they write anything. Every deliverable of
+release 1.2 lands in ``build/btbp_eco1/views``. The layout and MBIST parts
+leave their logs there (``layout.log``, ``check_abstract.log``,
+``check_pins.log``, ``check_scan.log``, ``scan_description.log`` and
+``mbist.log``), and the
+timing part keeps one log for each session in the folder's ``timing``.
 Each part ends with a PASS or FAIL line and fails when one of its checks
 fails.
 
@@ -501,7 +511,8 @@ inside the block and are closed there.
 
 The scan views cover shift only. No capture was simulated and no test
 patterns come with the block. The MBIST pattern's expected values come from
-the RTL, and its replay on the netlist runs without timing. The at-speed
+the RTL of release 1.1, which ECO 1 leaves unchanged on the MBIST path; the
+pattern is replayed on the netlist of release 1.2, without timing. The at-speed
 test therefore rests on the sign-off's mbist mode.
 
 Measured figures

@@ -210,3 +210,34 @@ The RTL is frozen at commit ``35ede65`` (``rtl_freeze.rst``).
      - 0 counted markers
      - 7,540, 54.9% utilization, 1,153 hold cells
      - ``release_1_1.rst``
+   * - 19, ECO 1 copying the whole changed cones, flow only
+     - uncommitted stage before ``4331c5c``
+     - ECO routed and extracted
+     - -716.5 (flow, ``waiting[3]``)
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - ``eco_l2_gap.rst``
+   * - 20, ECO 1 substituting the changed load at its routed net, flow only
+     - uncommitted stage before ``4331c5c``
+     - ECO routed and extracted
+     - -64.4 (flow, ``wait_limit[3]``)
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - ``eco_l2_gap.rst``
+   * - 21, ECO 1 with nearest nets and isolation buffers, whole sign-off
+       stopped after equiv FAIL (``since_valid[3:1]``)
+     - ``8cb0386``
+     - ECO GDS, sign-off up to equiv
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - ``eco_l2_gap.rst``
