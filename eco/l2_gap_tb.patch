@@ -222,7 +222,22 @@ diff -ruN a/tb/btbp_tb.sv b/tb/btbp_tb.sv
      if (timed && resets == core_reset_count && !core_in_reset && waited > 8) begin
        fail($sformatf("reg_ack for %h rose %0d cfg_clk cycles after the request", address, waited));
      end
-@@ -1860,6 +1997,279 @@
+@@ -1670,6 +1807,14 @@
+     end
+     reg_expect(12'h040 + 12'(4 * EVENT_L2_REQUESTS), 32'(l2_transfers), "L2 requests of the burst");
+     footprint_loose = 0;
++
++    // A core reset clears every counter, the region drops of the burst
++    // included, which no other run leaves above 0 at a reset.
++    pulse_core_reset(4);
++    wait_clear();
++    for (int i = 0; i < EVENTS; i++) begin
++      reg_expect(12'h040 + 12'(4 * i), 32'h0, $sformatf("COUNTER %0d after a core reset", i));
++    end
+   endtask
+ 
+   // Fetch one visit: the entering line, then the given lines in order.
+@@ -1860,6 +2005,279 @@
      progress("footprint victim after the gap");
    endtask
  
@@ -502,7 +517,7 @@ diff -ruN a/tb/btbp_tb.sv b/tb/btbp_tb.sv
    // footprint: victim choice, filter neighbours, L2 queue depth
    task automatic run_footprint();
      power_on();
-@@ -1875,6 +2285,7 @@
+@@ -1875,6 +2293,7 @@
      filter_neighbours();
      l2_queue_depth();
      victim_after_gap();
@@ -510,7 +525,7 @@ diff -ruN a/tb/btbp_tb.sv b/tb/btbp_tb.sv
      check_counters("footprint");
    endtask
  
-@@ -1936,6 +2347,98 @@
+@@ -1936,6 +2355,98 @@
      check_counters("core_reset after test mode");
    endtask
  
@@ -609,7 +624,7 @@ diff -ruN a/tb/btbp_tb.sv b/tb/btbp_tb.sv
    // core_reset: rst_n alone in traffic, register transfers across it
    task automatic run_core_reset();
      logic [31:0] value;
-@@ -2066,6 +2569,7 @@
+@@ -2066,6 +2577,7 @@
      sweep(400);
      check_counters("core_reset");
      test_mode_reset();
@@ -617,7 +632,7 @@ diff -ruN a/tb/btbp_tb.sv b/tb/btbp_tb.sv
    endtask
  
    // Assert cfg_rst_n at this falling edge and end the open transfer.
-@@ -2153,6 +2657,45 @@
+@@ -2153,6 +2665,45 @@
      check_counters("cfg_reset");
    endtask
  
@@ -663,7 +678,7 @@ diff -ruN a/tb/btbp_tb.sv b/tb/btbp_tb.sv
    // registers: reset values, fields, counters, clear on write, misaligned flag
    task automatic run_registers();
      logic [31:0] value;
-@@ -2167,10 +2710,11 @@
+@@ -2167,10 +2718,11 @@
      reg_expect(12'h008, 32'd8, "INSTALL_WAIT");
      reg_expect(12'h00C, 32'd1, "REPLAY_MIN");
      reg_expect(12'h010, 32'h2, "STATUS");
@@ -676,7 +691,7 @@ diff -ruN a/tb/btbp_tb.sv b/tb/btbp_tb.sv
      reg_expect(12'h03C, 32'h0, "unlisted");
      reg_expect(12'h070, 32'h0, "unlisted");
      reg_expect(12'h100, 32'h0, "unlisted");
-@@ -2191,23 +2735,34 @@
+@@ -2191,23 +2743,34 @@
      reg_expect(12'h006, 32'h7, "CONTROL through byte address 0x006");
      reg_write(12'h000, 32'h0);
      reg_expect(12'h000, 32'h42544250, "ID after a write");
@@ -715,7 +730,7 @@ diff -ruN a/tb/btbp_tb.sv b/tb/btbp_tb.sv
      check_counters("registers");
      if (model.misaligned == 0) begin
        fail("no misaligned fill was sent");
-@@ -2606,6 +3161,29 @@
+@@ -2606,6 +3169,29 @@
      watch_last = 0;
      ack_rises = 0;
      l2_waiting = 0;

@@ -241,3 +241,16 @@ The RTL is frozen at commit ``35ede65`` (``rtl_freeze.rst``).
      - not recorded
      - not recorded
      - ``eco_l2_gap.rst``
+   * - 22, ECO 1 matched by support and exhaustive check, whole sign-off
+       of ``btbp-eco1`` recorded, PASS, frozen goals met; mutant 11 then
+       answered by a bench test
+     - ``c172cec``
+     - ECO GDS, whole sign-off, own checks, views
+     - +24.2
+     - 0
+     - +4.4
+     - 0
+     - 0 counted markers
+     - 7,550, 111 cells added, 17 removed, 240 nets rerouted,
+       1,153 hold cells
+     - ``eco_l2_gap.rst``

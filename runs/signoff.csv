@@ -14,3 +14,18 @@ btbp,setup_slack_ns,0.033091
 btbp,synth_cells,38663
 btbp,timed_endpoints,69716
 btbp,wire_length_um,598386
+btbp-eco1,bench_lines_per_kcycle,999
+btbp-eco1,bench_mbist_cycles,5380
+btbp-eco1,cell_area_um2,7550.3
+btbp-eco1,core_area_um2,60286.8
+btbp-eco1,die_area_um2,62456.3
+btbp-eco1,excepted_endpoints,5262
+btbp-eco1,exceptions,16
+btbp-eco1,hold_slack_ns,0.004432
+btbp-eco1,max_delays_ns,14.4
+btbp-eco1,period_ns,0.8889
+btbp-eco1,power_mw,139.724
+btbp-eco1,setup_slack_ns,0.024191
+btbp-eco1,synth_cells,38583
+btbp-eco1,timed_endpoints,69764
+btbp-eco1,wire_length_um,600793
