@@ -462,7 +462,8 @@ These are the conditions under which the shift test passed through every
 chain of the routed netlist (the run record Scan shift of the netlist). You
 must drive both clock pins from the same tester clock, because the shift
 mode times them as one clock, the lockup hops included. A load takes as many
-cycles as the longest chain has flops, about 3.1 us at 200 MHz.
+cycles as the longest chain has flops, about 3.2 us at 200 MHz for the
+636 flops of chain 14.
 
 The ASAP7 scan flop has only an inverted output, and timing repair has put
 inverters on some scan paths. The polarity of each chain therefore depends
@@ -473,7 +474,10 @@ inverter counts, the polarity at ``scan_out`` against the bit given at
 lockup latch with its chain, the flop that it follows and its clock. The
 third lists every flop in chain order with its clock, its polarity at SI,
 its cell and its instance name. Positions count the flops from 1 at
-``scan_in``.
+``scan_in``. ECO 1 of release 1.2 put seven new flops into chain 14 and one
+into chain 10, which changed the polarity of both chains against release
+1.1: take the polarity and the order from the scan description of the
+release that you integrate.
 
 What the views leave out
 ========================
@@ -486,8 +490,8 @@ power and the IR drop. The macros are empty cells in ``btbp.gds``. You must
 supply their layout or keep them as black boxes in your DRC and LVS.
 
 The DRC deck checks a sample of the die in each run. In the passing
-sign-off it checked 132 of the die's 660 windows (run 9 of the run
-table), and most of the die has not been through DRC.
+sign-off of the ECO layout it checked 132 of the die's 660 windows (run 22
+of the run table), and most of the die has not been through DRC.
 ASAP7 has no LVS deck. The LVS traced the GDS's metal and vias to the
 cells' pins and extracted no device.
 
@@ -499,8 +503,9 @@ views).
 Every corner uses the one SPEF of the flow, and the SS, TT and FF models
 differ in cell delays only. A port delay given as a number earns no credit
 for clock reconvergence pessimism, so the standalone constraints read up to
-45.5 ps less slack at an output than the flow's own (``make views`` on the
-release 1.1 layout, record Release 1.1). They are pessimistic, not wrong.
+50.6 ps less slack at an output than the flow's own (``make views`` on the
+release 1.2 layout, record ECO 1; 45.5 ps on release 1.1's). They are
+pessimistic, not wrong.
 
 The models describe the func mode, with ``scan_en`` and ``test_mode`` at 0.
 You time the shift and mbist modes from the netlist, the SPEF and the
@@ -520,11 +525,12 @@ Measured figures
 
 Setup figures are at SS (0.63 V, 100 C) with 5% on-chip variation and
 27 ps of uncertainty, hold figures at FF with 8 ps, and power and IR drop
-at TT with the activity of the workload run. Unless a row says otherwise,
-the figures come from the whole sign-off recorded at commit ``6248885``
-(run 17 of the run table, with the run records Hold buffers and Timing
-model at the inputs) and from ``make views`` and the project's own checks
-on the same layout.
+at TT with the activity of the workload run. The figures are those of
+release 1.2, the ECO layout. Unless a row says otherwise, they come from
+the whole sign-off of ``btbp-eco1`` recorded at commit ``c172cec`` (run 22
+of the run table, record ECO 1: L2 request spacing) and from ``make views``
+and the project's own checks on the same layout. Release 1.1's figures are
+in its run record.
 
 .. list-table::
    :header-rows: 1
@@ -533,76 +539,78 @@ on the same layout.
    * - Figure
      - Value
      - Run record
-   * - cells after synthesis
-     - 38,663, of which 10,053 registers
-     - RTL freeze, and run 17
+   * - cells after synthesis of the patched RTL (the netlist that
+       equivalence compares)
+     - 38,583, of which 10,061 registers
+     - run 22
    * - cells placed in the finished layout (sign-off count)
-     - 45,899
-     - run 17
+     - 45,993: release 1.1's 45,899, 111 added and 17 removed by the ECO
+     - run 22
    * - standard-cell area
-     - 7,540 um\ :sup:`2`
-     - run 17
+     - 7,550 um\ :sup:`2`
+     - run 22
    * - hold cells
-     - 1,153, of which 693 on D pins fed from input ports and 165 on
-       scan inputs
-     - Hold buffers
+     - 1,153, all of release 1.1, of which 693 on D pins fed from input
+       ports and 165 on scan inputs
+     - Hold buffers, ECO 1
    * - setup slack, func and mbist
-     - +33.1 ps
-     - run 17
+     - +24.2 ps, from ``l2_req_ready`` into the L2 queue
+     - run 22
    * - setup slack, shift
      - +744.3 ps
-     - run 17
+     - run 22
    * - hold slack, all modes
      - +4.4 ps
-     - run 17
+     - run 22
    * - clock latency at SS
      - 382 ps
-     - run 17
+     - run 22
    * - clock skew
-     - 29 ps
-     - run 17
+     - 28 ps
+     - run 22
    * - port skew
      - 15 ps
-     - run 17
+     - run 22
    * - mean arrival of ``clk`` at the registers, SS, TT and FF
-     - 382.0 ps, 284.7 ps, 230.3 ps
-     - run 17
+     - 382.0 ps, 284.7 ps, 230.4 ps
+     - run 22
    * - mean arrival of ``cfg_clk`` at the registers, SS, TT and FF
      - 148.2 ps, 106.4 ps, 83.4 ps
-     - run 17
+     - run 22
    * - macro clock lead over the mean of the input registers, FF
-     - 86.3 to 97.0 ps
-     - Hold buffers
+     - 86.4 to 97.0 ps
+     - clock report of ECO 1
    * - power
      - 139.7 mW, of which the macros 118.5 mW and the clock network
        6.5 mW (estimate)
-     - run 17
+     - run 22
    * - static IR drop
-     - 8.4 mV, 1.20% of the supply on VSS, 1.03% on VDD (estimate)
-     - run 17
+     - 8.4 mV, 1.20% of the supply (estimate)
+     - run 22
    * - scan flops and chains
-     - 10,053 in 16 chains of 628 or 629
-     - run 17, scan description of the views
+     - 10,061 in 16 chains of 628 to 636 (chain 14 holds 636)
+     - run 22, scan description of the views
    * - lockup latches
      - two, in chain 7 after its first 55 flops and in chain 10 after
        its first 3, both on ``cfg_clk``
-     - run 17, scan description of the views
+     - scan description of the views
    * - chains inverted at ``scan_out``
-     - 0, 1, 8, 11 and 14
-     - run 17, scan description of the views
+     - 0, 1, 8, 10 and 11 (release 1.1: 0, 1, 8, 11 and 14; the ECO's
+       new flops changed the polarity of chains 10 and 14)
+     - scan description of the views
    * - lockup hops in shift, worst hold at FF
-     - +24.9 ps into a latch, +2,362.2 ps out of one
-     - run 17, lockup report
+     - +25.0 ps into a latch, +2,362.2 ps out of one
+     - lockup report of ECO 1
    * - timing models against flat timing, with the driving cells
      - within 1.64 ps at SS and 1.42 ps at FF
-     - Timing model at the inputs
+     - views of ECO 1
    * - MBIST cycles from the rise of ``mbist_en``
      - 5,380 (limit 20,000)
-     - run 17, MBIST pattern of the views
+     - run 22
    * - MBIST pattern
      - 5,705 cycles, done strobe in cycle 5,681, 17,106 strobes replayed
        on the netlist without a mismatch
-     - MBIST pattern of the views
+     - views of ECO 1
 
 The clock arrivals are the sign-off's, each midway between its early and
 late value.

@@ -254,3 +254,16 @@ The RTL is frozen at commit ``35ede65`` (``rtl_freeze.rst``).
      - 7,550, 111 cells added, 17 removed, 240 nets rerouted,
        1,153 hold cells
      - ``eco_l2_gap.rst``
+   * - 23, release 1.2 from a fresh clone: ``make signoff`` (sign-off PASS
+       at ``btbp`` and ``btbp-eco1``, OPEN on the hold cell count of
+       both), ``--release`` of ``btbp-eco1`` and ``make views``
+     - ``8528529``
+     - GDS of both layouts, whole sign-off three times, own checks, views
+     - +24.2
+     - 0
+     - +4.4
+     - 0
+     - 0 counted markers
+     - 7,550, 111 cells added, 17 removed, 240 nets rerouted,
+       1,153 hold cells
+     - ``release_1_2.rst``

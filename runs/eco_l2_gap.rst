@@ -63,7 +63,12 @@ In the layout, 8 copied inputs moved to a nearer net of the same function,
 27 copied inputs whose driver lay more than 20 um away got a buffer beside
 the driver, and the new flops went into chains 14 (seven) and 10 (one),
 each before a flop whose predecessor is also on an ungated ``clk`` leaf.
-The chains hold 628 to 636 flops (at most 5% apart is 31).
+The chains hold 628 to 636 flops (at most 5% apart is 31). Each new
+flop inverts, so chains 10 and 14 changed their polarity at ``scan_out``:
+the scan description of the views lists chains 0, 1, 8, 10 and 11 as
+inverted, against 0, 1, 8, 11 and 14 in release 1.1. The views and the
+integration guide say so, and a tester program of release 1.1 must take
+the new description.
 
 Frozen check
 ============
@@ -178,14 +183,21 @@ the ECO's come from run 22, the ECO's own checks on the same layout and
      - 50.6 ps
 
 The worst setup path of release 1.1 (+33.1 ps) is untouched by the ECO.
-The ECO's worst path runs from ``l2_req_ready`` through the new gate of
-``load``, which now also takes ``gap_open``, into ``waiting[4]``: +24.2 ps at sign-off and +22.9 ps in the stage's
-final report, where the same path had +75.1 ps in release 1.1's routed
-database. The gate of ``load`` now has a third input, and it and its wires
-are new; the release's sized adder behind it is kept. The stage's setup
-repair, which aims at paths below 20 ps and may change only the ECO's
-cells, found none after the second route. The path meets at SS with
-margin, and it is the one to watch if the change is ever redone in the RTL.
+The ECO's worst path runs from ``l2_req_ready`` into ``waiting[4]``, at
++24.2 ps at sign-off and +22.9 ps in the stage's final report. In release
+1.1's sign-off (the release run of release 1.2, which judged both layouts)
+the worst path into ``waiting[4]`` had +65.2 ps and came from the replay
+scanner, so the path from ``l2_req_ready`` had at least that: the ECO took
+41 ps or more from it. The sign-off's path shows why: ``l2_req_ready``'s
+port buffer now drives an isolation buffer (``eco_isolation_0``, 27 ps),
+because the copied gate that reads it was placed more than 20 um away,
+and three copied gates (``eco_cell_2``, ``eco_cell_0``, ``eco_cell_12``,
+about 100 ps together) form ``load`` with ``gap_open`` before the release's
+sized adder. The stage's setup repair, which aims at paths below 20 ps and
+may change only the ECO's cells, found none after the second route. The
+path meets at SS, but the ECO did add delay behind the ready input: placing
+the gates that read a port next to its buffer, without isolation, is the
+fix for a later ECO on this path.
 
 Sign-off excerpt
 ================
@@ -325,7 +337,14 @@ Not checked, and weaknesses
   ``cfg_clk`` tree, ``clkbuf_1_0_0_cfg_clk``, and seven buffers below it.
   The cone sweep found them. The frozen placement keeps them, so release
   1.2 carries them too.
+* The ECO took 41 ps or more from the path behind ``l2_req_ready`` (an
+  isolation buffer and three copied gates, see Timing, size and power),
+  which is now the block's worst setup path at +24.2 ps.
 * The ECO's setup repair may change only cells that the ECO added; paths
   through release cells alone keep release 1.1's sizes. Hold is repaired by
   the hold stage's method, which found nothing to repair.
 * The DRC deck samples part of the die in each run, as for release 1.1.
+* The ECO stage repeats three short pieces of the release flow (the timing
+  of extracted wires, the final fill and extraction, and a trace through
+  buffers to a chain's source) instead of sharing them, because sharing
+  them would change the flow files of release 1.1, which stay as they are.
