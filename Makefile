@@ -154,37 +154,32 @@ pictures: $(BUILD)/place.odb $(BUILD)/final.odb
 include scripts/checks.mk
 
 # Full build and sign-off
-# Release 1.1 and its ECO are built first. Then, for each layout, the
-# sign-off run and each own check run to their end, even after a failure,
-# and the target fails if any of them failed. A check that fails while
-# signoff/pending lists it under its own key (the check's name for the
-# release, with -eco1 for the ECO), with its figure and cause, is reported as
-# open, and the target then ends with OPEN.
+# Every stage is brought up to date first. Then the sign-off run and each
+# own check run to their end, even after a failure, and the target fails if
+# any of them failed. A check that fails while signoff/pending lists it under
+# its own name, with its figure and cause, is reported as open, and the
+# target then ends with OPEN.
 SIGNOFF_RUN ?= signoff run -j $(THREADS)
 SIGNOFF_CHECKS := check-floorplan scan-shift check-vt hold-buffers clock-report four-state bank-bypass lockup-report
-ECO_CHECKS := $(SIGNOFF_CHECKS) locked-bench
+
+# Name the checks' make through a variable. A line that names $(MAKE) itself
+# runs even under make -n, which would start the whole sign-off run.
+CHECK_MAKE = $(MAKE) --no-print-directory
 
 signoff:
-	$(MAKE) finish eco-finish
+	$(MAKE) finish
 	@failed=""; open=""; \
-	 for config in $(DESIGN) $(DESIGN)_eco1; do \
-	   echo "signoff: running the sign-off of $$config, log in $(LOGS)/signoff_$$config.log"; \
-	   $(SIGNOFF_RUN) signoff/$$config.toml > $(LOGS)/signoff_$$config.log 2>&1 || failed="$$failed sign-off:$$config"; \
-	   tail -3 $(LOGS)/signoff_$$config.log; \
-	 done; \
+	 echo "signoff: running the sign-off, log in $(LOGS)/signoff.log"; \
+	 $(SIGNOFF_RUN) signoff/$(DESIGN).toml > $(LOGS)/signoff.log 2>&1 || failed="$$failed sign-off"; \
+	 tail -3 $(LOGS)/signoff.log; \
 	 for check in $(SIGNOFF_CHECKS); do \
-	   if ! $(MAKE) --no-print-directory $$check; then \
+	   if ! $(CHECK_MAKE) $$check; then \
 	     if grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then open="$$open $$check"; else failed="$$failed $$check"; fi; \
 	   fi; \
 	 done; \
-	 for check in $(ECO_CHECKS); do \
-	   if ! $(MAKE) --no-print-directory -f eco/eco_checks.mk $$check; then \
-	     if grep -q "^$$check-eco1[[:space:]]" signoff/pending 2>/dev/null; then open="$$open $$check-eco1"; else failed="$$failed $$check-eco1"; fi; \
-	   fi; \
-	 done; \
 	 if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	 if [ -n "$$open" ]; then echo "signoff: OPEN, both sign-off runs passed and these checks are listed in signoff/pending:$$open"; exit 0; fi; \
-	 echo "signoff: PASS, sign-off of both layouts and $(ECO_CHECKS)"
+	 if [ -n "$$open" ]; then echo "signoff: OPEN, the sign-off passed and these checks are listed in signoff/pending:$$open"; exit 0; fi; \
+	 echo "signoff: PASS, sign-off and $(SIGNOFF_CHECKS)"
 
 clean:
 	rm -rf $(BUILD)
@@ -196,32 +191,38 @@ FORCE:
 # placement with its checks, equivalence and the early sign-off.
 SIGNOFF_CI_OUT := $(BUILD)/signoff_ci
 
-.PHONY: ci ci-bench ci-eco
+.PHONY: ci ci-bench
 ci-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT)
 
-# The ECO's configuration on its patched copy of the sources
-ci-eco: eco-src
-	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out build/btbp_eco1/signoff_ci
-
-ci: ci-bench ci-eco ci-flow equiv early check-floorplan
+ci: ci-bench ci-flow equiv early check-floorplan
 	@echo "ci: passed"
 
 # Hand-off views
-# Each part of the views has its own include. make views writes the views of
-# release 1.2 from the ECO's layout, after the layout views of release 1.1,
-# with which its abstract and pin order are compared. make views-1.1 writes
-# every view of release 1.1.
+# Each part of the views has its own include. make views writes them all from
+# the finished block and then holds the abstract and the pin order to those
+# of release 1.2, whose text is committed in runs/release_1_2_pins.txt.
 VIEWS := $(BUILD)/views
+RELEASE_PINS := runs/release_1_2_pins.txt
 
 include scripts/views_layout.mk scripts/views_timing.mk scripts/views_mbist.mk
 
-.PHONY: views views-1.1
-views: eco-finish
-	$(MAKE) --no-print-directory views-layout
-	$(MAKE) --no-print-directory -f eco/eco_views.mk views-layout views-timing views-mbist views-release
-	@echo "views: release 1.2 written to build/btbp_eco1/views"
+.PHONY: views views-release
+views: views-layout views-timing views-mbist
+	$(MAKE) --no-print-directory views-release
+	@echo "views: written to $(VIEWS)"
 
-views-1.1: views-layout views-timing views-mbist
-	@echo "views: release 1.1 written to $(VIEWS)"
-include eco/eco.mk
+# Keep a failing step's exit status through the pipe
+views-release: SHELL := /bin/bash
+views-release: .SHELLFLAGS := -o pipefail -c
+
+# Compare the abstract's size and pins and the pin order with release 1.2
+# The abstract's obstructions follow the wiring inside the core, so the text
+# leaves them out. The committed copy's comment lines name its source.
+views-release:
+	python3 scripts/abstract_pins.py $(VIEWS) --out $(VIEWS)/abstract_pins.txt
+	@test -s $(RELEASE_PINS) || { echo "views-release: FAIL, $(RELEASE_PINS) is missing or empty"; exit 1; }
+	@grep -v '^#' $(RELEASE_PINS) | diff - $(VIEWS)/abstract_pins.txt > $(VIEWS)/release_pins.diff \
+	  || { head -20 $(VIEWS)/release_pins.diff; \
+	       echo "views-release: FAIL, the abstract or pin order differs from $(RELEASE_PINS), diff in $(VIEWS)/release_pins.diff"; exit 1; }
+	@echo "views-release: PASS, size, pins and pin order equal release 1.2's ($$(sed -n 's/^pins \([0-9]*\) .*/\1/p' $(VIEWS)/abstract_pins.txt) pins)"

@@ -15,23 +15,27 @@ produced it, in the table under Measured figures.
 Building the views
 ==================
 
-The block you receive is release 1.2: the routed layout of release 1.1
-with ECO 1 (L2 request spacing, the Comrie-BTBP specification, section
-ECO 1) applied to it. You build it with ``make finish eco-finish``. The
-first target runs every stage of release 1.1 from the RTL to the filled,
-routed layout and streams the GDS under ``build/btbp``; the second applies
-the ECO to that database under ``build/btbp_eco1``. A stage reruns only
-when the content of its inputs has changed.
+The block you receive is release 1.2 (commit ``8528529``) until release 1.3
+is recorded. Release 1.2 is the routed layout of release 1.1 (commit
+``b29b34c``) with the register ``L2_GAP`` added to it by an ECO (the
+Comrie-BTBP specification, section L2 request spacing). Each release is
+rebuilt from its own commit, as the Comrie-BTBP README describes under
+Rebuilding a release. At commit ``8528529``, ``make finish eco-finish``
+builds release 1.1 under ``build/btbp`` and applies the ECO to it under
+``build/btbp_eco1``, and ``make views`` writes the views of release 1.2
+into ``build/btbp_eco1/views``. At commit ``b29b34c``, ``make finish`` and
+``make views`` build release 1.1 and write its views into
+``build/btbp/views``.
 
-You then write the hand-off views with ``make views``. It writes the
-layout views of release 1.1 first, to compare with, then every view of
-release 1.2 into ``build/btbp_eco1/views``, and checks that the abstract's
-size and pins and the pin order file equal release 1.1's (the abstract's
-obstructions follow the wiring inside the core, which the ECO changes, and
-are left out of that comparison). ``make views-1.1`` writes the views of
-release 1.1 into ``build/btbp/views``. Each release's views come from three
-parts, and each part can also be run alone (for release 1.2 with
-``make -f eco/eco_views.mk``):
+On the main branch ``L2_GAP`` is part of the RTL. ``make finish`` runs
+every stage from the RTL to the filled, routed layout and streams the GDS
+under ``build/btbp``. A stage reruns only when the content of its inputs
+has changed. You then write the hand-off views with ``make views``, which
+writes every view into ``build/btbp/views`` and checks that the abstract's
+size and pins and the pin order file equal release 1.2's. The abstract's
+obstructions follow the wiring inside the core and are left out of that
+comparison. The views come from three parts and the comparison, and each
+can also be run alone:
 
 .. list-table::
    :header-rows: 1
@@ -57,13 +61,16 @@ parts, and each part can also be run alone (for release 1.2 with
    * - ``views-mbist``
      - The MBIST pattern, recorded from a run of the RTL and replayed on the
        routed netlist.
+   * - ``views-release``
+     - The text of the abstract's size and pins in pin order
+       (``abstract_pins.txt``), compared with the copy of release 1.2's that
+       is committed with the run records. It fails on any difference.
 
 The layout and timing parts depend on the finished layout, and make
-brings it up to date before they write anything. Every deliverable of
-release 1.2 lands in ``build/btbp_eco1/views``. The layout and MBIST parts
-leave their logs there (``layout.log``, ``check_abstract.log``,
-``check_pins.log``, ``check_scan.log``, ``scan_description.log`` and
-``mbist.log``), and the
+brings it up to date before they write anything. Every deliverable lands in
+the views folder. The layout and MBIST parts leave their logs there
+(``layout.log``, ``check_abstract.log``, ``check_pins.log``,
+``check_scan.log``, ``scan_description.log`` and ``mbist.log``), and the
 timing part keeps one log for each session in the folder's ``timing``.
 Each part ends with a PASS or FAIL line and fails when one of its checks
 fails.
@@ -526,8 +533,9 @@ Measured figures
 Setup figures are at SS (0.63 V, 100 C) with 5% on-chip variation and
 27 ps of uncertainty, hold figures at FF with 8 ps, and power and IR drop
 at TT with the activity of the workload run. The figures are those of
-release 1.2, the ECO layout. Unless a row says otherwise, they come from
-the whole sign-off of ``btbp-eco1`` recorded at commit ``c172cec`` (run 22
+release 1.2, the ECO layout, and stay so until release 1.3 is recorded.
+Unless a row says otherwise, they come from the whole sign-off of
+``btbp-eco1`` recorded at commit ``c172cec`` (run 22
 of the run table, record ECO 1: L2 request spacing) and from ``make views``
 and the project's own checks on the same layout. Release 1.1's figures are
 in its run record.

@@ -231,6 +231,34 @@ and ``l2_req_addr``, and ``l2_req_ready`` reaches only the head logic. The
 scanner waits for L2, and the table and trackers do not wait for the
 scanner.
 
+L2 request spacing
+------------------
+
+The register ``L2_GAP`` (0x014, field ``gap`` [3:0]) holds the transfers at
+the L2 request port at least ``gap`` + 1 cycles apart, so that software can
+space out each core's prefetches while the shared L2 is loaded. The rules
+seen at the port are given in the Comrie-BTBP interface, sections L2
+request port and Register map.
+
+The L2 queue keeps a 4-bit count of the cycles since ``l2_req_valid`` was
+last high, set to 15 by the core reset and saturating there. When the
+output register is empty this count is the distance from the last
+transfer, up to 15. The head loads a line only when ``gap_open`` is high:
+
+* with ``l2_req_valid`` high, ``gap`` must be 0, because a transfer in the
+  same cycle would start a gap,
+* with ``l2_req_valid`` low, the count must be at least ``gap``.
+
+``gap_open`` is decoded from flops alone and joins ``load`` beside
+``waiting != 0``. No flop of the spacing is in the fan-out of
+``l2_req_ready``, and its path ends at the same flops as without spacing
+(``waiting``, ``read_pointer``, ``l2_req_valid`` and the clock-gate enables
+of ``l2_req_addr``). The worst setup path at SS ran from ``l2_req_ready``
+into ``u_l2_queue.waiting[4]`` in release 1.0 and again in release 1.2, so
+no counter compare may stand behind that input. The count starts from
+``l2_req_valid`` rather than from the transfer for the same reason. With
+``gap`` = 0 the queue behaves as it did before the register existed.
+
 Register port
 -------------
 
@@ -246,6 +274,10 @@ The core's done level and read-data register are not cleared by a core
 reset while the synchronized request is high. Together with the rule that
 the core starts no access while in reset, this makes a transfer that is
 open across a core reset complete once.
+
+The configuration registers are flops of the core domain, cleared by the
+core reset. ``L2_GAP`` takes four of them for ``gap``, reset to 0, and the
+read path has a case for its word (0x005, byte address 0x014).
 
 MBIST and clear
 ---------------
@@ -786,86 +818,11 @@ The total is about a quarter of the 20,000 cycles allowed. The pattern,
 the macro numbering and the result pins are given in the Comrie-BTBP
 interface, section MBIST pins.
 
-ECO 1: L2 request spacing
-=========================
+Release history
+===============
 
-Release 1.2 adds the register ``L2_GAP`` (0x014, field ``gap`` [3:0]),
-which holds the transfers at the L2 request port at least ``gap`` + 1
-cycles apart, so that software can space out each core's prefetches while
-the shared L2 is loaded. The rules seen at the port are given in the
-Comrie-BTBP interface, sections L2 request port and Register map. The
-change is made as an ECO on the routed database of release 1.1. The RTL,
-testbench, reference model and flow of release 1.1 stay as they are, and
-make still rebuilds that database from them.
-
-Logic
------
-
-The register block gains four flops for ``gap``, reset to 0, and the read
-path a case for word 0x005. The L2 queue gains a 4-bit count of the cycles
-since ``l2_req_valid`` was last high, set to 15 by the core reset and
-saturating there. When the output register is empty this count is the
-distance from the last transfer, up to 15. The head loads a line only when
-``gap_open`` is high:
-
-* with ``l2_req_valid`` high, ``gap`` must be 0, because a transfer in the
-  same cycle would start a gap,
-* with ``l2_req_valid`` low, the count must be at least ``gap``.
-
-``gap_open`` is decoded from flops alone and joins ``load`` beside
-``waiting != 0``. No new flop is in the fan-out of ``l2_req_ready``, and its
-path still ends at the same flops (``waiting``, ``read_pointer``,
-``l2_req_valid`` and the clock-gate enables of ``l2_req_addr``). In release
-1.0 the worst setup path at SS ran from ``l2_req_ready`` into
-``u_l2_queue.waiting[4]``, so no counter compare may stand behind that
-input. The count starts from ``l2_req_valid`` rather than from the transfer
-for the same reason. With ``gap`` = 0 the queue behaves exactly as in
-release 1.1.
-
-ECO plan
---------
-
-The layout of release 1.2 is made from the routed and filled database of
-release 1.1 by one scripted stage, with the RTL, testbench and model
-changes as patches that make applies to a copy of the sources:
-
-#. Synthesize the patched RTL with the settings of release 1.1.
-#. Compare the two synthesized netlists endpoint by endpoint (register
-   inputs, clock-gate enables, macro inputs and outputs) over random states,
-   and take the endpoints whose next-state function changed, together with
-   the new flops. An endpoint that reads a new flop counts as changed.
-#. Find where the change enters the routed logic. With ``L2_GAP`` at 0 the
-   patched logic acts as the released one, so a changed net of the patched
-   netlist whose values then equal those of a routed net can replace that
-   net at its loads. It is taken only if every endpoint behind the routed
-   net then carries the patched values. The routed logic behind it, sized
-   and buffered by the flow, stays. Endpoints that no such net serves get
-   their whole new cone. A gate of a new cone is copied unless a routed net
-   already carries its function, and gates that drive nothing afterwards are
-   removed. The edited netlist is simulated again and must equal the
-   patched netlist at every endpoint.
-#. Take the fill out and place the new cells at the mean of their
-   neighbours, then legalize them with every other cell locked. Clock each
-   new flop from the nearest leaf of the ungated ``clk`` tree. Insert it
-   into the scan chain before the nearest flop whose predecessor is also on
-   such a leaf, so that no chain gains a crossing between the clocks, and
-   write the chain report again. The 16 chains must stay within 5% of each
-   other.
-#. Route the changed nets, extract, and repair setup with every cell and
-   net of the release kept as it is, so that only new cells are sized or
-   buffered. Route again, extract, and repair hold with the hold buffers on
-   the extracted wires as the hold stage does, legalizing only the new
-   cells.
-#. Fill the rows again and write the DEF, netlist, parasitics and GDS.
-
-The stage has its own sign-off configuration with the limits of release
-1.1. It takes the patched copy as its design, so the rtl check proves the
-ECO's routed netlist against the patched RTL, and equivalence compares it
-with the resynthesized netlist. Its frozen table holds the ports, pins, pin
-order, outline, placement and clock tree of release 1.1, with the removed
-cone cells and the new flops as the listed exceptions. The testbench patch
-adds the tests of ``L2_GAP``, and the testbench of release 1.1 is also run
-unchanged on the patched RTL.
+The register ``L2_GAP`` came in release 1.2, made by an ECO on the routed
+database of release 1.1, and is part of the RTL from release 1.3.
 
 Status of the figures
 =====================

@@ -64,6 +64,7 @@ module btbp
   logic replay_en;
   logic [7:0] wait_limit;
   logic [5:0] replay_min;
+  logic [3:0] l2_gap;
 
   logic arrays_busy;
   logic clear_done;
@@ -176,6 +177,7 @@ module btbp
     .footprint_en       (footprint_en),
     .replay_en          (replay_en),
     .replay_min         (replay_min),
+    .l2_gap             (l2_gap),
     .fetched_valid      (fetched_valid),
     .fetched_addr       (fetched_addr),
     .l2_req_valid       (l2_req_valid),
@@ -239,6 +241,7 @@ module btbp
     .replay_en     (replay_en),
     .wait_limit    (wait_limit),
     .replay_min    (replay_min),
+    .l2_gap        (l2_gap),
     .event_count   (event_count),
     .misaligned    (event_misaligned),
     .clear_done    (clear_done),

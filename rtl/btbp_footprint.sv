@@ -8,6 +8,7 @@ module btbp_footprint (
   input  logic                 footprint_en,
   input  logic                 replay_en,
   input  logic [5:0]           replay_min,
+  input  logic [3:0]           l2_gap,
   input  logic                 fetched_valid,
   input  logic [41:0]          fetched_addr,
   output logic                 l2_req_valid,
@@ -124,6 +125,7 @@ module btbp_footprint (
     .l2_req_valid(l2_req_valid),
     .l2_req_addr(l2_req_addr),
     .l2_req_ready(l2_req_ready),
+    .l2_gap(l2_gap),
     .event_l2_request(event_l2_request)
   );
 

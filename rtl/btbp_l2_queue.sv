@@ -12,6 +12,7 @@ module btbp_l2_queue (
   output logic               l2_req_valid,
   output logic [41:0]        l2_req_addr,
   input  logic               l2_req_ready,
+  input  logic [3:0]         l2_gap,
   output logic               event_l2_request
 );
 
@@ -23,6 +24,8 @@ module btbp_l2_queue (
   logic [4:0]  waiting;
   logic        load;
   logic        transfer;
+  logic [3:0]  since_valid;
+  logic        gap_open;
 
   // The ring keeps every accepted line until it is overwritten, so it also
   // serves as the history of the last 16 accepted lines for the filter.
@@ -53,9 +56,30 @@ module btbp_l2_queue (
   // register too, so at most 16 lines wait.
   assign full = waiting == 5'd16 || (waiting == 5'd15 && l2_req_valid);
 
+  // Request spacing
+  // since_valid counts the cycles since l2_req_valid was last high, which is
+  // the cycle of the last transfer whenever the output register is empty. It
+  // counts from l2_req_valid rather than from the transfer, so that
+  // l2_req_ready reaches no new flop. With a gap set, no line is loaded while
+  // the output register is full, because a transfer in that cycle would
+  // start the gap.
+  always_ff @(posedge clk) begin
+    if (logic_rst) begin
+      since_valid <= 4'd15;
+    end else if (l2_req_valid) begin
+      since_valid <= 4'd1;
+    end else if (since_valid != 4'd15) begin
+      since_valid <= since_valid + 4'd1;
+    end
+  end
+
+  // The spacing condition is decoded from flops alone and joins load beside
+  // waiting, so the path from l2_req_ready is as short as without spacing.
+  assign gap_open = l2_req_valid ? l2_gap == 4'd0 : since_valid >= l2_gap;
+
   // head logic, the only place that sees l2_req_ready
   assign transfer = l2_req_valid & l2_req_ready;
-  assign load = waiting != 5'd0 && (!l2_req_valid || l2_req_ready);
+  assign load = waiting != 5'd0 && gap_open && (!l2_req_valid || l2_req_ready);
 
   always_ff @(posedge clk) begin
     if (logic_rst) begin

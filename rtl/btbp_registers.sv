@@ -14,6 +14,7 @@ module btbp_registers (
   output logic                  replay_en,
   output logic [7:0]            wait_limit,
   output logic [5:0]            replay_min,
+  output logic [3:0]            l2_gap,
   input  logic [4*btbp_pkg::EVENTS-1:0]   event_count,
   input  logic                  misaligned,
   input  logic                  clear_done,
@@ -28,6 +29,7 @@ module btbp_registers (
   localparam logic [9:0] WORD_INSTALL_WAIT = 10'h002;
   localparam logic [9:0] WORD_REPLAY_MIN = 10'h003;
   localparam logic [9:0] WORD_STATUS = 10'h004;
+  localparam logic [9:0] WORD_L2_GAP = 10'h005;
   localparam logic [9:0] WORD_COUNTER = 10'h010;
 
   logic access;
@@ -59,6 +61,7 @@ module btbp_registers (
       control <= 3'b111;
       wait_limit <= 8'd8;
       replay_min <= 6'd1;
+      l2_gap <= 4'd0;
     end else if (write) begin
       if (word == WORD_CONTROL) begin
         control <= access_wdata[2:0];
@@ -68,6 +71,9 @@ module btbp_registers (
       end
       if (word == WORD_REPLAY_MIN) begin
         replay_min <= access_wdata[5:0];
+      end
+      if (word == WORD_L2_GAP) begin
+        l2_gap <= access_wdata[3:0];
       end
     end
   end
@@ -112,6 +118,7 @@ module btbp_registers (
       WORD_INSTALL_WAIT: selected = {24'd0, wait_limit};
       WORD_REPLAY_MIN: selected = {26'd0, replay_min};
       WORD_STATUS: selected = {23'd0, fail_macro, mbist_fail, mbist_done, clear_done, misaligned_sticky};
+      WORD_L2_GAP: selected = {28'd0, l2_gap};
       default: begin
         for (int i = 0; i < btbp_pkg::EVENTS; i++) begin
           if (word == WORD_COUNTER + 10'(i)) begin

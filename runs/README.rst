@@ -267,3 +267,9 @@ The RTL is frozen at commit ``35ede65`` (``rtl_freeze.rst``).
      - 7,550, 111 cells added, 17 removed, 240 nets rerouted,
        1,153 hold cells
      - ``release_1_2.rst``
+
+``release_1_2_pins.txt`` holds the abstract's size and pins in pin order of
+release 1.2. ``scripts/abstract_pins.py`` wrote it from the views of a
+release 1.2 build whose final DEF and GDS have the checksums that run 23
+recorded (``3d27ff47...`` and ``02344c35...``). ``make views`` compares
+every new build with it.

@@ -6,8 +6,6 @@ CHECK_SIM_RUN = SIM=$(SIM) THREADS=$(THREADS) sh tools/sim.sh
 VT_LIMIT ?= 35
 HOLD_BUFFER_LIMIT ?= 1000
 TOOL_NOISE := '^\[(INFO|WARNING) |^  |generated-by:'
-BENCH_LIST ?= tb/bench.f
-BENCH_DESIGN ?= design.json
 
 .PHONY: scan-shift check-vt hold-buffers clock-report four-state bank-bypass lockup-report
 
@@ -44,8 +42,8 @@ clock-report: $(BUILD)/final.odb
 # main one, so that both read the same sources.
 four-state:
 	@mkdir -p $(BUILD)/four_state $(LOGS)
-	sed 's#tb/btbp_tb\.sv$$#tb/btbp_four_state_tb.sv#' $(BENCH_LIST) > $(BUILD)/four_state/files.f
-	grep -q 'tb/btbp_four_state_tb\.sv$$' $(BUILD)/four_state/files.f
+	sed 's#^tb/btbp_tb\.sv$$#tb/btbp_four_state_tb.sv#' tb/bench.f > $(BUILD)/four_state/files.f
+	grep -qx tb/btbp_four_state_tb.sv $(BUILD)/four_state/files.f
 	$(CHECK_SIM_RUN) rtl $(BUILD)/four_state/files.f btbp_four_state_tb 2>&1 | tee $(LOGS)/four_state.log \
 	  && grep -qx "BENCH PASS" $(LOGS)/four_state.log \
 	  && echo "PASS: four-state run" || { echo "FAIL: four-state run, log in $(LOGS)/four_state.log"; exit 1; }
@@ -56,8 +54,8 @@ four-state:
 BYPASS_WORK := $(BUILD)/bank_bypass
 bank-bypass:
 	@mkdir -p $(BYPASS_WORK) $(LOGS)
-	{ cat $(BENCH_LIST); echo tests/bank_bypass_tb.sv; } > $(BYPASS_WORK)/files.f
-	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(BENCH_DESIGN) > $(BYPASS_WORK)/runs.txt
+	{ cat tb/bench.f; echo tests/bank_bypass_tb.sv; } > $(BYPASS_WORK)/files.f
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BYPASS_WORK)/runs.txt
 	@test -s $(BYPASS_WORK)/runs.txt
 	@failed=0; runs=0; \
 	 while read -r arguments; do \

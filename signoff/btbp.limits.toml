@@ -84,6 +84,12 @@ min = 900
 figure = "bench_mbist_cycles"
 max = 20000
 
+# power on the sustained workload at TT, from the macros' typical-only views
+# (estimate): idle macros unclocked and their inputs held
+[[goal]]
+figure = "power_mw"
+max = 100
+
 # outline at 54% utilization, fixed at RTL freeze: 32,747 um2 of cells,
 # taps and macros at placement give a core of 61,219 um2 with the keep-out,
 # 292.8 x 209.1 um at 1.4:1, and a die of 297.1 x 213.4 um with the 2.16 um
