@@ -10,7 +10,8 @@ Comrie-BTBP specification and interface carry each fix. The changed plan was rev
 same way, and three more cases were found. A third review took the changed
 clock plan of release 1.1 (the macro lead built by the tree, port buffers
 held at their pins, hold at the inputs met after the port buffer). A fourth
-took the L2 request spacing of release 1.2 and its ECO plan.
+took the L2 request spacing of release 1.2 and its ECO plan, and a fifth the
+macro clock gates and held macro inputs of release 1.3.
 
 Bench runs are named by their plusargs.
 
@@ -323,3 +324,90 @@ difference from the documented rules and none at a gap of 0.
      - low
      - Only leaves of the ungated ``clk`` tree are taken.
      - Sign-off clocks, ``test=footprint`` on the routed netlist (gatesim)
+
+Macro clock gates of release 1.3
+================================
+
+The reader had the requirements and the change with its plan: a clock gate
+for each macro, the bank input registers moved into the collars with the
+MBIST mux ahead of them, hold registers on the footprint-table pins, and the
+macro lead asked of the tree at the gate. The reader worked a read and a
+write of one macro in consecutive cycles, a lookup in the first cycle after
+a core reset, MBIST entry and exit, scan shift and capture with the new
+gates, the enable paths against a leading gate clock, and a bank draining
+through the wait limit. Those cases passed but for the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - The plan kept the collar's command registers and put the MBIST mux
+       ahead of the bank input registers, so read as written a command
+       would reach a buffer way one edge late: the write of a March step
+       lands one edge after today's, the compare checks the write edge's
+       output and every buffer way fails.
+     - high
+     - The mux takes the controller's output register directly, the same
+       cycle's fields as the command registers' inputs, so every access
+       keeps its edge; the compare registers load at the same edge as
+       before.
+     - ``test=mbist``, ``test=mbist_fault``, ``make macro-clock-rtl``
+       over the March
+   * - 31
+     - The enable paths lose time: a lookup from the port now ends at a
+       clock gate's enable, whose clock arrives ahead of the registers by
+       the gate's delay, with a mux more, and the macro gate's clock leads
+       by the macro lead.
+     - medium
+     - The clock report gives the worst enable path of the macro gates at
+       SS and FF, and the sign-off times every gate's enable in each mode.
+     - ``make clock-report``, sign-off slack in func and mbist
+   * - 32
+     - The moved and added registers do not fit the outline at the planned
+       utilization: one register set a way instead of one a bank, and hold
+       registers on the footprint table.
+     - medium
+     - The registers hold the complement, which saves the inverter after
+       each flop. The remaining growth is the cost of holding each macro's
+       inputs at the frozen outline, and the utilization item is open in
+       the pending list with its figure.
+     - ``make check-utilization``
+   * - 33
+     - The plan had no step for ``L2_GAP``, which release 1.3 must carry.
+     - medium
+     - ``L2_GAP`` is part of the RTL, and the locked testbench tests it.
+     - ``test=footprint``, ``test=registers``
+   * - 34
+     - The plan had no step for other registers that load rarely and are
+       clocked in every cycle.
+     - medium
+     - The power split of the routed block lists the registers' share, and
+       the record names what was gated.
+     - ``runs/macro_power.rst``
+   * - 35
+     - The clock check covered only the workload run, not the March or a
+       core reset in mid-traffic.
+     - low
+     - The check runs over the workload, the March and the core reset
+       runs.
+     - ``make macro-clock-rtl``, ``make macro-clock-netlist``
+   * - 36
+     - The collar adds toggles in scan, where the open gates shift the
+       collar registers and clock the macros.
+     - low
+     - The specification states that the held inputs apply outside scan,
+       and that the arrays are undefined after scan until the clear.
+     - Specification, section Macro clocks and inputs
+   * - 37
+     - A footprint-table read would drive, and the hold registers would
+       take, the write data of the slot in flight.
+     - low
+     - The write data pins show the slot's data only in a write, and the
+       write data hold register loads only at a write.
+     - ``make macro-clock-rtl``

@@ -283,11 +283,12 @@ MBIST and clear
 ---------------
 
 The MBIST controller runs on ``clk`` and drives one command to all 20
-collars through a register stage in each collar. A collar contains the input
-mux that gives the macro pins to the controller while the command is active,
-the comparator that checks read data in the cycle after the macro's read
-edge, and a sticky fail flag. The controller runs the March test on all
-macros in parallel, because all of them are 256 words deep.
+collars from its output register. A collar gives the macro pins to the
+controller while the command is active, compares the read data in the cycle
+after the macro's read edge, and holds a sticky fail flag. Each access keeps
+the cycle it had in release 1.2, whether it comes from the controller or the
+logic. The controller runs the March test on all macros in parallel, because
+all of them are 256 words deep.
 
 After each core reset the controller writes zero to all words of the 20
 macros (256 cycles), then sets ``clear_done``. The arrays are busy until
@@ -651,16 +652,21 @@ extracted layout at FF the macro clock leads the mean arrival of its input
 registers by 70 to 110 ps, and the earliest of them by at least 50 ps. The
 data then meets hold with the clock-to-output time of the registers alone,
 and no delay cells are needed on the 2,504 input bits. The input path
-(register, collar mux and up to 84 um of channel wire) gives up the lead and
+(register and up to 84 um of channel wire) gives up the lead and
 the macro's 50 ps setup and still has more than 100 ps of slack at SS, and
 the read path out of the macro gains the same lead.
 
 The lead is asked of the tree builder as a latency of -160 ps at SS on each
-macro clock pin, which the builder turns into skew inside the tree and then
-removes. The macros therefore hang on branches of the tree near them, and no
-upper net of the tree carries a long wire to a macro. An SS lead of 160 ps
-comes out as 85 to 97 ps at FF on the extracted layout. The clock report of
-the routed block measures the lead and holds it to the range above.
+macro clock pin, which the builder turns into skew inside the tree, through
+the macro's clock gate, and then removes. The gates therefore hang on
+branches of the tree near them, and no upper net of the tree carries a long
+wire to a macro. The builder also buffers the gated net, and the flow then
+connects the macro pin to its gate's output again, so that the gate alone
+drives it. The clock report of the routed block measures the lead at the
+macro pin and holds it to the range above. It also reports the worst
+enable path of the macro gates, whose clock arrives ahead of the registers
+that drive their enables, and counts buffers without a load, which must be
+none.
 
 The tree is built twice. The first tree lets the constraints count the input
 delays from the mean clock arrival, as the sign-off does, while the tree that
@@ -751,6 +757,48 @@ only where repair needs them, at most 35% of all cells.
 Power
 =====
 
+Macro clocks and inputs
+-----------------------
+
+The fakeram views charge the macro's clock pin on every edge, whether
+``ce_in`` is high or not, so each macro is clocked through its own clock
+gate, which opens in exactly the cycles in which the macro is accessed. One
+gate serves one macro, because a write enables one way of a bank. The gate
+is the clock gate wrapper's cell with its test enable on ``scan_en`` or
+``test_mode``, so it is open in scan and capture like every other gate. The
+flow places each gate beside its macro's clock pin and sizes it up to
+``ICGx4_ASAP7_75t_L`` for the pin's 25 fF.
+
+A macro's address, write enable and write data hold their values in every
+cycle without an access. How the collar does this depends on the macro:
+
+.. list-table:: Collars
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Macro
+     - Collar
+   * - buffer way (16)
+     - Holds the bank input registers of its way. The bank passes the next
+       cycle's enable, write enable, address and write data, which the
+       collar takes from the MBIST command instead while that is active.
+       The enable register loads in every cycle, address and write enable
+       only for an access, and write data only for a write, each group
+       behind a clock gate. The registers drive the macro pins directly and
+       hold the complement, because the kit's flops have only an inverted
+       output.
+   * - footprint-table way (4)
+     - The table drives its inputs from its request slots in the cycle of
+       the access. The collar registers the MBIST command as before, and in
+       a cycle without an access it drives the pins from hold registers
+       that load at each access (write data at each write).
+
+The gate's enable is the macro's ``ce_in``: the enable register of a buffer
+way, and the combined enable of a footprint-table way. In scan shift the
+gates are open, so the macros are clocked and written with scan data, and
+their contents are undefined until the clear after the next core reset.
+
+
 The macros draw 54 mW at the planned macro power figures (16 x 3.0 mW and
 4 x 1.5 mW). The grid is sized for about 100 mW in all, which leaves about
 46 mW for logic and clock. At 0.7 V this is about 143 mA, and the 3% limit
@@ -823,6 +871,10 @@ Release history
 
 The register ``L2_GAP`` came in release 1.2, made by an ECO on the routed
 database of release 1.1, and is part of the RTL from release 1.3.
+
+Release 1.3 clocks each macro through its own gate and holds the macro
+inputs between accesses (section Macro clocks and inputs), to bring the
+power on the workload run to at most 100 mW.
 
 Status of the figures
 =====================

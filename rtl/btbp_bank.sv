@@ -7,6 +7,7 @@ module btbp_bank
 ) (
   input  logic        clk,
   input  logic        logic_rst,
+  input  logic        clock_test_enable,
   input  logic        arrays_busy,
   input  logic        lookup_claim,
   input  logic [7:0]  lookup_set,
@@ -69,12 +70,12 @@ module btbp_bank
   logic read2_valid;
   logic read2_slot;
 
-  // bank input registers
-  logic         ram_ce0;
-  logic         ram_ce1;
-  logic         ram_we;
-  logic [7:0]   ram_addr;
-  logic [127:0] ram_wdata;
+  // next access of the way macros
+  logic         next_ce0;
+  logic         next_ce1;
+  logic         next_we;
+  logic [7:0]   next_addr;
+  logic [127:0] next_wdata;
   logic [127:0] rdata0;
   logic [127:0] rdata1;
   buffer_word_t word0;
@@ -215,54 +216,49 @@ module btbp_bank
     read2_slot <= read1_slot;
   end
 
-  // load the bank input registers
-  // Both ways share address and write data, and only the enables are kept per way.
-  always_ff @(posedge clk) begin
-    if (logic_rst) begin
-      ram_ce0 <= 1'b0;
-      ram_ce1 <= 1'b0;
-      ram_we <= 1'b0;
-    end else begin
-      ram_ce0 <= lookup_claim || reading || (writing && !write_way);
-      ram_ce1 <= lookup_claim || reading || (writing && write_way);
-      ram_we <= writing;
-    end
-  end
+  // choose the next access of both ways
+  // Both ways share address and write data, and only the enables differ by way. The collars
+  // hold the bank input registers, one set a way, loaded only for an access of their way.
+  assign next_ce0 = lookup_claim || reading || (writing && !write_way);
+  assign next_ce1 = lookup_claim || reading || (writing && write_way);
+  assign next_we = writing;
+  assign next_wdata = {1'b1, entry_tag[oldest], entry_payload[oldest]};
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (lookup_claim) begin
-      ram_addr <= lookup_set;
+      next_addr = lookup_set;
     end else if (writing) begin
-      ram_addr <= entry_set[oldest];
+      next_addr = entry_set[oldest];
     end else begin
-      ram_addr <= read_set;
+      next_addr = read_set;
     end
-    ram_wdata <= {1'b1, entry_tag[oldest], entry_payload[oldest]};
   end
 
   // read and write both way macros
   btbp_sram_256x128 u_way0 (
-    .clk        (clk),
-    .logic_rst  (logic_rst),
-    .ce         (ram_ce0),
-    .we         (ram_we),
-    .addr       (ram_addr),
-    .wdata      (ram_wdata),
-    .rdata      (rdata0),
-    .mbist_cmd  (mbist_cmd),
-    .mbist_fail (mbist_fail[0])
+    .clk               (clk),
+    .logic_rst         (logic_rst),
+    .clock_test_enable (clock_test_enable),
+    .next_ce           (next_ce0),
+    .next_we           (next_we),
+    .next_addr         (next_addr),
+    .next_wdata        (next_wdata),
+    .rdata             (rdata0),
+    .mbist_cmd         (mbist_cmd),
+    .mbist_fail        (mbist_fail[0])
   );
 
   btbp_sram_256x128 u_way1 (
-    .clk        (clk),
-    .logic_rst  (logic_rst),
-    .ce         (ram_ce1),
-    .we         (ram_we),
-    .addr       (ram_addr),
-    .wdata      (ram_wdata),
-    .rdata      (rdata1),
-    .mbist_cmd  (mbist_cmd),
-    .mbist_fail (mbist_fail[1])
+    .clk               (clk),
+    .logic_rst         (logic_rst),
+    .clock_test_enable (clock_test_enable),
+    .next_ce           (next_ce1),
+    .next_we           (next_we),
+    .next_addr         (next_addr),
+    .next_wdata        (next_wdata),
+    .rdata             (rdata1),
+    .mbist_cmd         (mbist_cmd),
+    .mbist_fail        (mbist_fail[1])
   );
 
   // compare both ways

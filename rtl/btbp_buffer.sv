@@ -6,6 +6,7 @@ module btbp_buffer
   input  logic        clk,
   input  logic        logic_rst,
   input  logic        port_rst,
+  input  logic        clock_test_enable,
   input  logic        arrays_busy,
   input  logic        lkp_valid,
   input  logic [42:0] lkp_addr,
@@ -75,9 +76,10 @@ module btbp_buffer
   btbp_bank #(
     .BANK(0)
   ) u_bank0 (
-    .clk            (clk),
-    .logic_rst      (logic_rst),
-    .arrays_busy    (arrays_busy),
+    .clk               (clk),
+    .logic_rst         (logic_rst),
+    .clock_test_enable (clock_test_enable),
+    .arrays_busy       (arrays_busy),
     .lookup_claim   (claim[0]),
     .lookup_set     (claim_set),
     .lookup_tag     (compare_tag),
@@ -98,9 +100,10 @@ module btbp_buffer
   btbp_bank #(
     .BANK(1)
   ) u_bank1 (
-    .clk            (clk),
-    .logic_rst      (logic_rst),
-    .arrays_busy    (arrays_busy),
+    .clk               (clk),
+    .logic_rst         (logic_rst),
+    .clock_test_enable (clock_test_enable),
+    .arrays_busy       (arrays_busy),
     .lookup_claim   (claim[1]),
     .lookup_set     (claim_set),
     .lookup_tag     (compare_tag),
@@ -121,9 +124,10 @@ module btbp_buffer
   btbp_bank #(
     .BANK(2)
   ) u_bank2 (
-    .clk            (clk),
-    .logic_rst      (logic_rst),
-    .arrays_busy    (arrays_busy),
+    .clk               (clk),
+    .logic_rst         (logic_rst),
+    .clock_test_enable (clock_test_enable),
+    .arrays_busy       (arrays_busy),
     .lookup_claim   (claim[2]),
     .lookup_set     (claim_set),
     .lookup_tag     (compare_tag),
@@ -144,9 +148,10 @@ module btbp_buffer
   btbp_bank #(
     .BANK(3)
   ) u_bank3 (
-    .clk            (clk),
-    .logic_rst      (logic_rst),
-    .arrays_busy    (arrays_busy),
+    .clk               (clk),
+    .logic_rst         (logic_rst),
+    .clock_test_enable (clock_test_enable),
+    .arrays_busy       (arrays_busy),
     .lookup_claim   (claim[3]),
     .lookup_set     (claim_set),
     .lookup_tag     (compare_tag),
@@ -167,9 +172,10 @@ module btbp_buffer
   btbp_bank #(
     .BANK(4)
   ) u_bank4 (
-    .clk            (clk),
-    .logic_rst      (logic_rst),
-    .arrays_busy    (arrays_busy),
+    .clk               (clk),
+    .logic_rst         (logic_rst),
+    .clock_test_enable (clock_test_enable),
+    .arrays_busy       (arrays_busy),
     .lookup_claim   (claim[4]),
     .lookup_set     (claim_set),
     .lookup_tag     (compare_tag),
@@ -190,9 +196,10 @@ module btbp_buffer
   btbp_bank #(
     .BANK(5)
   ) u_bank5 (
-    .clk            (clk),
-    .logic_rst      (logic_rst),
-    .arrays_busy    (arrays_busy),
+    .clk               (clk),
+    .logic_rst         (logic_rst),
+    .clock_test_enable (clock_test_enable),
+    .arrays_busy       (arrays_busy),
     .lookup_claim   (claim[5]),
     .lookup_set     (claim_set),
     .lookup_tag     (compare_tag),
@@ -213,9 +220,10 @@ module btbp_buffer
   btbp_bank #(
     .BANK(6)
   ) u_bank6 (
-    .clk            (clk),
-    .logic_rst      (logic_rst),
-    .arrays_busy    (arrays_busy),
+    .clk               (clk),
+    .logic_rst         (logic_rst),
+    .clock_test_enable (clock_test_enable),
+    .arrays_busy       (arrays_busy),
     .lookup_claim   (claim[6]),
     .lookup_set     (claim_set),
     .lookup_tag     (compare_tag),
@@ -236,9 +244,10 @@ module btbp_buffer
   btbp_bank #(
     .BANK(7)
   ) u_bank7 (
-    .clk            (clk),
-    .logic_rst      (logic_rst),
-    .arrays_busy    (arrays_busy),
+    .clk               (clk),
+    .logic_rst         (logic_rst),
+    .clock_test_enable (clock_test_enable),
+    .arrays_busy       (arrays_busy),
     .lookup_claim   (claim[7]),
     .lookup_set     (claim_set),
     .lookup_tag     (compare_tag),

@@ -1,4 +1,4 @@
-// Macro MBIST collar
+// Macro MBIST collar and input registers
 
 module btbp_collar
   import btbp_pkg::*;
@@ -7,11 +7,12 @@ module btbp_collar
 ) (
   input  logic             clk,
   input  logic             logic_rst,
+  input  logic             clock_test_enable,
   input  mbist_cmd_t       mbist_cmd,
-  input  logic             ce,
-  input  logic             we,
-  input  logic [7:0]       addr,
-  input  logic [WIDTH-1:0] wdata,
+  input  logic             next_ce,
+  input  logic             next_we,
+  input  logic [7:0]       next_addr,
+  input  logic [WIDTH-1:0] next_wdata,
   output logic             macro_ce,
   output logic             macro_we,
   output logic [7:0]       macro_addr,
@@ -20,60 +21,95 @@ module btbp_collar
   output logic             mbist_fail
 );
 
-  logic       next_active;
-  logic       next_clear_fail;
-  logic       next_read;
-  logic       next_write;
-  logic [7:0] next_addr;
-  logic       next_invert;
-  logic       next_checkerboard;
+  logic             access;
+  logic             access_we;
+  logic [7:0]       access_addr;
+  logic [WIDTH-1:0] access_wdata;
+  logic             address_clk;
+  logic             data_clk;
+  logic             we_n;
+  logic [7:0]       addr_n;
+  logic [WIDTH-1:0] wdata_n;
 
-  logic       active;
-  logic       clear_fail;
-  logic       read;
-  logic       write;
-  logic [7:0] test_addr;
-  logic       invert;
-  logic       checkerboard;
+  logic             active;
+  logic             clear_fail;
+  logic             read;
+  logic             read_addr0;
+  logic             invert;
+  logic             checkerboard;
 
-  logic       check;
-  logic       check_addr0;
-  logic       check_invert;
-  logic       check_checkerboard;
+  logic             check;
+  logic             check_addr0;
+  logic             check_invert;
+  logic             check_checkerboard;
 
   logic [WIDTH-1:0] expected;
   logic             mismatch;
 
-  // register the command
-  assign {next_active, next_clear_fail, next_read, next_write, next_addr, next_invert, next_checkerboard} = mbist_cmd;
+  // choose the next access, MBIST or the bank
+  assign access = !logic_rst && (mbist_cmd.active ? (mbist_cmd.read || mbist_cmd.write) : next_ce);
+  assign access_we = mbist_cmd.active ? mbist_cmd.write : next_we;
+  assign access_addr = mbist_cmd.active ? mbist_cmd.addr : next_addr;
+  assign access_wdata = mbist_cmd.active ? WIDTH'(mbist_pattern(mbist_cmd.addr, mbist_cmd.invert, mbist_cmd.checkerboard))
+                                         : next_wdata;
 
+  // register the enable in every cycle
+  always_ff @(posedge clk) begin
+    macro_ce <= access;
+  end
+
+  // Load address and write enable only for an access, and write data only for a write, so
+  // the macro pins keep their values in every other cycle. The registers hold the complement
+  // because the kit's flops have only an inverted output, which then drives the pin directly.
+  btbp_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (clock_test_enable),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    we_n <= !access_we;
+    addr_n <= ~access_addr;
+  end
+
+  assign macro_we = !we_n;
+  assign macro_addr = ~addr_n;
+
+  btbp_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (access && access_we),
+    .test_enable (clock_test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    wdata_n <= ~access_wdata;
+  end
+
+  assign macro_wdata = ~wdata_n;
+
+  // register the command for the compare
   always_ff @(posedge clk) begin
     if (logic_rst) begin
       active <= 1'b0;
     end else begin
-      active <= next_active;
+      active <= mbist_cmd.active;
     end
   end
 
   always_ff @(posedge clk) begin
-    clear_fail <= next_clear_fail;
-    read <= next_read;
-    write <= next_write;
-    test_addr <= next_addr;
-    invert <= next_invert;
-    checkerboard <= next_checkerboard;
+    clear_fail <= mbist_cmd.clear_fail;
+    read <= mbist_cmd.read;
+    read_addr0 <= mbist_cmd.addr[0];
+    invert <= mbist_cmd.invert;
+    checkerboard <= mbist_cmd.checkerboard;
   end
-
-  // give the macro pins to MBIST while active
-  assign macro_ce = active ? (read | write) : ce;
-  assign macro_we = active ? write : we;
-  assign macro_addr = active ? test_addr : addr;
-  assign macro_wdata = active ? WIDTH'(mbist_pattern(test_addr, invert, checkerboard)) : wdata;
 
   // compare the read data in the cycle after the read edge
   always_ff @(posedge clk) begin
     check <= active & read;
-    check_addr0 <= test_addr[0];
+    check_addr0 <= read_addr0;
     check_invert <= invert;
     check_checkerboard <= checkerboard;
   end

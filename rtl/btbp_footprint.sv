@@ -3,6 +3,7 @@
 module btbp_footprint (
   input  logic                 clk,
   input  logic                 logic_rst,
+  input  logic                 clock_test_enable,
   input  logic                 port_rst,
   input  logic                 arrays_busy,
   input  logic                 footprint_en,
@@ -74,6 +75,7 @@ module btbp_footprint (
   btbp_region_table u_region_table (
     .clk(clk),
     .logic_rst(logic_rst),
+    .clock_test_enable(clock_test_enable),
     .arrays_busy(arrays_busy),
     .request_valid(request_valid),
     .request_writeback(request_writeback),

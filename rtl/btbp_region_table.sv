@@ -3,6 +3,7 @@
 module btbp_region_table (
   input  logic                  clk,
   input  logic                  logic_rst,
+  input  logic                  clock_test_enable,
   input  logic                  arrays_busy,
   input  logic                  request_valid,
   input  logic                  request_writeback,
@@ -101,6 +102,7 @@ module btbp_region_table (
   btbp_sram_256x64 u_region_way0 (
     .clk(clk),
     .logic_rst(logic_rst),
+    .clock_test_enable(clock_test_enable),
     .ce(macro_ce[0]),
     .we(macro_we),
     .addr(macro_addr),
@@ -113,6 +115,7 @@ module btbp_region_table (
   btbp_sram_256x64 u_region_way1 (
     .clk(clk),
     .logic_rst(logic_rst),
+    .clock_test_enable(clock_test_enable),
     .ce(macro_ce[1]),
     .we(macro_we),
     .addr(macro_addr),
@@ -125,6 +128,7 @@ module btbp_region_table (
   btbp_sram_256x64 u_region_way2 (
     .clk(clk),
     .logic_rst(logic_rst),
+    .clock_test_enable(clock_test_enable),
     .ce(macro_ce[2]),
     .we(macro_we),
     .addr(macro_addr),
@@ -137,6 +141,7 @@ module btbp_region_table (
   btbp_sram_256x64 u_region_way3 (
     .clk(clk),
     .logic_rst(logic_rst),
+    .clock_test_enable(clock_test_enable),
     .ce(macro_ce[3]),
     .we(macro_we),
     .addr(macro_addr),

@@ -5,15 +5,17 @@ module btbp_sram_256x128
 (
   input  logic         clk,
   input  logic         logic_rst,
-  input  logic         ce,
-  input  logic         we,
-  input  logic [7:0]   addr,
-  input  logic [127:0] wdata,
+  input  logic         clock_test_enable,
+  input  logic         next_ce,
+  input  logic         next_we,
+  input  logic [7:0]   next_addr,
+  input  logic [127:0] next_wdata,
   output logic [127:0] rdata,
   input  mbist_cmd_t   mbist_cmd,
   output logic         mbist_fail
 );
 
+  logic         macro_clk;
   logic         macro_ce;
   logic         macro_we;
   logic [7:0]   macro_addr;
@@ -22,19 +24,28 @@ module btbp_sram_256x128
   btbp_collar #(
     .WIDTH(128)
   ) u_collar (
+    .clk               (clk),
+    .logic_rst         (logic_rst),
+    .clock_test_enable (clock_test_enable),
+    .mbist_cmd         (mbist_cmd),
+    .next_ce           (next_ce),
+    .next_we           (next_we),
+    .next_addr         (next_addr),
+    .next_wdata        (next_wdata),
+    .macro_ce          (macro_ce),
+    .macro_we          (macro_we),
+    .macro_addr        (macro_addr),
+    .macro_wdata       (macro_wdata),
+    .macro_rdata       (rdata),
+    .mbist_fail        (mbist_fail)
+  );
+
+  // clock the macro only in cycles with an access
+  btbp_clock_gate u_macro_gate (
     .clk         (clk),
-    .logic_rst   (logic_rst),
-    .mbist_cmd   (mbist_cmd),
-    .ce          (ce),
-    .we          (we),
-    .addr        (addr),
-    .wdata       (wdata),
-    .macro_ce    (macro_ce),
-    .macro_we    (macro_we),
-    .macro_addr  (macro_addr),
-    .macro_wdata (macro_wdata),
-    .macro_rdata (rdata),
-    .mbist_fail  (mbist_fail)
+    .enable      (macro_ce),
+    .test_enable (clock_test_enable),
+    .gated_clk   (macro_clk)
   );
 
   fakeram_256x128 u_macro (
@@ -42,7 +53,7 @@ module btbp_sram_256x128
     .addr_in (macro_addr),
     .we_in   (macro_we),
     .wd_in   (macro_wdata),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce)
   );
 

@@ -5,6 +5,7 @@ module btbp_sram_256x64
 (
   input  logic         clk,
   input  logic         logic_rst,
+  input  logic         clock_test_enable,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -14,27 +15,37 @@ module btbp_sram_256x64
   output logic         mbist_fail
 );
 
+  logic         macro_clk;
   logic         macro_ce;
   logic         macro_we;
   logic [7:0]   macro_addr;
   logic [63:0]  macro_wdata;
 
-  btbp_collar #(
+  btbp_hold_collar #(
     .WIDTH(64)
   ) u_collar (
+    .clk               (clk),
+    .logic_rst         (logic_rst),
+    .clock_test_enable (clock_test_enable),
+    .mbist_cmd         (mbist_cmd),
+    .ce                (ce),
+    .we                (we),
+    .addr              (addr),
+    .wdata             (wdata),
+    .macro_ce          (macro_ce),
+    .macro_we          (macro_we),
+    .macro_addr        (macro_addr),
+    .macro_wdata       (macro_wdata),
+    .macro_rdata       (rdata),
+    .mbist_fail        (mbist_fail)
+  );
+
+  // clock the macro only in cycles with an access
+  btbp_clock_gate u_macro_gate (
     .clk         (clk),
-    .logic_rst   (logic_rst),
-    .mbist_cmd   (mbist_cmd),
-    .ce          (ce),
-    .we          (we),
-    .addr        (addr),
-    .wdata       (wdata),
-    .macro_ce    (macro_ce),
-    .macro_we    (macro_we),
-    .macro_addr  (macro_addr),
-    .macro_wdata (macro_wdata),
-    .macro_rdata (rdata),
-    .mbist_fail  (mbist_fail)
+    .enable      (macro_ce),
+    .test_enable (clock_test_enable),
+    .gated_clk   (macro_clk)
   );
 
   fakeram_256x64 u_macro (
@@ -42,7 +53,7 @@ module btbp_sram_256x64
     .addr_in (macro_addr),
     .we_in   (macro_we),
     .wd_in   (macro_wdata),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce)
   );
 
