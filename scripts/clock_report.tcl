@@ -24,7 +24,7 @@ set corners {slow fast}
 puts "clock report: reading $layout"
 read_platform $corners
 read_def $layout
-read_sdc $sdc_file
+read_sdc [setting CLOCK_REPORT_SDC $sdc_file]
 set_propagated_clock [all_clocks]
 foreach corner $corners {
   puts "clock report: reading $parasitics for $corner"
@@ -193,6 +193,77 @@ foreach {label from to} [list "registers to macro inputs" {} $macro_inputs "macr
   puts [format "%-28s %8s %8s" $label {*}$slacks]
 }
 
+# Report the enable paths of the macros' clock gates
+# Each gate's clock arrives ahead of the registers that drive its enable, so
+# its enable check has less than a period at SS and more hold margin at FF.
+set macro_gate_enables {}
+foreach cell $macro_cells {
+  set clock_net [get_nets -of_objects [get_pins [get_full_name $cell]/clk]]
+  set gate [get_cells -quiet -of_objects $clock_net -filter "ref_name =~ ICG*"]
+  if {[llength $gate] != 1} {
+    lappend failures "[get_full_name $cell]: no single clock gate drives its clock pin"
+    continue
+  }
+  lappend macro_gate_enables [get_pins [get_full_name $gate]/ENA]
+}
+puts ""
+puts "Worst enable path of the macro clock gates (ps)"
+puts [format "%-10s %10s %10s  %s" corner check slack path]
+foreach {corner delay check} {slow max setup fast min hold} {
+  if {![llength $macro_gate_enables]} {
+    break
+  }
+  set paths [find_timing_paths -path_delay $delay -scene $corner -to $macro_gate_enables]
+  if {![llength $paths]} {
+    lappend failures "macro gate enables: no timed path found at $corner"
+    continue
+  }
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  puts [format "%-10s %10s %10.1f  %s to %s" $corner $check $slack \
+          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  if {$slack < 0} {
+    lappend failures "macro gate enables: $check slack [format %.1f $slack] ps at $corner"
+  }
+}
+
+# Count buffers without a load
+# A buffer that drives only such buffers counts too, so a dead branch is
+# counted whole.
+set dead [dict create]
+set buffers [get_cells -quiet -filter "ref_name =~ BUF*"]
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach cell $buffers {
+    set name [get_full_name $cell]
+    if {[dict exists $dead $name]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    set live 0
+    if {[llength $net]} {
+      set live [llength [get_ports -quiet -of_objects $net]]
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {![dict exists $dead [get_full_name [$load instance]]]} {
+          set live 1
+          break
+        }
+      }
+    }
+    if {!$live} {
+      dict set dead $name 1
+      set changed 1
+    }
+  }
+}
+set unloaded [dict keys $dead]
+puts ""
+puts "Buffers without a load: [llength $unloaded]"
+if {[llength $unloaded]} {
+  lappend failures "[llength $unloaded] buffers drive nothing, first [lindex $unloaded 0]"
+}
+
 # Give the verdict
 puts ""
 foreach failure $failures {
@@ -202,5 +273,5 @@ if {[llength $failures]} {
   puts "FAIL: clock report, [llength $failures] bounds missed"
   exit 1
 }
-puts "PASS: clock report, port registers within ${port_share}% of the period or ${port_floor} ps of the mean, macros lead their input registers by $lead_floor to $lead_ceiling ps and their earliest by at least $least_floor ps"
+puts "PASS: clock report, port registers within ${port_share}% of the period or ${port_floor} ps of the mean, macros lead their input registers by $lead_floor to $lead_ceiling ps and their earliest by at least $least_floor ps, macro gate enables meet, no buffer without a load"
 exit 0

@@ -39,6 +39,20 @@ proc register_clock_net {macro} {
   return $best
 }
 
+# Find each macro's clock gate before the tree buffers the gated nets
+set macros {}
+set macro_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set gate [get_cells -of_objects [get_nets -of_objects [get_pins [$inst getName]/clk]] -filter "ref_name =~ ICG*"]
+    if {[llength $gate] != 1} {
+      error "clock: no single clock gate drives [$inst getName]/clk"
+    }
+    lappend macros $inst
+    lappend macro_gates [get_full_name $gate]
+  }
+}
+
 # Build a first tree and read the constraints on it
 # The input delays then count from the mean clock arrival as at sign-off
 # while the kept tree is built. On this layout the finished block held 1,365
@@ -54,20 +68,30 @@ estimate_parasitics -placement
 # Ask the macros to arrive ahead of their bank registers
 # A macro takes its address and data from bank registers and holds them for
 # 50 ps, so it is clocked ahead of them, which also lends the read cycle
-# that time. The tree builder makes the lead from the macros' pin latency,
-# within the tree and without loading its upper nets.
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-    set_clock_latency [expr {-$macro_clock_latency}] [get_pins [$inst getName]/clk]
-  }
+# that time. Each macro is clocked through its own gate beside its clock pin,
+# so the latency goes on the gate's clock pin, a sink of the tree, with the
+# gate's own delay added. The tree builder makes the lead from that pin
+# latency, within the tree and without loading its upper nets.
+foreach macro $macros {
+  set_clock_latency [expr {-$macro_clock_latency}] [get_pins [$macro getName]/clk]
 }
 
 # Build the kept trees of clk and cfg_clk with that latency as skew
 source $::env(CLOCK_SKEW_HOOK)
 build_clock_tree_with_skew $cts_buffers $cts_root_buffer
 set_propagated_clock [all_clocks]
+
+# Drive each macro's clock pin from its gate alone
+# The tree builder buffers the gated nets too, which would put a buffer and
+# its wire between the gate and the macro; the buffers left unloaded go below.
+foreach macro $macros gate $macro_gates {
+  set gate_net [[[$block findInst $gate] findITerm GCLK] getNet]
+  set clock_pin [$macro findITerm clk]
+  if {[$clock_pin getNet] ne $gate_net} {
+    $clock_pin disconnect
+    $clock_pin connect $gate_net
+  }
+}
 estimate_parasitics -placement
 
 # Report the macro lead over the registers that feed each macro
@@ -92,6 +116,35 @@ estimate_parasitics -placement
 # leaves, so most of their hops would need hold buffers.
 source flow/btbp/scan_restitch.tcl
 estimate_parasitics -placement
+
+# Remove clock buffers left without a load
+# Moving sinks between leaves can leave a buffer, or a branch of them, that
+# drives nothing. Each round removes the buffers whose output has no load.
+set removed 0
+while {1} {
+  set unloaded {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    set net [$output getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+      lappend unloaded $inst $net
+    }
+  }
+  if {![llength $unloaded]} {
+    break
+  }
+  foreach {inst net} $unloaded {
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+}
+puts "clock: $removed buffers without a load removed"
 
 # Repair slew and load of the new scan nets and setup, and legalize
 # Hold is repaired once the block is routed, on extracted wires.

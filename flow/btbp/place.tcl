@@ -56,6 +56,47 @@ foreach port [$block getBTerms] {
 }
 puts "place: [llength $port_buffers] port buffers held at their pins"
 
+# Find the clock gate that drives a macro's clock pin
+proc macro_gate {macro} {
+  set net [[$macro findITerm clk] getNet]
+  if {$net eq "NULL"} {
+    error "place: [$macro getName] has no clock net"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  error "place: no clock gate drives the clock pin of [$macro getName]"
+}
+
+# Hold each macro's clock gate beside the macro's clock pin
+# The gate's output then stays a short branch of its own, so the macro keeps
+# the lead that the tree gives the gate. The gate sits outside the macro on
+# the side of its pins, in the channel of its bank, and is sized up for the
+# macro's clock pin.
+set macro_gates {}
+set gate_master [[ord::get_db] findMaster $macro_gate_master]
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set gate [macro_gate $macro]
+  $gate swapMaster $gate_master
+  set master [$gate getMaster]
+  set box [$macro getBBox]
+  lassign [[$macro findITerm clk] getAvgXY] found px py
+  if {$px - [$box xMin] < [$box xMax] - $px} {
+    set x [expr {[$box xMin] - $dbu - [$master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $dbu}]
+  }
+  set y [expr {$py - [$master getHeight] / 2}]
+  place_inst -name [$gate getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -status FIRM
+  lappend macro_gates $gate
+}
+puts "place: [llength $macro_gates] macro clock gates held at their macros' clock pins"
+
 # Place globally
 global_placement -timing_driven -density $place_density
 save_stage global
@@ -80,16 +121,18 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 
-# Legalize, then fix the port buffers where they stand
+# Legalize, then fix the port buffers and macro gates where they stand
 # Annealing and the later repairs would draw them toward their loads again.
 # A buffer that grew in place could overlap a fixed neighbour, so their sizes
 # are kept from here on too.
-foreach buffer $port_buffers {
-  $buffer setPlacementStatus PLACED
+foreach cell [concat $port_buffers $macro_gates] {
+  $cell setPlacementStatus PLACED
 }
 detailed_placement
+foreach cell [concat $port_buffers $macro_gates] {
+  $cell setPlacementStatus FIRM
+}
 foreach buffer $port_buffers {
-  $buffer setPlacementStatus FIRM
   $buffer setDoNotTouch 1
 }
 improve_placement

@@ -124,20 +124,85 @@ proc nearest_first {members x y} {
   return $path
 }
 
-# Cut balanced chains and order each by falling leaf arrival
-# A hop between leaves then launches on a clock that arrives no earlier than
-# the capture clock, so it needs no hold buffer. Within a leaf the flops
-# follow each other by distance, since their arrivals differ by a few ps.
+# Cut the ordered flops into balanced slices
 set count [llength $ordered]
-set chains {}
+set slices {}
 set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set end [expr {($chain + 1) * $count / $scan_chains}]
+  lappend slices [lrange $ordered $start [expr {$end - 1}]]
+  set start $end
+}
+
+# Move lone synchronizer first stages to a slice of their own clock
+# A slice whose flops of one clock are all first stages cannot end that part
+# on another flop, so they join the nearest slice that holds other flops of
+# that clock, which gives back as many flops of the other clock.
+for {set index 0} {$index < $scan_chains} {incr index} {
+  set lone [dict create]
+  set ends [dict create]
+  foreach inst [lindex $slices $index] {
+    if {[dict exists $first_stage $inst]} {
+      dict lappend lone [dict get $domain $inst] $inst
+    } else {
+      dict set ends [dict get $domain $inst] 1
+    }
+  }
+  dict for {clock members} $lone {
+    if {[dict exists $ends $clock]} {
+      continue
+    }
+    set target ""
+    for {set step 1} {$step < $scan_chains && $target eq ""} {incr step} {
+      foreach other [list [expr {$index - $step}] [expr {$index + $step}]] {
+        if {$other < 0 || $other >= $scan_chains || $target ne ""} {
+          continue
+        }
+        foreach inst [lindex $slices $other] {
+          if {[dict get $domain $inst] eq $clock && ![dict exists $first_stage $inst]} {
+            set target $other
+            break
+          }
+        }
+      }
+    }
+    if {$target eq ""} {
+      error "scan stitch: no chain holds a $clock flop to end the first stages of chain $index"
+    }
+    set kept [lindex $slices $index]
+    foreach inst $members {
+      set kept [lsearch -all -inline -not -exact $kept $inst]
+    }
+    set given [lindex $slices $target]
+    set back {}
+    set order [expr {$target < $index ? [lreverse $given] : $given}]
+    foreach inst $order {
+      if {[llength $back] == [llength $members]} {
+        break
+      }
+      if {[dict get $domain $inst] ne $clock && ![dict exists $first_stage $inst]} {
+        lappend back $inst
+      }
+    }
+    foreach inst $back {
+      set given [lsearch -all -inline -not -exact $given $inst]
+    }
+    lset slices $index [concat $kept $back]
+    lset slices $target [concat $given $members]
+    puts "scan stitch: [llength $members] $clock first stages moved from chain $index to chain $target for [llength $back] other flops"
+  }
+}
+
+# Order each chain by falling leaf arrival
+# A hop between leaves then launches on a clock that arrives no earlier than
+# the capture clock, so it needs no hold buffer. Within a leaf the flops
+# follow each other by distance, since their arrivals differ by a few ps.
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set part [dict create]
-  foreach inst [lrange $ordered $start [expr {$end - 1}]] {
+  foreach inst [lindex $slices $chain] {
     dict lappend part [[$inst findITerm CLK] getNet] $inst
   }
-  set start $end
   set by_time [lmap net [dict keys $part] { list [dict get $leaf_time $net] $net }]
   set members {}
   lassign [dict get $positions [lindex [dict values $part] 0 0]] x y
