@@ -229,6 +229,7 @@ module btbp
   btbp_register_block u_registers (
     .clk           (clk),
     .logic_rst     (core_logic_rst),
+    .clock_test_enable (clock_test_enable),
     .cfg_clk       (cfg_clk),
     .cfg_port_rst  (cfg_port_rst),
     .cfg_logic_rst (cfg_logic_rst),

@@ -28,7 +28,6 @@ module btbp_region_table (
   localparam int WAYS = 4;
 
   typedef struct packed {
-    logic        valid;
     logic        writeback;
     logic        read_issued;
     logic [36:0] writeback_region;
@@ -39,6 +38,9 @@ module btbp_region_table (
     logic [1:0]  tracker;
   } slot_t;
 
+  logic [SLOTS-1:0] slot_valid;
+  logic [SLOTS-1:0] slot_load;
+  logic [SLOTS-1:0] slot_clk;
   slot_t slot [SLOTS];
   slot_t updated [SLOTS];
   slot_t incoming;
@@ -72,9 +74,9 @@ module btbp_region_table (
     issue = 1'b0;
     issue_slot = 1'b0;
     if (!arrays_busy) begin
-      if (slot[0].valid && !slot[0].read_issued) begin
+      if (slot_valid[0] && !slot[0].read_issued) begin
         issue = 1'b1;
-      end else if (slot[1].valid) begin
+      end else if (slot_valid[1]) begin
         issue = 1'b1;
         issue_slot = 1'b1;
       end
@@ -87,7 +89,7 @@ module btbp_region_table (
   end
 
   // The oldest slot holds a read in flight for exactly one cycle.
-  assign lookup = slot[0].valid & slot[0].read_issued;
+  assign lookup = slot_valid[0] & slot[0].read_issued;
 
   // drive the macros
   always_comb begin
@@ -223,7 +225,6 @@ module btbp_region_table (
         end
       end
     end
-    incoming.valid = 1'b1;
     incoming.writeback = request_writeback;
     incoming.read_issued = 1'b0;
     incoming.writeback_region = request_writeback_region;
@@ -236,22 +237,45 @@ module btbp_region_table (
 
   // Request buffer, oldest in slot 0. A slot is freed when its result is
   // registered. The tracker sends no request while both slots are full.
-  assign request_full = slot[1].valid;
+  assign request_full = slot_valid[1];
 
   always_ff @(posedge clk) begin
     if (logic_rst) begin
-      slot[0].valid <= 1'b0;
-      slot[1].valid <= 1'b0;
+      slot_valid <= '0;
     end else if (lookup) begin
-      slot[0] <= slot[1].valid ? updated[1] : incoming;
-      slot[0].valid <= slot[1].valid | request_valid;
-      slot[1].valid <= 1'b0;
+      slot_valid[0] <= slot_valid[1] | request_valid;
+      slot_valid[1] <= 1'b0;
     end else begin
-      slot[0] <= slot[0].valid ? updated[0] : incoming;
-      slot[0].valid <= slot[0].valid | request_valid;
-      slot[1] <= slot[1].valid ? updated[1] : incoming;
-      slot[1].valid <= slot[1].valid | (slot[0].valid & request_valid);
+      slot_valid[0] <= slot_valid[0] | request_valid;
+      slot_valid[1] <= slot_valid[1] | (slot_valid[0] & request_valid);
     end
+  end
+
+  // Load a slot only when its contents change
+  // An empty slot takes a request only when one arrives. A full slot changes
+  // at its issue, and slot 0 also when the oldest read is done.
+  assign slot_load[0] = !logic_rst && (lookup || (slot_valid[0] ? (issue && !issue_slot) : request_valid));
+  assign slot_load[1] = !logic_rst && !lookup && (slot_valid[1] ? (issue && issue_slot) : (slot_valid[0] && request_valid));
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_gate
+    btbp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_load[s]),
+      .test_enable (clock_test_enable),
+      .gated_clk   (slot_clk[s])
+    );
+  end
+
+  always_ff @(posedge slot_clk[0]) begin
+    if (lookup) begin
+      slot[0] <= slot_valid[1] ? updated[1] : incoming;
+    end else begin
+      slot[0] <= slot_valid[0] ? updated[0] : incoming;
+    end
+  end
+
+  always_ff @(posedge slot_clk[1]) begin
+    slot[1] <= slot_valid[1] ? updated[1] : incoming;
   end
 
 endmodule

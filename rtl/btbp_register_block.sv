@@ -3,6 +3,7 @@
 module btbp_register_block (
   input  logic                clk,
   input  logic                logic_rst,
+  input  logic                clock_test_enable,
   input  logic                cfg_clk,
   input  logic                cfg_port_rst,
   input  logic                cfg_logic_rst,
@@ -80,6 +81,7 @@ module btbp_register_block (
   btbp_registers u_registers (
     .clk(clk),
     .logic_rst(logic_rst),
+    .clock_test_enable(clock_test_enable),
     .request(request_synced),
     .access_write(access_write),
     .access_address(access_address),

@@ -3,6 +3,7 @@
 module btbp_registers (
   input  logic                  clk,
   input  logic                  logic_rst,
+  input  logic                  clock_test_enable,
   input  logic                  request,
   input  logic                  access_write,
   input  logic [11:2]           access_address,
@@ -39,6 +40,8 @@ module btbp_registers (
   logic misaligned_sticky;
   logic [31:0] counter [btbp_pkg::EVENTS];
   logic [btbp_pkg::EVENTS-1:0] counter_clear;
+  logic [btbp_pkg::EVENTS-1:0] counter_load;
+  logic [btbp_pkg::EVENTS-1:0] counter_clk;
   logic [31:0] selected;
 
   // No access starts in reset. Done drops only once the request has gone,
@@ -94,11 +97,20 @@ module btbp_registers (
   end
 
   // Event counters. A write clears the counter, and the events of that
-  // cycle are still counted.
+  // cycle are still counted. Each counter is clocked only in a cycle in which
+  // it changes.
   for (genvar i = 0; i < btbp_pkg::EVENTS; i++) begin : g_counter
     assign counter_clear[i] = write && word == WORD_COUNTER + 10'(i);
+    assign counter_load[i] = logic_rst || counter_clear[i] || (event_count[4*i +: 4] != 4'd0);
 
-    always_ff @(posedge clk) begin
+    btbp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (counter_load[i]),
+      .test_enable (clock_test_enable),
+      .gated_clk   (counter_clk[i])
+    );
+
+    always_ff @(posedge counter_clk[i]) begin
       if (logic_rst) begin
         counter[i] <= 32'd0;
       end else if (counter_clear[i]) begin

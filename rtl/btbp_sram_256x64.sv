@@ -21,8 +21,9 @@ module btbp_sram_256x64
   logic [7:0]   macro_addr;
   logic [63:0]  macro_wdata;
 
-  btbp_hold_collar #(
-    .WIDTH(64)
+  btbp_collar #(
+    .WIDTH           (64),
+    .INPUT_REGISTERS (1'b0)
   ) u_collar (
     .clk               (clk),
     .logic_rst         (logic_rst),

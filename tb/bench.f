@@ -9,7 +9,6 @@ rtl/btbp_compactor.sv
 rtl/btbp_install_queue.sv
 rtl/btbp_install_path.sv
 rtl/btbp_collar.sv
-rtl/btbp_hold_collar.sv
 rtl/btbp_sram_256x128.sv
 rtl/btbp_sram_256x64.sv
 rtl/btbp_bank.sv
