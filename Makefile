@@ -14,7 +14,7 @@ FLOW_COMMON := flow/btbp/setup.tcl $(sort $(wildcard flow/lib/*.tcl)) $(CONSTRAI
 export BUILD_DIR := $(BUILD)
 export PLATFORM_DIR
 
-.PHONY: all synth floorplan place cts route hold finish gds signoff ci-flow equiv early check-floorplan pictures clean FORCE
+.PHONY: all synth floorplan place cts route hold finish gds signoff ci-flow equiv early check-floorplan check-utilization pictures clean FORCE
 all: place
 
 # Stage keys
@@ -139,7 +139,11 @@ early: $(BUILD)/place.odb
 
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/place.odb
-	$(call run_stage,check_floorplan,$(PNR_RUN) scripts/check_floorplan.tcl)
+	$(call run_stage,check_floorplan,FLOORPLAN_CHECK_ITEMS=layout $(PNR_RUN) scripts/check_floorplan.tcl)
+
+# Utilization at placement, apart from the other floorplan items
+check-utilization: $(BUILD)/place.odb
+	$(call run_stage,check_utilization,FLOORPLAN_CHECK_ITEMS=utilization $(PNR_RUN) scripts/check_floorplan.tcl)
 
 # Layout picture
 # The placed and routed pictures are copied to doc/, where they are committed.
@@ -152,6 +156,7 @@ pictures: $(BUILD)/place.odb $(BUILD)/final.odb
 
 # Checks of the routed block
 include scripts/checks.mk
+include scripts/macro_clock.mk
 
 # Full build and sign-off
 # Every stage is brought up to date first. Then the sign-off run and each
@@ -160,7 +165,8 @@ include scripts/checks.mk
 # its own name, with its figure and cause, is reported as open, and the
 # target then ends with OPEN.
 SIGNOFF_RUN ?= signoff run -j $(THREADS)
-SIGNOFF_CHECKS := check-floorplan scan-shift check-vt hold-buffers clock-report four-state bank-bypass lockup-report
+SIGNOFF_CHECKS := check-floorplan check-utilization scan-shift check-vt hold-buffers clock-report four-state bank-bypass lockup-report \
+  macro-clock-rtl macro-clock-netlist
 
 # Name the checks' make through a variable. A line that names $(MAKE) itself
 # runs even under make -n, which would start the whole sign-off run.
@@ -195,7 +201,7 @@ SIGNOFF_CI_OUT := $(BUILD)/signoff_ci
 ci-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT)
 
-ci: ci-bench ci-flow equiv early check-floorplan
+ci: ci-bench macro-clock-rtl ci-flow equiv early check-floorplan
 	@echo "ci: passed"
 
 # Hand-off views

@@ -23,6 +23,15 @@ set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 set failures 0
 
+# Choose the items: utilization, layout (every other item) or all
+set items all
+if {[info exists ::env(FLOORPLAN_CHECK_ITEMS)]} {
+  set items $::env(FLOORPLAN_CHECK_ITEMS)
+}
+if {$items ni {all utilization layout}} {
+  error "check: FLOORPLAN_CHECK_ITEMS must be all, utilization or layout, not $items"
+}
+
 # Print one verdict line and count failures
 proc verdict {name status text} {
   puts [format "check: %-12s %-4s %s" $name $status $text]
@@ -80,12 +89,28 @@ if {$finished} {
   append figures ", $left_out clock tree and hold cells left out"
 }
 set target 54.0
-if {abs($utilization - $target) <= 1.0} {
-  verdict utilization PASS $figures
-} elseif {[info exists outline_frozen] && $outline_frozen} {
-  verdict utilization FAIL "$figures, target $target% within 1 point"
-} else {
-  verdict utilization WARN "$figures, target $target% (outline not frozen)"
+if {$items ne "layout"} {
+  if {abs($utilization - $target) <= 1.0} {
+    verdict utilization PASS $figures
+  } elseif {[info exists outline_frozen] && $outline_frozen} {
+    verdict utilization FAIL "$figures, target $target% within 1 point"
+  } else {
+    verdict utilization WARN "$figures, target $target% (outline not frozen)"
+  }
+}
+
+# Give the verdict
+proc finish {} {
+  if {$::failures == 0} {
+    puts "CHECK PASS"
+    exit 0
+  }
+  puts "check: $::failures failed"
+  puts "CHECK FAIL"
+  exit 1
+}
+if {$items eq "utilization"} {
+  finish
 }
 
 # Check that the keep-out is blocked
@@ -512,10 +537,4 @@ if {!$stitched} {
   }
 }
 
-if {$failures == 0} {
-  puts "CHECK PASS"
-} else {
-  puts "check: $failures failed"
-  puts "CHECK FAIL"
-  exit 1
-}
+finish
