@@ -41,8 +41,8 @@ module btbp_region_table (
   logic [SLOTS-1:0] slot_valid;
   logic [SLOTS-1:0] slot_load;
   logic [SLOTS-1:0] slot_clk;
-  slot_t slot [SLOTS];
-  slot_t updated [SLOTS];
+  slot_t [SLOTS-1:0] slot;
+  slot_t [SLOTS-1:0] updated;
   slot_t incoming;
 
   logic        issue;

@@ -38,7 +38,7 @@ module btbp_registers (
   logic [9:0] word;
   logic [2:0] control;
   logic misaligned_sticky;
-  logic [31:0] counter [btbp_pkg::EVENTS];
+  logic [btbp_pkg::EVENTS-1:0][31:0] counter;
   logic [btbp_pkg::EVENTS-1:0] counter_clear;
   logic [btbp_pkg::EVENTS-1:0] counter_load;
   logic [btbp_pkg::EVENTS-1:0] counter_clk;
