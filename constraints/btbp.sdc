@@ -106,10 +106,13 @@ set_output_delay {*}$core_outside -min 0 $scan_outputs
 # there they are related clocks and every path between them, the lockup hops
 # included, is timed for setup and hold with its clock latencies.
 # Their functional crossings end on the flops' D inputs, which no flop
-# captures while scan_en is 1, so those alone keep the asynchronous treatment
-# in shift mode, with a 4000 ps bound below the shift period and no hold check.
+# captures while scan_en is 1, and on clock gates' enables, which no gate
+# reads while scan_en holds it open, so those alone keep the asynchronous
+# treatment in shift mode, with a 4000 ps bound below the shift period and no
+# hold check. Every clock gate is on clk.
 if {$btbp_mode eq "shift"} {
-  set core_data [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]
+  set core_data [concat [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"] \
+                        [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]]
   set cfg_data [get_pins -of_objects [all_registers -clock cfg_clk -edge_triggered] -filter "lib_pin_name == D"]
   set_max_delay 4000 -ignore_clock_latency -from [get_clocks cfg_clk] -to $core_data
   set_false_path -hold -from [get_clocks cfg_clk] -to $core_data
