@@ -68,13 +68,27 @@ estimate_parasitics -placement
 # Ask the macros to arrive ahead of their bank registers
 # A macro takes its address and data from bank registers and holds them for
 # 50 ps, so it is clocked ahead of them, which also lends the read cycle
-# that time. Each macro is clocked through its own gate beside its clock pin,
-# so the latency goes on the gate's clock pin, a sink of the tree, with the
-# gate's own delay added. The tree builder makes the lead from that pin
-# latency, within the tree and without loading its upper nets.
+# that time. The tree builder makes the lead from the macros' pin latency,
+# through each macro's own clock gate, within the tree and without loading
+# its upper nets.
 foreach macro $macros {
   set_clock_latency [expr {-$macro_clock_latency}] [get_pins [$macro getName]/clk]
 }
+
+# Ask the registers that take input ports to arrive a little early
+# Their least input delay of 0 counts from the mean clock arrival, so each
+# picosecond that such a register arrives after the mean costs a hold cell
+# on many of its bits at FF.
+set port_inputs {}
+foreach pattern {fill_* lkp_* fetched_*} {
+  lappend port_inputs {*}[get_ports $pattern]
+}
+set port_registers [get_fanout -from $port_inputs -endpoints_only -only_cells]
+set port_clock_pins [get_pins -quiet -of_objects $port_registers -filter "is_register_clock == 1"]
+foreach pin $port_clock_pins {
+  set_clock_latency [expr {-$port_register_latency}] $pin
+}
+puts "clock: [llength $port_clock_pins] port registers asked to arrive $port_register_latency ps early"
 
 # Build the kept trees of clk and cfg_clk with that latency as skew
 source $::env(CLOCK_SKEW_HOOK)
