@@ -75,21 +75,6 @@ foreach macro $macros {
   set_clock_latency [expr {-$macro_clock_latency}] [get_pins [$macro getName]/clk]
 }
 
-# Ask the registers that take input ports to arrive a little early
-# Their least input delay of 0 counts from the mean clock arrival, so each
-# picosecond that such a register arrives after the mean costs a hold cell
-# on many of its bits at FF.
-set port_inputs {}
-foreach pattern {fill_* lkp_* fetched_*} {
-  lappend port_inputs {*}[get_ports $pattern]
-}
-set port_registers [get_fanout -from $port_inputs -endpoints_only -only_cells]
-set port_clock_pins [get_pins -quiet -of_objects $port_registers -filter "is_register_clock == 1"]
-foreach pin $port_clock_pins {
-  set_clock_latency [expr {-$port_register_latency}] $pin
-}
-puts "clock: [llength $port_clock_pins] port registers asked to arrive $port_register_latency ps early"
-
 # Build the kept trees of clk and cfg_clk with that latency as skew
 source $::env(CLOCK_SKEW_HOOK)
 build_clock_tree_with_skew $cts_buffers $cts_root_buffer

@@ -81,8 +81,6 @@ set macro_clock_latency 160
 # A macro's clock gate drives only the macro's 25 fF clock pin beside it, so
 # the gate is a strong one.
 set macro_gate_master ICGx4_ASAP7_75t_L
-# Registers that take input ports are asked to arrive this much early at SS.
-set port_register_latency 15
 
 # Hold repair on the routed block
 # Repair may use the kit's hold buffers there, which the placement and
