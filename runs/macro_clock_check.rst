@@ -99,5 +99,7 @@ not seen; the enable timing of the gates is left to static timing (the clock
 report and the sign-off). Inputs are compared once a cycle, so a value that
 changes and returns within a cycle is not counted, and read data is not
 checked. Only seed 1 was run, and the nine other bench runs were checked on
-the RTL alone (all passed). Where each gate is placed and that it drives
-only its macro are checked by the clock report, not here.
+the RTL alone (all passed). Where each gate stands and that it drives only
+its macro's clock pin are checked by the clock report, not here: on the
+release 1.3 layout the farthest gate stood 2.4 um from its pin, within the
+report's bound of 10 um, and a bound of 0.5 um failed it.

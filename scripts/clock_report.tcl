@@ -196,7 +196,12 @@ foreach {label from to} [list "registers to macro inputs" {} $macro_inputs "macr
 # Report the enable paths of the macros' clock gates
 # Each gate's clock arrives ahead of the registers that drive its enable, so
 # its enable check has less than a period at SS and more hold margin at FF.
+# Each gate must drive its macro's clock pin alone and stand beside it.
+set gate_reach [setting CLOCK_GATE_REACH 10]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set macro_gate_enables {}
+set farthest 0.0
 foreach cell $macro_cells {
   set clock_net [get_nets -of_objects [get_pins [get_full_name $cell]/clk]]
   set gate [get_cells -quiet -of_objects $clock_net -filter "ref_name =~ ICG*"]
@@ -204,8 +209,23 @@ foreach cell $macro_cells {
     lappend failures "[get_full_name $cell]: no single clock gate drives its clock pin"
     continue
   }
+  set loads [get_pins -quiet -of_objects $clock_net -filter "direction == input"]
+  if {[llength $loads] != 1} {
+    lappend failures "[get_full_name $gate]: drives [llength $loads] pins, not its macro's clock pin alone"
+  }
+  set gate_box [[$block findInst [get_full_name $gate]] getBBox]
+  lassign [[[$block findInst [get_full_name $cell]] findITerm clk] getAvgXY] found px py
+  set dx [expr {max([$gate_box xMin] - $px, $px - [$gate_box xMax], 0)}]
+  set dy [expr {max([$gate_box yMin] - $py, $py - [$gate_box yMax], 0)}]
+  set distance [expr {double($dx + $dy) / $dbu}]
+  set farthest [expr {max($farthest, $distance)}]
+  if {$distance > $gate_reach} {
+    lappend failures "[get_full_name $gate]: [format %.1f $distance] um from its macro's clock pin, above $gate_reach um"
+  }
   lappend macro_gate_enables [get_pins [get_full_name $gate]/ENA]
 }
+puts ""
+puts "Macro clock gates: [llength $macro_gate_enables] of [llength $macro_cells], the farthest [format %.1f $farthest] um from its clock pin"
 puts ""
 puts "Worst enable path of the macro clock gates (ps)"
 puts [format "%-10s %10s %10s  %s" corner check slack path]
@@ -273,5 +293,5 @@ if {[llength $failures]} {
   puts "FAIL: clock report, [llength $failures] bounds missed"
   exit 1
 }
-puts "PASS: clock report, port registers within ${port_share}% of the period or ${port_floor} ps of the mean, macros lead their input registers by $lead_floor to $lead_ceiling ps and their earliest by at least $least_floor ps, macro gate enables meet, no buffer without a load"
+puts "PASS: clock report, port registers within ${port_share}% of the period or ${port_floor} ps of the mean, macros lead their input registers by $lead_floor to $lead_ceiling ps and their earliest by at least $least_floor ps, macro gates beside their pins with enables that meet, no buffer without a load"
 exit 0
