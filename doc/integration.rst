@@ -15,12 +15,15 @@ produced it, in the table under Measured figures.
 Building the views
 ==================
 
-The block you receive is release 1.2 (commit ``8528529``) until release 1.3
-is recorded. Release 1.2 is the routed layout of release 1.1 (commit
-``b29b34c``) with the register ``L2_GAP`` added to it by an ECO (the
-Comrie-BTBP specification, section L2 request spacing). Each release is
-rebuilt from its own commit, as the Comrie-BTBP README describes under
-Rebuilding a release. At commit ``8528529``, ``make finish eco-finish``
+The block you receive is release 1.3 (commit ``d304717``), a new build
+from the RTL that clocks each macro through its own gate and holds the
+macro inputs between accesses (the Comrie-BTBP specification, section Macro
+clocks and inputs). It is a drop-in for release 1.2: the function at every
+port, the outline, the keep-out, the pins and their order and the clocks are
+unchanged, and ``L2_GAP`` is part of the RTL. Release 1.2 is the routed
+layout of release 1.1 (commit ``b29b34c``) with ``L2_GAP`` added to it by
+an ECO. Each release is rebuilt from its own commit, as the Comrie-BTBP
+README describes under Rebuilding a release. At commit ``8528529``, ``make finish eco-finish``
 builds release 1.1 under ``build/btbp`` and applies the ECO to it under
 ``build/btbp_eco1``, and ``make views`` writes the views of release 1.2
 into ``build/btbp_eco1/views``. At commit ``b29b34c``, ``make finish`` and
@@ -469,8 +472,8 @@ These are the conditions under which the shift test passed through every
 chain of the routed netlist (the run record Scan shift of the netlist). You
 must drive both clock pins from the same tester clock, because the shift
 mode times them as one clock, the lockup hops included. A load takes as many
-cycles as the longest chain has flops, about 3.2 us at 200 MHz for the
-636 flops of chain 14.
+cycles as the longest chain has flops, about 3.5 us at 200 MHz for the
+708 flops of the longest chains.
 
 The ASAP7 scan flop has only an inverted output, and timing repair has put
 inverters on some scan paths. The polarity of each chain therefore depends
@@ -481,10 +484,10 @@ inverter counts, the polarity at ``scan_out`` against the bit given at
 lockup latch with its chain, the flop that it follows and its clock. The
 third lists every flop in chain order with its clock, its polarity at SI,
 its cell and its instance name. Positions count the flops from 1 at
-``scan_in``. ECO 1 of release 1.2 put seven new flops into chain 14 and one
-into chain 10, which changed the polarity of both chains against release
-1.1: take the polarity and the order from the scan description of the
-release that you integrate.
+``scan_in``. Release 1.3 is a new build with about 1,270 more flops, so
+its chains, their order and their polarity differ from release 1.2's: take
+the polarity and the order from the scan description of the release that
+you integrate.
 
 What the views leave out
 ========================
@@ -496,9 +499,8 @@ Every figure that touches a macro is therefore an estimate, and so are the
 power and the IR drop. The macros are empty cells in ``btbp.gds``. You must
 supply their layout or keep them as black boxes in your DRC and LVS.
 
-The DRC deck checks a sample of the die in each run. In the passing
-sign-off of the ECO layout it checked 132 of the die's 660 windows (run 22
-of the run table), and most of the die has not been through DRC.
+The DRC deck checks a sample of the die in each run, a fifth of its
+windows, and most of the die has not been through DRC in any one run.
 ASAP7 has no LVS deck. The LVS traced the GDS's metal and vias to the
 cells' pins and extracted no device.
 
@@ -510,9 +512,9 @@ views).
 Every corner uses the one SPEF of the flow, and the SS, TT and FF models
 differ in cell delays only. A port delay given as a number earns no credit
 for clock reconvergence pessimism, so the standalone constraints read up to
-50.6 ps less slack at an output than the flow's own (``make views`` on the
-release 1.2 layout, record ECO 1; 45.5 ps on release 1.1's). They are
-pessimistic, not wrong.
+34.1 ps less slack at an output than the flow's own (``make views`` on the
+release 1.3 layout; 50.6 ps on release 1.2's). They are pessimistic, not
+wrong.
 
 The models describe the func mode, with ``scan_en`` and ``test_mode`` at 0.
 You time the shift and mbist modes from the netlist, the SPEF and the
@@ -523,8 +525,8 @@ inside the block and are closed there.
 
 The scan views cover shift only. No capture was simulated and no test
 patterns come with the block. The MBIST pattern's expected values come from
-the RTL of release 1.1, which ECO 1 leaves unchanged on the MBIST path; the
-pattern is replayed on the netlist of release 1.2, without timing. The at-speed
+the RTL of release 1.3, and the pattern is replayed on its routed netlist,
+without timing. The at-speed
 test therefore rests on the sign-off's mbist mode.
 
 Measured figures
@@ -533,12 +535,11 @@ Measured figures
 Setup figures are at SS (0.63 V, 100 C) with 5% on-chip variation and
 27 ps of uncertainty, hold figures at FF with 8 ps, and power and IR drop
 at TT with the activity of the workload run. The figures are those of
-release 1.2, the ECO layout, and stay so until release 1.3 is recorded.
-Unless a row says otherwise, they come from the whole sign-off of
-``btbp-eco1`` recorded at commit ``c172cec`` (run 22
-of the run table, record ECO 1: L2 request spacing) and from ``make views``
-and the project's own checks on the same layout. Release 1.1's figures are
-in its run record.
+release 1.3. Unless a row says otherwise, they come from the whole
+sign-off recorded at commit ``c671839`` (run 25 of the run table), whose
+layout the release run of commit ``d304717`` rebuilt unchanged, and from
+``make views`` and the project's own checks on the same layout. The
+figures of releases 1.1 and 1.2 are in their run records.
 
 .. list-table::
    :header-rows: 1
@@ -547,78 +548,83 @@ in its run record.
    * - Figure
      - Value
      - Run record
-   * - cells after synthesis of the patched RTL (the netlist that
-       equivalence compares)
-     - 38,583, of which 10,061 registers
-     - run 22
+   * - cells after synthesis
+     - 37,144, of which 11,321 registers
+     - run 25
    * - cells placed in the finished layout (sign-off count)
-     - 45,993: release 1.1's 45,899, 111 added and 17 removed by the ECO
-     - run 22
+     - 44,129
+     - run 25
    * - standard-cell area
-     - 7,550 um\ :sup:`2`
-     - run 22
+     - 7,805 um\ :sup:`2`
+     - run 25
+   * - utilization at placement
+     - 55.27% against the planned 54% (open)
+     - Release 1.3
    * - hold cells
-     - 1,153, all of release 1.1, of which 693 on D pins fed from input
-       ports and 165 on scan inputs
-     - Hold buffers, ECO 1
+     - 904, of which 609 on D pins fed from input ports and 165 on scan
+       inputs
+     - Release 1.3
    * - setup slack, func and mbist
-     - +24.2 ps, from ``l2_req_ready`` into the L2 queue
-     - run 22
+     - +35.1 ps
+     - run 25
    * - setup slack, shift
-     - +744.3 ps
-     - run 22
+     - +725.2 ps
+     - run 25
    * - hold slack, all modes
-     - +4.4 ps
-     - run 22
+     - +3.2 ps
+     - run 25
    * - clock latency at SS
-     - 382 ps
-     - run 22
+     - 351 ps
+     - run 25
    * - clock skew
-     - 28 ps
-     - run 22
+     - 26 ps
+     - run 25
    * - port skew
      - 15 ps
-     - run 22
+     - run 25
    * - mean arrival of ``clk`` at the registers, SS, TT and FF
-     - 382.0 ps, 284.7 ps, 230.4 ps
-     - run 22
+     - 351.4 ps, 260.8 ps, 210.4 ps
+     - run 25
    * - mean arrival of ``cfg_clk`` at the registers, SS, TT and FF
-     - 148.2 ps, 106.4 ps, 83.4 ps
-     - run 22
+     - 107.4 ps, 76.1 ps, 59.1 ps
+     - run 25
    * - macro clock lead over the mean of the input registers, FF
-     - 86.4 to 97.0 ps
-     - clock report of ECO 1
+     - 73.0 to 86.7 ps, at least 71.1 ps over the earliest register
+     - clock report, Release 1.3
+   * - worst enable path of the macro clock gates, func and mbist
+     - +173.8 ps setup at SS, +172.0 ps hold at FF
+     - clock report, Release 1.3
    * - power
-     - 139.7 mW, of which the macros 118.5 mW and the clock network
-       6.5 mW (estimate)
-     - run 22
+     - 86.0 mW (limit 100 mW), of which the macros 70.8 mW (54.0 mW of
+       them the planned macro figures that the sign-off adds) and the
+       clock network 4.9 mW (estimate)
+     - run 25, Macro power
    * - static IR drop
-     - 8.4 mV, 1.20% of the supply (estimate)
-     - run 22
+     - 5.9 mV, 0.84% of the supply (estimate)
+     - run 25
    * - scan flops and chains
-     - 10,061 in 16 chains of 628 to 636 (chain 14 holds 636)
-     - run 22, scan description of the views
+     - 11,321 in 16 chains of 707 or 708
+     - run 25, scan description of the views
    * - lockup latches
-     - two, in chain 7 after its first 55 flops and in chain 10 after
-       its first 3, both on ``cfg_clk``
+     - two, in chain 8 after its first 4 flops and in chain 9 after its
+       first 54, both on ``cfg_clk``
      - scan description of the views
    * - chains inverted at ``scan_out``
-     - 0, 1, 8, 10 and 11 (release 1.1: 0, 1, 8, 11 and 14; the ECO's
-       new flops changed the polarity of chains 10 and 14)
+     - 0, 2, 7, 9, 11, 12 and 13
      - scan description of the views
    * - lockup hops in shift, worst hold at FF
-     - +25.0 ps into a latch, +2,362.2 ps out of one
-     - lockup report of ECO 1
+     - +19.4 ps into a latch, +2,345.4 ps out of one
+     - lockup report
    * - timing models against flat timing, with the driving cells
-     - within 1.64 ps at SS and 1.42 ps at FF
-     - views of ECO 1
+     - within 1.26 ps at SS and 1.00 ps at FF
+     - views
    * - MBIST cycles from the rise of ``mbist_en``
      - 5,380 (limit 20,000)
-     - run 22
+     - run 25
    * - MBIST pattern
      - 5,705 cycles, done strobe in cycle 5,681, 17,106 strobes replayed
        on the netlist without a mismatch
-     - views of ECO 1
+     - views
 
 The clock arrivals are the sign-off's, each midway between its early and
 late value.

@@ -267,6 +267,44 @@ The RTL is frozen at commit ``35ede65`` (``rtl_freeze.rst``).
      - 7,550, 111 cells added, 17 removed, 240 nets rerouted,
        1,153 hold cells
      - ``release_1_2.rst``
+   * - 24, first layout of release 1.3's RTL (commit ``ec5cceb``), whole
+       sign-off: FAIL on slack (shift hold into the counters' gates), rtl
+       and mutants (memories), record
+     - ``ec5cceb``
+     - GDS, whole sign-off, own checks
+     - +22.1
+     - 0
+     - -4.6 (shift)
+     - 0
+     - 0 counted markers
+     - 7,933, 2,625 hold cells
+     - ``release_1_3.rst``
+   * - 25, release 1.3 layout, whole sign-off recorded, PASS, power
+       86.0 mW; ``make signoff`` OPEN on utilization (55.27%)
+     - ``c671839``
+     - GDS, whole sign-off, own checks, views
+     - +35.1
+     - 0
+     - +3.2
+     - 0
+     - 0 counted markers
+     - 7,805, 904 hold cells
+     - ``release_1_3.rst``
+   * - 26, release 1.3 from a fresh clone: ``make signoff``,
+       ``--release``, ``make views``, ``make ci``
+     - ``d304717``
+     - GDS, whole sign-off twice, own checks, views
+     - +35.1
+     - 0
+     - +3.2
+     - 0
+     - 0 counted markers
+     - 7,805, 904 hold cells
+     - ``release_1_3.rst``
+
+``macro_power.rst`` splits the power of releases 1.2 and 1.3, and
+``macro_clock_check.rst`` records the check that each macro is clocked only
+at an access.
 
 ``release_1_2_pins.txt`` holds the abstract's size and pins in pin order of
 release 1.2. ``scripts/abstract_pins.py`` wrote it from the views of a
