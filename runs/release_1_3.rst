@@ -34,7 +34,8 @@ in ``runs/README.rst``):
 * ``make ci`` (``.ci/run`` with an empty ``HOME``, in a fresh clone of
   commit ``9871494``, which differs from the release only in the clock
   report, which CI does not run) passed in 582 s, while the release run
-  used 12 threads beside it.
+  used 12 threads beside it. On the record commit ``5f751b4``, alone on
+  the machine, it passed in 482 s.
 
 Own checks of ``make signoff`` on that layout:
 
