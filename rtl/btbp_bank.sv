@@ -76,6 +76,20 @@ module btbp_bank
   logic         next_we;
   logic [7:0]   next_addr;
   logic [127:0] next_wdata;
+
+  // bank input registers
+  logic         access;
+  logic         access_we;
+  logic [7:0]   access_addr;
+  logic [127:0] access_wdata;
+  logic         address_clk;
+  logic         data_clk;
+  logic         ram_we_n;
+  logic [7:0]   ram_addr_n;
+  logic [127:0] ram_wdata_n;
+  logic         ram_we;
+  logic [7:0]   ram_addr;
+  logic [127:0] ram_wdata;
   logic [127:0] rdata0;
   logic [127:0] rdata1;
   buffer_word_t word0;
@@ -217,8 +231,7 @@ module btbp_bank
   end
 
   // choose the next access of both ways
-  // Both ways share address and write data, and only the enables differ by way. The collars
-  // hold the bank input registers, one set a way, loaded only for an access of their way.
+  // Both ways share address and write data, and only the enables differ by way.
   assign next_ce0 = lookup_claim || reading || (writing && !write_way);
   assign next_ce1 = lookup_claim || reading || (writing && write_way);
   assign next_we = writing;
@@ -234,15 +247,54 @@ module btbp_bank
     end
   end
 
+  // put MBIST ahead of the bank input registers
+  assign access = !logic_rst && (mbist_cmd.active ? (mbist_cmd.read || mbist_cmd.write) : (next_ce0 || next_ce1));
+  assign access_we = mbist_cmd.active ? mbist_cmd.write : next_we;
+  assign access_addr = mbist_cmd.active ? mbist_cmd.addr : next_addr;
+  assign access_wdata = mbist_cmd.active ? mbist_pattern(mbist_cmd.addr, mbist_cmd.invert, mbist_cmd.checkerboard)
+                                         : next_wdata;
+
+  // Load address and write enable for an access of either way, and write data
+  // only for a write. A write enables one way, so the other way's pins move in
+  // that cycle while its clock stays stopped. The registers hold the complement
+  // because the kit's flops have only an inverted output, which then drives
+  // both macro pins directly.
+  btbp_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (clock_test_enable),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    ram_we_n <= !access_we;
+    ram_addr_n <= ~access_addr;
+  end
+
+  btbp_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (access && access_we),
+    .test_enable (clock_test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    ram_wdata_n <= ~access_wdata;
+  end
+
+  assign ram_we = !ram_we_n;
+  assign ram_addr = ~ram_addr_n;
+  assign ram_wdata = ~ram_wdata_n;
+
   // read and write both way macros
   btbp_sram_256x128 u_way0 (
     .clk               (clk),
     .logic_rst         (logic_rst),
     .clock_test_enable (clock_test_enable),
     .next_ce           (next_ce0),
-    .next_we           (next_we),
-    .next_addr         (next_addr),
-    .next_wdata        (next_wdata),
+    .we                (ram_we),
+    .addr              (ram_addr),
+    .wdata             (ram_wdata),
     .rdata             (rdata0),
     .mbist_cmd         (mbist_cmd),
     .mbist_fail        (mbist_fail[0])
@@ -253,9 +305,9 @@ module btbp_bank
     .logic_rst         (logic_rst),
     .clock_test_enable (clock_test_enable),
     .next_ce           (next_ce1),
-    .next_we           (next_we),
-    .next_addr         (next_addr),
-    .next_wdata        (next_wdata),
+    .we                (ram_we),
+    .addr              (ram_addr),
+    .wdata             (ram_wdata),
     .rdata             (rdata1),
     .mbist_cmd         (mbist_cmd),
     .mbist_fail        (mbist_fail[1])

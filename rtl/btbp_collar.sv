@@ -1,13 +1,13 @@
-// Macro MBIST collar and held inputs
+// Macro MBIST collar
 
 module btbp_collar
   import btbp_pkg::*;
 #(
   parameter int WIDTH = 128,
-  // 1: ce, we, addr and wdata give the next cycle's access, and the collar
-  // holds the macro's input registers. 0: they give this cycle's access, and
-  // the collar holds the pins between accesses.
-  parameter bit INPUT_REGISTERS = 1'b1
+  // 1: ce gives the next cycle's access and the collar registers it, while we,
+  // addr and wdata come from the bank's input registers. 0: every input gives
+  // this cycle's access.
+  parameter bit REGISTER_ENABLE = 1'b1
 ) (
   input  logic             clk,
   input  logic             logic_rst,
@@ -71,73 +71,24 @@ module btbp_collar
     checkerboard <= mbist_cmd.checkerboard;
   end
 
-  if (INPUT_REGISTERS) begin : g_input_registers
-    logic             access;
-    logic             access_we;
-    logic [7:0]       access_addr;
-    logic [WIDTH-1:0] access_wdata;
-    logic             address_clk;
-    logic             data_clk;
-    logic             we_n;
-    logic [7:0]       addr_n;
-    logic [WIDTH-1:0] wdata_n;
+  if (REGISTER_ENABLE) begin : g_register_enable
+    logic access;
 
-    // choose the next access, MBIST or the logic
+    // Register the enable of the next access, MBIST or the logic
+    // The bank's shared input registers load the other pins at the same edge.
     assign access = !logic_rst && (mbist_cmd.active ? (mbist_cmd.read || mbist_cmd.write) : ce);
-    assign access_we = mbist_cmd.active ? mbist_cmd.write : we;
-    assign access_addr = mbist_cmd.active ? mbist_cmd.addr : addr;
-    assign access_wdata = mbist_cmd.active ? WIDTH'(mbist_pattern(mbist_cmd.addr, mbist_cmd.invert, mbist_cmd.checkerboard))
-                                           : wdata;
 
-    // register the enable in every cycle
     always_ff @(posedge clk) begin
       macro_ce <= access;
     end
 
-    // Load address and write enable only for an access, and write data only for a write,
-    // so the macro pins keep their values in every other cycle. The registers hold the
-    // complement because the kit's flops have only an inverted output, which then drives
-    // the pin directly.
-    btbp_clock_gate u_address_gate (
-      .clk         (clk),
-      .enable      (access),
-      .test_enable (clock_test_enable),
-      .gated_clk   (address_clk)
-    );
-
-    always_ff @(posedge address_clk) begin
-      we_n <= !access_we;
-      addr_n <= ~access_addr;
-    end
-
-    assign macro_we = !we_n;
-    assign macro_addr = ~addr_n;
-
-    btbp_clock_gate u_data_gate (
-      .clk         (clk),
-      .enable      (access && access_we),
-      .test_enable (clock_test_enable),
-      .gated_clk   (data_clk)
-    );
-
-    always_ff @(posedge data_clk) begin
-      wdata_n <= ~access_wdata;
-    end
-
-    assign macro_wdata = ~wdata_n;
-  end else begin : g_held_inputs
-    logic             write;
-    logic [7:1]       test_addr_upper;
-    logic [7:0]       test_addr;
-    logic             access_we;
-    logic [7:0]       access_addr;
-    logic [WIDTH-1:0] access_wdata;
-    logic             writing;
-    logic             held_clk;
-    logic             held_data_clk;
-    logic             held_we;
-    logic [7:0]       held_addr;
-    logic [WIDTH-1:0] held_wdata;
+    assign macro_we = we;
+    assign macro_addr = addr;
+    assign macro_wdata = wdata;
+  end else begin : g_select_inputs
+    logic       write;
+    logic [7:1] test_addr_upper;
+    logic [7:0] test_addr;
 
     // register the rest of the command
     always_ff @(posedge test_clk) begin
@@ -145,44 +96,12 @@ module btbp_collar
       test_addr_upper <= mbist_cmd.addr[7:1];
     end
 
-    // choose this cycle's access, MBIST or the logic
+    // give the macro pins to MBIST while active
     assign test_addr = {test_addr_upper, test_addr0};
     assign macro_ce = active ? (read | write) : ce;
-    assign access_we = active ? write : we;
-    assign access_addr = active ? test_addr : addr;
-    assign access_wdata = active ? WIDTH'(mbist_pattern(test_addr, invert, checkerboard)) : wdata;
-
-    // Keep the last access on the pins. The logic drives these inputs from
-    // registers that change in cycles without an access.
-    btbp_clock_gate u_held_gate (
-      .clk         (clk),
-      .enable      (macro_ce),
-      .test_enable (clock_test_enable),
-      .gated_clk   (held_clk)
-    );
-
-    always_ff @(posedge held_clk) begin
-      held_we <= access_we;
-      held_addr <= access_addr;
-    end
-
-    // keep the write data of the last write
-    assign writing = macro_ce && access_we;
-
-    btbp_clock_gate u_held_data_gate (
-      .clk         (clk),
-      .enable      (writing),
-      .test_enable (clock_test_enable),
-      .gated_clk   (held_data_clk)
-    );
-
-    always_ff @(posedge held_data_clk) begin
-      held_wdata <= access_wdata;
-    end
-
-    assign macro_we = macro_ce ? access_we : held_we;
-    assign macro_addr = macro_ce ? access_addr : held_addr;
-    assign macro_wdata = writing ? access_wdata : held_wdata;
+    assign macro_we = active ? write : we;
+    assign macro_addr = active ? test_addr : addr;
+    assign macro_wdata = active ? WIDTH'(mbist_pattern(test_addr, invert, checkerboard)) : wdata;
   end
 
   // compare the read data in the cycle after the read edge

@@ -23,7 +23,7 @@ module btbp_sram_256x64
 
   btbp_collar #(
     .WIDTH           (64),
-    .INPUT_REGISTERS (1'b0)
+    .REGISTER_ENABLE (1'b0)
   ) u_collar (
     .clk               (clk),
     .logic_rst         (logic_rst),
