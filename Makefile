@@ -157,6 +157,7 @@ pictures: $(BUILD)/place.odb $(BUILD)/final.odb
 # Checks of the routed block
 include scripts/checks.mk
 include scripts/macro_clock.mk
+include scripts/cases.mk
 
 # Full build and sign-off
 # Every stage is brought up to date first. Then the sign-off run and each
@@ -165,7 +166,7 @@ include scripts/macro_clock.mk
 # its own name, with its figure and cause, is reported as open, and the
 # target then ends with OPEN.
 SIGNOFF_RUN ?= signoff run -j $(THREADS)
-SIGNOFF_CHECKS := check-floorplan check-utilization scan-shift check-vt hold-buffers clock-report four-state bank-bypass lockup-report \
+SIGNOFF_CHECKS := check-floorplan check-utilization cases scan-shift check-vt hold-buffers clock-report four-state bank-bypass lockup-report \
   macro-clock-rtl macro-clock-netlist
 
 # Name the checks' make through a variable. A line that names $(MAKE) itself
@@ -201,7 +202,7 @@ SIGNOFF_CI_OUT := $(BUILD)/signoff_ci
 ci-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT)
 
-ci: ci-bench macro-clock-rtl ci-flow equiv early check-floorplan
+ci: ci-bench cases macro-clock-rtl ci-flow equiv early check-floorplan
 	@echo "ci: passed"
 
 # Hand-off views
