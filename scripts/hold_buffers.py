@@ -2,6 +2,7 @@
 # Hold buffers of a routed netlist by the pin they protect
 
 import argparse
+import os
 import re
 import sys
 from collections import Counter, defaultdict
@@ -17,6 +18,7 @@ FLOP = re.compile(r"^(A?SYNC_)?S?DFF?[HL]")
 LATCH = re.compile(r"^D[HL]Lx")
 HOLD_MASTER = re.compile(r"^(BUF|HB)")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINVDC)")
+CELL_LEFS = [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")]
 
 TOKEN = re.compile(r"""\s*(?:
     (?P<comment>//[^\n]*|/\*.*?\*/)
@@ -350,17 +352,194 @@ def classify(netlist, buffer):
     return classes.pop(), sorted(set(groups)), f"{kind} {origin}"
 
 
+# Cell areas in um2 from the platform's standard cell LEFs
+def read_areas(platform):
+    areas = {}
+    for name in CELL_LEFS:
+        path = Path(platform) / "lef" / name
+        macro = None
+        sizes = 0
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if len(words) == 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                areas[macro] = float(words[1]) * float(words[3])
+                macro = None
+                sizes += 1
+        if not sizes:
+            raise NetlistError(f"{path}: no cell sizes found")
+    return areas
+
+
+def is_sequential(instance):
+    family = instance.family
+    return family == "macro" or family.startswith("ICG") or bool(FLOP.match(family) or LATCH.match(family))
+
+
+# RTL unit of an instance, with the buffer banks split into their parts
+# The bank input registers sit in the bank (ram_*) in release 1.2 and in each
+# way's collar (g_input_registers) in release 1.3, and both count as the bank's.
+def unit(name):
+    parts = group(name).split(".")
+    if len(parts) == 1:
+        return re.sub(r"_\d+$", "", parts[0])
+    if "u_collar" in parts:
+        index = parts.index("u_collar")
+        owner = ".".join(parts[:index - 1])
+        if parts[index + 1:index + 2] == ["g_input_registers"]:
+            return f"{owner} input registers"
+        return f"{owner} collars"
+    if parts[-1] == "u_macro":
+        return ".".join(parts[:-2]) + " macros"
+    if parts[0] == "u_buffer" and len(parts) == 3 and parts[2].startswith("ram_"):
+        return ".".join(parts[:2]) + " input registers"
+    if len(parts) > 2 and parts[1].startswith("u_"):
+        return ".".join(parts[:2])
+    return parts[0]
+
+
+# Group of a start or end point
+def place(netlist, instance, pin):
+    if instance == "port":
+        direction = netlist.ports[pin]
+        if direction == "output":
+            return "output port"
+        return f"{direction} port " + re.sub(r"\[\d+\]$", "", pin)
+    if instance.family.startswith("ICG"):
+        parts = group(instance.name).split(".")
+        return (".".join(parts[:2]) if len(parts) > 2 else "inferred") + " clock gates"
+    return unit(instance.name)
+
+
+# Gather each hold chain from its first cell forward
+# A cell whose input is not driven by exactly one hold cell starts a chain, so
+# a cell on a net shorted between two chains lands in more than one.
+def chains(netlist, buffers):
+    found = []
+    for first in buffers:
+        drivers = netlist.drivers.get(netlist.net(single(first, "A")), [])
+        if len(drivers) == 1 and is_hold(drivers[0][0]):
+            continue
+        members = []
+        loads = []
+        pending = [first]
+        while pending:
+            current = pending.pop()
+            if current in members:
+                continue
+            members.append(current)
+            for instance, pin in netlist.loads.get(netlist.net(single(current, "Y")), []):
+                if is_hold(instance):
+                    pending.append(instance)
+                else:
+                    loads.append((instance, pin))
+        found.append((first, members, loads))
+    return found
+
+
+# Walk back from a chain's input through logic to the points that launch it
+# Each group found is kept with the number of cells between it and the chain.
+def launches(netlist, net):
+    depths = {}
+    level = [net]
+    seen = {net}
+    depth = 0
+    while level:
+        following = []
+        for current in level:
+            drivers = netlist.drivers.get(current, [])
+            if len(drivers) != 1:
+                depths.setdefault("multiply driven net" if drivers else "undriven net", depth)
+                continue
+            instance, pin = drivers[0]
+            if instance == "port" or is_sequential(instance):
+                depths.setdefault(place(netlist, instance, pin), depth)
+                continue
+            for input_pin, bits in instance.pins.items():
+                if input_pin in STANDARD_OUTPUTS:
+                    continue
+                for bit in bits:
+                    if bit is not None and netlist.net(bit) not in seen:
+                        seen.add(netlist.net(bit))
+                        following.append(netlist.net(bit))
+        level = following
+        depth += 1
+    return depths
+
+
+# Follow a chain's loads through logic to the pins that capture it
+def captures(netlist, loads):
+    found = set()
+    pending = list(loads)
+    seen = set()
+    while pending:
+        instance, pin = pending.pop()
+        if instance == "port":
+            found.add((place(netlist, instance, pin), "port"))
+            continue
+        if is_sequential(instance):
+            found.add((place(netlist, instance, pin), pin))
+            continue
+        if instance.name in seen:
+            continue
+        seen.add(instance.name)
+        for output, bits in instance.pins.items():
+            if output in STANDARD_OUTPUTS:
+                for bit in bits:
+                    if bit is not None:
+                        pending.extend(netlist.loads.get(netlist.net(bit), []))
+    return found
+
+
+class Pair:
+    def __init__(self):
+        self.chains = 0
+        self.cells = 0
+        self.area = 0.0
+        self.pins = Counter()
+
+
+# Tally the hold cells of every chain by its start and end group
+def place_chains(netlist, buffers, areas):
+    missing = sorted({buffer.master for buffer in buffers if buffer.master not in areas})
+    if missing:
+        raise NetlistError(f"no size in the cell LEFs for {', '.join(missing)}")
+    pairs = defaultdict(Pair)
+    placed = Counter()
+    deeper = 0
+    for first, members, loads in chains(netlist, buffers):
+        depths = launches(netlist, netlist.net(single(first, "A")))
+        nearest = min(depths.values(), default=None)
+        starts = sorted(name for name, depth in depths.items() if depth == nearest)
+        if len(depths) > len(starts):
+            deeper += 1
+        ends = captures(netlist, loads)
+        pair = pairs[(" + ".join(starts) or "constant", " + ".join(sorted({name for name, _ in ends})) or "no load")]
+        pair.chains += 1
+        pair.cells += len(members)
+        pair.area += sum(areas[member.master] for member in members)
+        pair.pins["+".join(sorted({pin for _, pin in ends})) or "none"] += len(members)
+        placed.update(member.name for member in members)
+    return pairs, placed, deeper
+
+
 def main():
     parser = argparse.ArgumentParser(description="Count the hold buffers of a netlist by the pin they protect.")
     parser.add_argument("netlist", nargs="?", default="build/btbp/final.v", help="a flat Verilog netlist")
     parser.add_argument("--limit", type=int, default=1000, help="most hold buffers allowed")
     parser.add_argument("--groups", type=int, default=5, help="port or register groups shown per class")
+    parser.add_argument("--pairs", type=int, default=25, help="start and end group pairs shown")
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"), help="platform folder with the cell LEFs")
     arguments = parser.parse_args()
 
     # Read the netlist
     path = Path(arguments.netlist)
     print(f"hold buffers: reading {path}", flush=True)
     try:
+        if not arguments.platform:
+            raise NetlistError("no platform folder given (--platform or PLATFORM_DIR)")
+        areas = read_areas(arguments.platform)
         netlist = Netlist(path)
         buffers = [instance for instance in netlist.instances.values() if is_hold(instance)]
         for buffer in buffers:
@@ -381,7 +560,7 @@ def main():
                 groups[kind][name] += 1
             if kind == "other":
                 others.append(f"{buffer.name}: from {origin} to {', '.join(names)}")
-    except (OSError, UnicodeDecodeError, NetlistError) as error:
+    except (OSError, UnicodeDecodeError, ValueError, NetlistError) as error:
         print(f"FAIL: {error}")
         return 1
 
@@ -404,6 +583,50 @@ def main():
         print(f"other: {line}")
     if len(others) > 10:
         print(f"other: {len(others) - 10} more")
+
+    # Walk every chain to its start and end groups
+    print("hold buffers: walking each chain back through logic to its start and forward to its end", flush=True)
+    try:
+        pairs, placed, deeper = place_chains(netlist, buffers, areas)
+    except NetlistError as error:
+        print(f"FAIL: {error}")
+        return 1
+
+    # Rank the pairs and sum the rest
+    ranked = sorted(pairs.items(), key=lambda item: (-item[1].cells, item[0]))
+    rows = []
+    for (start, end), pair in ranked[:arguments.pairs]:
+        pins = next(iter(pair.pins)) if len(pair.pins) == 1 else ", ".join(
+            f"{pin} {count}" for pin, count in sorted(pair.pins.items(), key=lambda item: (-item[1], item[0])))
+        rows.append((pair.chains, pair.cells, pair.area, start, end, pins))
+    rest = [pair for _, pair in ranked[arguments.pairs:]]
+    if rest:
+        rows.append((sum(pair.chains for pair in rest), sum(pair.cells for pair in rest),
+                     sum(pair.area for pair in rest), f"{len(rest)} more pairs", "", ""))
+    table_cells = sum(pair.cells for pair in pairs.values())
+    table_area = sum(pair.area for pair in pairs.values())
+    rows.append((sum(pair.chains for pair in pairs.values()), table_cells, table_area, "total", "", ""))
+
+    # Report the cells by start and end group
+    print("hold cells by start and end group of their chain")
+    print("start: the flops, latches, macros or input ports nearest the chain input, walked back through logic")
+    print("end: the flop, latch, macro, clock gate or output port pins the chain reaches, walked forward through logic")
+    if deeper:
+        print(f"{deeper} chains also reach other start groups further back, which are not shown")
+    start_width = max(len("start"), *(len(row[3]) for row in rows))
+    end_width = max(len("end"), *(len(row[4]) for row in rows))
+    print(f"{'chains':>6s} {'cells':>6s} {'um2':>8s}  {'start':{start_width}s}  {'end':{end_width}s}  pins")
+    for chains_count, cells_count, area, start, end, pins in rows:
+        print(f"{chains_count:6d} {cells_count:6d} {area:8.2f}  {start:{start_width}s}  {end:{end_width}s}  {pins}".rstrip())
+
+    # Check that every hold cell sits in exactly one chain
+    buffer_area = sum(areas[buffer.master] for buffer in buffers)
+    repeated = sum(1 for count in placed.values() if count > 1)
+    unplaced = sum(1 for buffer in buffers if buffer.name not in placed)
+    if table_cells != total or abs(table_area - buffer_area) > 1e-6 or repeated or unplaced:
+        print(f"FAIL: the start and end table holds {table_cells} hold cells ({table_area:.2f} um2) against "
+              f"{total} ({buffer_area:.2f} um2), with {repeated} in more than one chain and {unplaced} in none")
+        return 1
 
     # Compare with the limit
     if total > arguments.limit:
