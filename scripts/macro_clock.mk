@@ -7,6 +7,7 @@ CHECK_SIM_RUN ?= SIM=$(SIM) THREADS=$(THREADS) sh tools/sim.sh
 NETLIST ?= $(BUILD)/final.v
 MACRO_CLOCK_WORK ?= $(BUILD)/macro_clock
 MACRO_CLOCK_MONITOR := tests/macro_clock_monitor.sv
+MACRO_ENABLE_MONITOR := tests/macro_enable_monitor.sv
 MACRO_COUNT ?= 20
 MACRO_CLOCK_TIMEOUT ?= 600
 MACRO_CLOCK_TESTS ?= workload mbist core_reset
@@ -32,16 +33,17 @@ macro-clock-rtl macro-clock-netlist: SHELL := /bin/bash
 macro-clock-rtl macro-clock-netlist: .SHELLFLAGS := -o pipefail -c
 
 # Run every listed test with the monitor bound into every macro, and judge each log
-# Arguments: rtl or gates, work folder, design name, log name. A run fails
-# unless it reaches its closing line and the bench's own pass, sees every
-# macro and reports no mismatch. Every run is made before the verdict.
+# Arguments: rtl or gates, work folder, design name, log name, plusargs of
+# the design. A run fails unless it reaches its closing line and the bench's
+# own pass, sees every macro and reports no mismatch. Every run is made
+# before the verdict.
 define macro_clock_run
 	@{ run() { \
 	     name=$$1; closing=$$2; allowed=$$3; shift 3; work=$(2)/$$name; log=$$work/simulation.log; mkdir -p $$work; \
 	     echo "macro clock: $$name run on $(3), log in $$log"; \
 	     start=$$(date +%s); \
 	     timeout $(MACRO_CLOCK_TIMEOUT) env $(CHECK_SIM_RUN) $(1) $(2)/files.f btbp_tb +test=$$name +macros=$(MACRO_COUNT) \
-	       +test_mode_cycles=$$allowed "$$@" 2>&1 \
+	       +test_mode_cycles=$$allowed $(5) "$$@" 2>&1 \
 	       | tee $$log | grep --line-buffered -E "^(macro clock|$$name):|^(BENCH|MACRO CLOCK|FIGURE) |^ERROR|: error:"; \
 	     status=$${PIPESTATUS[0]}; seconds=$$(( $$(date +%s) - start )); problems=""; \
 	     test $$status -eq 0 || problems="$$problems, simulator exit $$status"; \
@@ -69,10 +71,12 @@ define macro_clock_run
 endef
 
 # RTL with the bench's file list and the kit's clock gate model
+# The enable monitor binds into the bank and the footprint table, which only
+# the RTL has, and must enrol every macro's enable.
 macro-clock-rtl:
 	@mkdir -p $(MACRO_CLOCK_WORK)/rtl $(LOGS)
-	{ cat $(BENCH_LIST); echo $(MACRO_CLOCK_MONITOR); } > $(MACRO_CLOCK_WORK)/rtl/files.f
-	$(call macro_clock_run,rtl,$(MACRO_CLOCK_WORK)/rtl,the RTL,macro_clock_rtl)
+	{ cat $(BENCH_LIST); echo $(MACRO_CLOCK_MONITOR); echo $(MACRO_ENABLE_MONITOR); } > $(MACRO_CLOCK_WORK)/rtl/files.f
+	$(call macro_clock_run,rtl,$(MACRO_CLOCK_WORK)/rtl,the RTL,macro_clock_rtl,+enable_ways=$(MACRO_COUNT))
 
 # Routed netlist with the kit's cell models in place of the RTL
 # The bench's package, macro models, reference model and testbench stay. The
