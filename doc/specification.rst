@@ -769,29 +769,54 @@ is the clock gate wrapper's cell with its test enable on ``scan_en`` or
 flow places each gate beside its macro's clock pin and sizes it up to
 ``ICGx4_ASAP7_75t_L`` for the pin's 25 fF.
 
-A macro's address, write enable and write data hold their values in every
-cycle without an access. How the collar does this depends on the macro:
+The macros' other inputs are driven as follows:
 
-.. list-table:: Collars
+.. list-table:: Macro inputs
    :header-rows: 1
    :widths: 22 78
 
    * - Macro
-     - Collar
+     - Inputs
    * - buffer way (16)
-     - Holds the bank input registers of its way. The bank passes the next
-       cycle's enable, write enable, address and write data, which the
-       collar takes from the MBIST command instead while that is active.
-       The enable register loads in every cycle, address and write enable
-       only for an access, and write data only for a write, each group
-       behind a clock gate. The registers drive the macro pins directly and
-       hold the complement, because the kit's flops have only an inverted
-       output.
+     - The bank input registers serve both ways of the bank. They take the
+       next cycle's write enable, address and write data from the bank, or
+       from the MBIST command while that is active. Address and write enable
+       load for an access of either way and write data for a write to either
+       way, each group behind a clock gate. They hold the complement,
+       because the kit's flops have only an inverted output, which then
+       drives the pins of both ways. Each way's collar registers its own
+       enable in every cycle.
    * - footprint-table way (4)
-     - The table drives its inputs from its request slots in the cycle of
-       the access. The collar registers the MBIST command as before, and in
-       a cycle without an access it drives the pins from hold registers
-       that load at each access (write data at each write).
+     - The table drives the inputs from its request slots in the cycle of
+       the access. The collar registers the MBIST command and gives the pins
+       to MBIST while it is active.
+
+A macro samples its inputs only at a clock edge, so its inputs may move
+while its clock is stopped. They move in these cycles without an access of
+the macro:
+
+.. list-table:: Input moves without an access
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Macro
+     - Pins
+     - Cycles
+   * - buffer way
+     - address, write enable, write data
+     - a write to the other way of the bank. Lookups, install reads and
+       MBIST access both ways, so every other move of these pins comes with
+       an access of the macro.
+   * - footprint-table way
+     - address, write enable, write data
+     - any cycle in which a request slot loads or is freed, the issue choice
+       changes, or MBIST starts or ends, and a write to another way
+
+Over the workload window these moves cost about 0.45 mW in the buffer ways
+(about 31,000 pin toggles per 1,000 cycles, nearly all write data) and
+0.09 mW in the footprint-table ways, at the Liberty's 0.013 pJ a toggle, as
+measured by the macro clock check. Keeping each way's pins still would cost
+about 1,400 registers.
 
 The gate's enable is the macro's ``ce_in``: the enable register of a buffer
 way, and the combined enable of a footprint-table way. In scan shift the
@@ -875,6 +900,11 @@ database of release 1.1, and is part of the RTL from release 1.3.
 Release 1.3 clocks each macro through its own gate and holds the macro
 inputs between accesses (section Macro clocks and inputs), to bring the
 power on the workload run to at most 100 mW.
+
+Release 1.4 keeps the gates and lets the macro inputs move between
+accesses again: the two ways of a bank share their input registers, and the
+footprint-table ways lose their hold registers. This brings the utilization
+at placement back within the floorplan target at the frozen outline.
 
 Status of the figures
 =====================
