@@ -10,8 +10,9 @@ Comrie-BTBP specification and interface carry each fix. The changed plan was rev
 same way, and three more cases were found. A third review took the changed
 clock plan of release 1.1 (the macro lead built by the tree, port buffers
 held at their pins, hold at the inputs met after the port buffer). A fourth
-took the L2 request spacing of release 1.2 and its ECO plan, and a fifth the
-macro clock gates and held macro inputs of release 1.3.
+took the L2 request spacing of release 1.2 and its ECO plan, a fifth the
+macro clock gates and held macro inputs of release 1.3, and a sixth the
+shared bank input registers of release 1.4.
 
 Bench runs are named by their plusargs.
 
@@ -411,3 +412,63 @@ through the wait limit. Those cases passed but for the findings below.
      - The write data pins show the slot's data only in a write, and the
        write data hold register loads only at a write.
      - ``make macro-clock-rtl``
+
+Shared macro inputs of release 1.4
+==================================
+
+The reader had the requirements and the change with its plan: the bank
+input registers shared by the two ways of a bank again, behind their clock
+gates with MBIST ahead of them, each way with its own enable register and
+clock gate, and the footprint-table ways without hold registers. The reader
+worked a write to one way followed by a lookup of both ways, writes to the
+two ways of a bank in consecutive cycles, a lookup meeting an install on one
+bank, MBIST entry and exit and the clear after a core reset, scan shift and
+capture, a core reset in mid-traffic with an access in the first cycle after
+it, the footprint pins following the request slots, the timing of the shared
+registers that drive two macros, and the area and power budget. The reader
+also ran release 1.3's bank and footprint table in lockstep with the changed
+ones over four random seeds of 120,000 cycles, comparing every enable, the
+pins at every macro clock edge, the outputs and every memory word, and found
+no difference. Those cases passed but for the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 38
+     - The specification still said that a macro's inputs hold their values
+       in every cycle without an access. After a write to way 1, way 0's
+       address, write enable and write data show that write in the next
+       cycle while its enable is low (10,361 cycles of the workload run, one
+       for each bank write).
+     - low
+     - The section Macro clocks and inputs lists the pins that move without
+       an access and in which cycles, with the measured cost, and the macro
+       clock check's input rule allows exactly these moves.
+     - ``make macro-clock-rtl``, ``make macro-clock-netlist``
+   * - 39
+     - The power figure of 0.11 mW for the macro input pins counts only the
+       enable and write enable, because the timer charges nothing on bus
+       pins. Counting every pin at the Liberty's 0.013 pJ a toggle, the
+       workload run gives 0.54 mW on release 1.3 and 0.92 mW on release 1.4.
+     - low
+     - None needed: the difference is well within the 2 mW allowed over
+       release 1.3. The power record gives both figures.
+     - area recovery record, section Power
+   * - 40
+     - The footprint table's first access after a memory test is lost. Each
+       collar holds the MBIST command one cycle after ``arrays_busy`` falls,
+       so a write-back held in a slot from before the test is issued while
+       the pins still show the test's last write. This dates from release
+       1.2.
+     - low
+     - None needed: traffic inside the block when ``mbist_en`` rises is
+       left open by the interface, and the integration guide asks for idle
+       ports during the test. Listed as a weakness of the release.
+     - not covered: the footprint issue case holds requests through a
+       clear but does not read the region back after a memory test
