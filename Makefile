@@ -14,7 +14,7 @@ FLOW_COMMON := flow/btbp/setup.tcl $(sort $(wildcard flow/lib/*.tcl)) $(CONSTRAI
 export BUILD_DIR := $(BUILD)
 export PLATFORM_DIR
 
-.PHONY: all synth floorplan place cts route hold finish gds signoff ci-flow equiv early check-floorplan check-utilization pictures clean FORCE
+.PHONY: all synth floorplan place cts route hold finish gds signoff ci-flow equiv early check-floorplan check-utilization area-split pictures clean FORCE
 all: place
 
 # Stage keys
@@ -145,6 +145,10 @@ check-floorplan: $(BUILD)/place.odb
 check-utilization: $(BUILD)/place.odb
 	$(call run_stage,check_utilization,FLOORPLAN_CHECK_ITEMS=utilization $(PNR_RUN) scripts/check_floorplan.tcl)
 
+# Area at placement by unit and flow step, added up to the utilization check
+area-split: $(BUILD)/place.odb
+	python3 scripts/area_split.py $(BUILD) --lef $(PLATFORM_DIR)/lef 2>&1 | tee $(LOGS)/area_split.log
+
 # Layout picture
 # The placed and routed pictures are copied to doc/, where they are committed.
 pictures: $(BUILD)/place.odb $(BUILD)/final.odb
@@ -166,7 +170,7 @@ include scripts/cases.mk
 # its own name, with its figure and cause, is reported as open, and the
 # target then ends with OPEN.
 SIGNOFF_RUN ?= signoff run -j $(THREADS)
-SIGNOFF_CHECKS := check-floorplan check-utilization cases scan-shift check-vt hold-buffers clock-report four-state bank-bypass lockup-report \
+SIGNOFF_CHECKS := check-floorplan check-utilization area-split cases scan-shift check-vt hold-buffers clock-report four-state bank-bypass lockup-report \
   macro-clock-rtl macro-clock-netlist
 
 # Name the checks' make through a variable. A line that names $(MAKE) itself
