@@ -211,9 +211,40 @@ proc driver_of {net} {
   return NULL
 }
 
+# List the nets that feed a pin short of hold at SS or FF
+proc short_hold_nets {margin} {
+  set nets [dict create]
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -scene $corner -slack_max $margin \
+                    -group_path_count 1000000 -endpoint_path_count 1] {
+      set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict set nets [$iterm getNet] 1
+      }
+    }
+  }
+  return $nets
+}
+
 # Repair hold on the extracted wires
+# Repair times on estimated wires, which read some paths that meet on the
+# extracted wires as misses. So for the first repair every signal net is
+# held but those that feed a pin short of the need margin on the extracted
+# wires, and the hold cells stand at the pins that need them.
 time_extracted route
+set needed [short_hold_nets $hold_need_margin]
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $needed $net]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+puts "hold: [dict size $needed] nets feed a pin below $hold_need_margin ps of hold slack, [llength $held] nets held"
 repair_hold hold_repair
+foreach net $held {
+  $net setDoNotTouch 0
+}
 
 # Take off the hold cells that are not needed
 time_extracted hold_repair

@@ -86,6 +86,7 @@ set macro_gate_master ICGx4_ASAP7_75t_L
 # Repair may use the kit's hold buffers there, which the placement and
 # tree stages never use.
 set hold_cells [lmap size {1 2 3 4} { string cat */HB $size xp67_ASAP7_75t_R }]
+set hold_need_margin 5.0
 set hold_trim_margin 14.0
 set hold_merge_margin 10.0
 
