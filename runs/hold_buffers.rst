@@ -278,3 +278,130 @@ the locked pending list then admitted no row of a project's own check.
 Not checked: the clock power and the clock latency were not judged against
 any bound, and the 157 hold cells on scan inputs were not traced to their
 cause.
+
+Release 1.4: repair where the extracted wires need it
+=====================================================
+
+Release 1.3 ended with 904 hold cells. The first layout of release 1.4,
+whose bank input registers serve both ways of a bank again, held 1,067
+with the same flow, about 140 of them at the bank input registers. On the
+extracted wires of the routed block, before any repair, none of those
+registers' data pins missed hold: the worst was +3.2 ps at FF
+(``u_buffer.u_bank7.ram_wdata_n[17]``, launched from the write buffer behind
+its own clock gate). The pins that missed were almost all input ports:
+
+.. list-table:: Hold misses on the extracted routed block, before repair
+   :header-rows: 1
+   :widths: 44 14 21 21
+
+   * - Start, end
+     - Pins that miss
+     - Worst at FF (ps)
+     - Worst at SS (ps)
+   * - ``fill_data``, fill buffer data
+     - 1,024
+     - -33.8
+     - -50.7
+   * - ``fill_addr``, fill buffer
+     - 84
+     - -30.7
+     - -45.9
+   * - ``lkp_addr``, lookup input registers
+     - 43
+     - -41.3
+     - -69.2
+   * - ``fill_way``, ``reg_addr``, ``reg_wdata``, ``l2_req_ready``
+     - 15
+     - -33.3
+     - -48.6
+   * - scan inputs and other pins inside the block
+     - 26 at FF, 7 at SS
+     - -32.8
+     - -39.4
+
+Repair times its cells on estimated wires, which read some of the paths
+that meet on the extracted wires as misses and padded them; the cells that
+then left less than the 14 ps trim margin stayed. Commit ``9c7663e`` holds
+every signal net for the first repair but the 697 nets that feed one of the
+1,254 pins with less than 5 ps of hold slack at SS or FF on the extracted
+wires, so the cells stand at the pins that need them. The trim, the merge
+and the last repair are unchanged.
+
+.. list-table:: Hold cells of release 1.4's layout
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Hold stage
+     - Hold cells
+     - Worst hold, flow (ps)
+   * - release 1.3's stage on release 1.3's layout
+     - 904
+     - +3.4
+   * - the same stage on release 1.4's layout
+     - 1,067
+     - +4.9
+   * - an explicit hold margin of 0 for the repair
+     - 1,067
+     - +4.9
+   * - every chain whose loads met before repair taken off after it
+     - 1,886
+     - +7.6
+   * - only the nets of pins short of 5 ps repaired, kept
+     - 779
+     - +4.9
+
+Taking the chains off after repair left misses of 3.3 ps on the extracted
+wires, and the last repair, which again timed on estimates, put back more
+than it had taken. Holding the other nets during the first repair kept the
+flow's worst setup (+41.5 ps) and hold (+4.9 ps) as they were, and the
+sign-off's slack, corner, electrical and parasitics checks passed on the
+layout.
+
+The hold cell report (``make hold-buffers``) now gives the cells by the
+start and end group of their paths. On the layout of commit ``9c7663e``:
+
+.. list-table:: Hold cells by start and end group, release 1.4
+   :header-rows: 1
+   :widths: 36 36 14 14
+
+   * - Start
+     - End
+     - Chains
+     - Cells
+   * - input port ``fill_data``
+     - fill buffer, data pins
+     - 512
+     - 563
+   * - input port ``lkp_addr``
+     - lookup input registers
+     - 43
+     - 64
+   * - input port ``fill_addr``
+     - fill buffer
+     - 42
+     - 45
+   * - footprint table
+     - footprint table
+     - 14
+     - 14
+   * - input ports ``reg_addr``, ``reg_wdata``
+     - register port
+     - 17
+     - 17
+   * - bank 7
+     - bank 7 input registers
+     - 8
+     - 8
+   * - other pairs, mostly scan inputs
+     - 
+     - 66
+     - 68
+   * - total
+     -
+     - 702
+     - 779
+
+About 690 of the 779 cells protect input ports, one cell or a chain for
+each port bit, for the reason given above. A later swing of the count can
+be read from this table: release 1.3's 904 cells had 518 on ``fill_data``
+and 25 at the bank input registers, release 1.2's 1,153 had 563 and 205.
