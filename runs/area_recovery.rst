@@ -164,8 +164,8 @@ Power
 =====
 
 The sign-off's power of the workload run at TT, split by
-``scripts/power_split.py`` on release 1.3's recorded run and on the
-sign-off run of the release 1.4 layout (mW):
+``scripts/power_split.py`` on the recorded runs of the release 1.3 and
+release 1.4 layouts (runs 25 and 29 in ``runs/README.rst``), in mW:
 
 .. list-table:: Power split
    :header-rows: 1
@@ -201,16 +201,16 @@ sign-off run of the release 1.4 layout (mW):
      - -0.219
    * - logic
      - 4.740
-     - 4.607
-     - -0.133
+     - 4.594
+     - -0.146
    * - timer's figure
      - 32.025
-     - 31.587
-     - -0.438
+     - 31.574
+     - -0.451
    * - sign-off power (timer and 54 mW of planned macro power)
      - 86.025
-     - 85.587
-     - -0.438
+     - 85.574
+     - -0.451
    * - macro bus pins by the Liberty, in no figure
      - 0.514
      - 0.869
