@@ -15,12 +15,15 @@ produced it, in the table under Measured figures.
 Building the views
 ==================
 
-The block you receive is release 1.3 (commit ``d304717``), a new build
-from the RTL that clocks each macro through its own gate and holds the
-macro inputs between accesses (the Comrie-BTBP specification, section Macro
-clocks and inputs). It is a drop-in for release 1.2: the function at every
-port, the outline, the keep-out, the pins and their order and the clocks are
-unchanged, and ``L2_GAP`` is part of the RTL. Release 1.2 is the routed
+The block you receive is release 1.4 (commit ``0f301af``), a new build
+from the RTL that clocks each macro through its own gate and lets the two
+ways of a prefetch-buffer bank share their input registers (the
+Comrie-BTBP specification, section Macro clocks and inputs). It is a
+drop-in for release 1.3, which held each macro's inputs between accesses:
+the function at every port, the outline, the keep-out, the pins and their
+order and the clocks are unchanged, and ``L2_GAP`` is part of the RTL.
+Release 1.3 (commit ``d304717``) rebuilds in the same way from its own
+commit. Release 1.2 is the routed
 layout of release 1.1 (commit ``b29b34c``) with ``L2_GAP`` added to it by
 an ECO. Each release is rebuilt from its own commit, as the Comrie-BTBP
 README describes under Rebuilding a release. At commit ``8528529``, ``make finish eco-finish``
@@ -484,10 +487,10 @@ inverter counts, the polarity at ``scan_out`` against the bit given at
 lockup latch with its chain, the flop that it follows and its clock. The
 third lists every flop in chain order with its clock, its polarity at SI,
 its cell and its instance name. Positions count the flops from 1 at
-``scan_in``. Release 1.3 is a new build with about 1,270 more flops, so
-its chains, their order and their polarity differ from release 1.2's: take
-the polarity and the order from the scan description of the release that
-you integrate.
+``scan_in``. Release 1.3 had about 1,270 more flops than release 1.2, and
+release 1.4 has 1,388 fewer than release 1.3, so the chains, their order
+and their polarity differ from release to release: take the polarity and
+the order from the scan description of the release that you integrate.
 
 What the views leave out
 ========================
@@ -512,8 +515,9 @@ views).
 Every corner uses the one SPEF of the flow, and the SS, TT and FF models
 differ in cell delays only. A port delay given as a number earns no credit
 for clock reconvergence pessimism, so the standalone constraints read up to
-34.1 ps less slack at an output than the flow's own (``make views`` on the
-release 1.3 layout; 50.6 ps on release 1.2's). They are pessimistic, not
+49.6 ps less slack at an output than the flow's own (``make views`` on the
+release 1.4 layout; 34.1 ps on release 1.3's and 50.6 ps on release
+1.2's). They are pessimistic, not
 wrong.
 
 The models describe the func mode, with ``scan_en`` and ``test_mode`` at 0.
@@ -525,7 +529,7 @@ inside the block and are closed there.
 
 The scan views cover shift only. No capture was simulated and no test
 patterns come with the block. The MBIST pattern's expected values come from
-the RTL of release 1.3, and the pattern is replayed on its routed netlist,
+the RTL of release 1.4, and the pattern is replayed on its routed netlist,
 without timing. The at-speed
 test therefore rests on the sign-off's mbist mode.
 
@@ -535,9 +539,9 @@ Measured figures
 Setup figures are at SS (0.63 V, 100 C) with 5% on-chip variation and
 27 ps of uncertainty, hold figures at FF with 8 ps, and power and IR drop
 at TT with the activity of the workload run. The figures are those of
-release 1.3. Unless a row says otherwise, they come from the whole
-sign-off recorded at commit ``c671839`` (run 25 of the run table), whose
-layout the release run of commit ``d304717`` rebuilt unchanged, and from
+release 1.4. Unless a row says otherwise, they come from the whole
+sign-off recorded at commit ``9c7663e`` (run 29 of the run table), whose
+layout the release run of commit ``0f301af`` rebuilt unchanged, and from
 ``make views`` and the project's own checks on the same layout. The
 figures of releases 1.1 and 1.2 are in their run records.
 
@@ -549,78 +553,77 @@ figures of releases 1.1 and 1.2 are in their run records.
      - Value
      - Run record
    * - cells after synthesis
-     - 37,144, of which 11,321 registers
-     - run 25
+     - 35,251, of which 9,933 registers
+     - run 29
    * - cells placed in the finished layout (sign-off count)
-     - 44,129
-     - run 25
+     - 42,893
+     - run 29
    * - standard-cell area
-     - 7,805 um\ :sup:`2`
-     - run 25
+     - 7,285 um\ :sup:`2`
+     - run 29
    * - utilization at placement
-     - 55.27% against the planned 54% (open)
-     - Release 1.3
+     - 54.40% against the planned 54%
+     - Release 1.4
    * - hold cells
-     - 904, of which 609 on D pins fed from input ports and 165 on scan
+     - 779, of which 675 on D pins fed from input ports and 58 on scan
        inputs
-     - Release 1.3
+     - Release 1.4
    * - setup slack, func and mbist
-     - +35.1 ps
-     - run 25
+     - +48.6 ps
+     - run 29
    * - setup slack, shift
-     - +725.2 ps
-     - run 25
+     - +736.2 ps
+     - run 29
    * - hold slack, all modes
-     - +3.2 ps
-     - run 25
+     - +0.6 ps
+     - run 29
    * - clock latency at SS
-     - 351 ps
-     - run 25
+     - 368 ps
+     - run 29
    * - clock skew
-     - 26 ps
-     - run 25
+     - 31 ps
+     - run 29
    * - port skew
-     - 15 ps
-     - run 25
+     - 23 ps
+     - run 29
    * - mean arrival of ``clk`` at the registers, SS, TT and FF
-     - 351.4 ps, 260.8 ps, 210.4 ps
-     - run 25
+     - 368.2 ps, 273.3 ps, 220.7 ps
+     - run 29
    * - mean arrival of ``cfg_clk`` at the registers, SS, TT and FF
-     - 107.4 ps, 76.1 ps, 59.1 ps
-     - run 25
+     - 105.6 ps, 75.0 ps, 58.4 ps
+     - run 29
    * - macro clock lead over the mean of the input registers, FF
-     - 73.0 to 86.7 ps, at least 71.1 ps over the earliest register
-     - clock report, Release 1.3
+     - 78.7 to 86.2 ps, at least 73.3 ps over the earliest register
+     - clock report, Release 1.4
    * - worst enable path of the macro clock gates, func and mbist
-     - +173.8 ps setup at SS, +172.0 ps hold at FF
-     - clock report, Release 1.3
+     - +110.0 ps setup at SS, +166.0 ps hold at FF
+     - clock report, Release 1.4
    * - power
-     - 86.0 mW (limit 100 mW), of which the macros 70.8 mW (54.0 mW of
+     - 85.6 mW (limit 100 mW), of which the macros 70.9 mW (54.0 mW of
        them the planned macro figures that the sign-off adds) and the
-       clock network 4.9 mW (estimate)
-     - run 25, Macro power
+       clock network 4.8 mW (estimate)
+     - run 29, Area recovery
    * - static IR drop
-     - 5.9 mV, 0.84% of the supply (estimate)
-     - run 25
+     - 5.5 mV, 0.79% of the supply (estimate)
+     - run 29
    * - scan flops and chains
-     - 11,321 in 16 chains of 707 or 708
-     - run 25, scan description of the views
+     - 9,933 in 16 chains of 620 or 621
+     - run 29, scan description of the views
    * - lockup latches
-     - two, in chain 8 after its first 4 flops and in chain 9 after its
-       first 54, both on ``cfg_clk``
+     - one, in chain 9 after its first 58 flops, on ``cfg_clk``
      - scan description of the views
    * - chains inverted at ``scan_out``
-     - 0, 2, 7, 9, 11, 12 and 13
+     - every chain but 2, 4 and 14
      - scan description of the views
    * - lockup hops in shift, worst hold at FF
-     - +19.4 ps into a latch, +2,345.4 ps out of one
+     - +33.7 ps into a latch, +2,369.0 ps out of one
      - lockup report
    * - timing models against flat timing, with the driving cells
-     - within 1.26 ps at SS and 1.00 ps at FF
+     - within 1.35 ps at SS and 1.04 ps at FF
      - views
    * - MBIST cycles from the rise of ``mbist_en``
      - 5,380 (limit 20,000)
-     - run 25
+     - run 29
    * - MBIST pattern
      - 5,705 cycles, done strobe in cycle 5,681, 17,106 strobes replayed
        on the netlist without a mismatch

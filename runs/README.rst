@@ -301,10 +301,58 @@ The RTL is frozen at commit ``35ede65`` (``rtl_freeze.rst``).
      - 0 counted markers
      - 7,805, 904 hold cells
      - ``release_1_3.rst``
+   * - 27, release 1.4's RTL at placement (shared bank input registers,
+       no footprint hold registers), and two flow settings on it that were
+       not kept
+     - ``7858ff9``
+     - placement
+     - +54.6 (placed); +38.5 and +22.5 with the settings
+     - 0
+     - +7.7 (placed)
+     - n/a
+     - n/a
+     - 6,940 at placement (54.40%); 6,903 and 6,933 with the settings
+     - ``area_recovery.rst``
+   * - 28, first layout of release 1.4's RTL, whole sign-off: FAIL only
+       on record (release 1.3's figures); 1,067 hold cells
+     - ``7858ff9``
+     - GDS, whole sign-off, own checks
+     - +48.6
+     - 0
+     - +1.2
+     - 0
+     - 0 counted markers
+     - 7,302, 1,067 hold cells
+     - ``hold_buffers.rst``
+   * - 29, release 1.4 layout, hold repaired only where the extracted
+       wires need it, whole sign-off recorded, PASS, power 85.6 mW; every
+       own check passed
+     - ``9c7663e``
+     - GDS, whole sign-off, own checks
+     - +48.6
+     - 0
+     - +0.6
+     - 0
+     - 0 counted markers
+     - 7,285, 779 hold cells
+     - ``release_1_4.rst``
+   * - 30, release 1.4 from a fresh clone: ``make signoff``,
+       ``--release``, ``make views``, ``make ci``
+     - ``0f301af``
+     - GDS, whole sign-off twice, own checks, views
+     - +48.6
+     - 0
+     - +0.6
+     - 0
+     - 0 counted markers
+     - 7,285, 779 hold cells
+     - ``release_1_4.rst``
 
-``macro_power.rst`` splits the power of releases 1.2 and 1.3, and
-``macro_clock_check.rst`` records the check that each macro is clocked only
-at an access.
+``macro_power.rst`` splits the power of releases 1.2 and 1.3,
+``area_recovery.rst`` the area of releases 1.2, 1.3 and 1.4 and the power
+of releases 1.3 and 1.4, and ``macro_clock_check.rst`` records the check
+that each macro is clocked only at an access and only when its way is
+asked for.
 
 ``release_1_2_pins.txt`` holds the abstract's size and pins in pin order of
 release 1.2. ``scripts/abstract_pins.py`` wrote it from the views of a

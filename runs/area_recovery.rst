@@ -222,8 +222,9 @@ workload run's activity, those pins cost 0.355 mW more in release 1.4,
 because a write to one way of a bank moves the other way's pins while its
 clock stays stopped (10,361 cycles of the workload run), and the footprint
 pins follow the request slots. The 1,388 registers that left save 0.34 mW of
-register and clock network power. Both are small beside the 2 mW allowed over release 1.3. Design
-review case 39 asked for this figure.
+register and clock network power, so the two nearly cancel, and both are
+small beside the 2 mW allowed over release 1.3. Design review case 39 asked
+for this figure.
 
 What was not run
 ================
