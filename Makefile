@@ -14,6 +14,14 @@ FLOW_COMMON := flow/btbp/setup.tcl $(sort $(wildcard flow/lib/*.tcl)) $(CONSTRAI
 export BUILD_DIR := $(BUILD)
 export PLATFORM_DIR
 
+# Speed grade of the layout
+# One layout serves both grades. It is built to the 1.25 GHz grade's
+# constraints, the tighter ones, and signed off against each grade's
+# configuration in signoff/.
+FLOW_GRADE := 1g25
+export BTBP_GRADE := $(FLOW_GRADE)
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_1g25
+
 .PHONY: all synth floorplan place cts route hold finish gds signoff ci-flow equiv early check-floorplan check-utilization area-split pictures clean FORCE
 all: place
 
@@ -38,7 +46,7 @@ endef
 
 # Synthesis
 $(BUILD)/synth.key: FORCE
-	$(call stage_key,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,slots=$(SLOTS))
+	$(call stage_key,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,slots=$(SLOTS) grade=$(FLOW_GRADE))
 
 $(BUILD)/synth.v: $(BUILD)/synth.key
 	$(call run_stage,synth,$(SYNTH_RUN) top=$(DESIGN) out=$(BUILD) sdc=$(SDC) slots=$(SLOTS) $(RTL))
@@ -47,7 +55,7 @@ synth: $(BUILD)/synth.v
 
 # Floorplan, power grid and scan flops
 $(BUILD)/floorplan.key: $(BUILD)/synth.v FORCE
-	$(call stage_key,$(BUILD)/synth.v $(FLOW_COMMON) flow/btbp/init.tcl flow/btbp/floorplan.tcl flow/btbp/pdn.tcl flow/btbp/scan_swap.tcl)
+	$(call stage_key,$(BUILD)/synth.v $(FLOW_COMMON) flow/btbp/init.tcl flow/btbp/floorplan.tcl flow/btbp/pdn.tcl flow/btbp/scan_swap.tcl,grade=$(FLOW_GRADE))
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.key
 	$(call run_stage,floorplan,$(PNR_RUN) flow/btbp/init.tcl)
@@ -56,7 +64,7 @@ floorplan: $(BUILD)/floorplan.odb
 
 # Placement and scan stitch
 $(BUILD)/place.key: $(BUILD)/floorplan.odb FORCE
-	$(call stage_key,$(BUILD)/floorplan.def $(FLOW_COMMON) flow/btbp/place.tcl flow/btbp/scan_procs.tcl flow/btbp/scan_stitch.tcl)
+	$(call stage_key,$(BUILD)/floorplan.def $(FLOW_COMMON) flow/btbp/place.tcl flow/btbp/scan_procs.tcl flow/btbp/scan_stitch.tcl,grade=$(FLOW_GRADE))
 
 $(BUILD)/place.odb: $(BUILD)/place.key
 	$(call run_stage,place,$(PNR_RUN) flow/btbp/place.tcl)
@@ -65,7 +73,7 @@ place: $(BUILD)/place.odb
 
 # Clock tree
 $(BUILD)/cts.key: $(BUILD)/place.odb FORCE
-	$(call stage_key,$(BUILD)/place.def $(FLOW_COMMON) flow/btbp/clock.tcl flow/btbp/scan_procs.tcl flow/btbp/scan_restitch.tcl $(CLOCK_SKEW_HOOK))
+	$(call stage_key,$(BUILD)/place.def $(FLOW_COMMON) flow/btbp/clock.tcl flow/btbp/scan_procs.tcl flow/btbp/scan_restitch.tcl $(CLOCK_SKEW_HOOK),grade=$(FLOW_GRADE))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.key
 	$(call run_stage,cts,$(PNR_RUN) flow/btbp/clock.tcl)
@@ -74,7 +82,7 @@ cts: $(BUILD)/cts.odb
 
 # Routing
 $(BUILD)/route.key: $(BUILD)/cts.odb FORCE
-	$(call stage_key,$(BUILD)/cts.def $(FLOW_COMMON) flow/btbp/route.tcl)
+	$(call stage_key,$(BUILD)/cts.def $(FLOW_COMMON) flow/btbp/route.tcl,grade=$(FLOW_GRADE))
 
 $(BUILD)/route.odb: $(BUILD)/route.key
 	$(call run_stage,route,$(PNR_RUN) flow/btbp/route.tcl)
@@ -83,7 +91,7 @@ route: $(BUILD)/route.odb
 
 # Hold repair on the extracted wires of the routed block
 $(BUILD)/hold.key: $(BUILD)/route.odb FORCE
-	$(call stage_key,$(BUILD)/route.def $(FLOW_COMMON) flow/btbp/hold.tcl)
+	$(call stage_key,$(BUILD)/route.def $(FLOW_COMMON) flow/btbp/hold.tcl,grade=$(FLOW_GRADE))
 
 $(BUILD)/hold.odb: $(BUILD)/hold.key
 	$(call run_stage,hold,$(PNR_RUN) flow/btbp/hold.tcl)
@@ -92,7 +100,7 @@ hold: $(BUILD)/hold.odb
 
 # Fill and final timing
 $(BUILD)/final.key: $(BUILD)/hold.odb FORCE
-	$(call stage_key,$(BUILD)/hold.def $(FLOW_COMMON) flow/btbp/eco.tcl)
+	$(call stage_key,$(BUILD)/hold.def $(FLOW_COMMON) flow/btbp/eco.tcl,grade=$(FLOW_GRADE))
 
 $(BUILD)/final.odb: $(BUILD)/final.key
 	$(call run_stage,finish,$(PNR_RUN) flow/btbp/eco.tcl)
@@ -135,7 +143,9 @@ equiv: $(BUILD)/place.odb
 
 # Sign-off's early checks on the placed design
 early: $(BUILD)/place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml --early $(BUILD)/place.def --out $(BUILD)/signoff_early_$$config || exit 1; \
+	done
 
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/place.odb
@@ -164,7 +174,8 @@ include scripts/macro_clock.mk
 include scripts/cases.mk
 
 # Full build and sign-off
-# Every stage is brought up to date first. Then the sign-off run and each
+# Every stage is brought up to date first. Then the sign-off run of each
+# grade and each
 # own check run to their end, even after a failure, and the target fails if
 # any of them failed. A check that fails while signoff/pending lists it under
 # its own name, with its figure and cause, is reported as open, and the
@@ -180,9 +191,11 @@ CHECK_MAKE = $(MAKE) --no-print-directory
 signoff:
 	$(MAKE) finish
 	@failed=""; open=""; \
-	 echo "signoff: running the sign-off, log in $(LOGS)/signoff.log"; \
-	 $(SIGNOFF_RUN) signoff/$(DESIGN).toml > $(LOGS)/signoff.log 2>&1 || failed="$$failed sign-off"; \
-	 tail -3 $(LOGS)/signoff.log; \
+	 for config in $(SIGNOFF_CONFIGS); do \
+	   echo "signoff: running the sign-off of $$config, log in $(LOGS)/signoff_$$config.log"; \
+	   $(SIGNOFF_RUN) signoff/$$config.toml > $(LOGS)/signoff_$$config.log 2>&1 || failed="$$failed sign-off:$$config"; \
+	   tail -3 $(LOGS)/signoff_$$config.log; \
+	 done; \
 	 for check in $(SIGNOFF_CHECKS); do \
 	   if ! $(CHECK_MAKE) $$check; then \
 	     if grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then open="$$open $$check"; else failed="$$failed $$check"; fi; \
@@ -205,6 +218,7 @@ SIGNOFF_CI_OUT := $(BUILD)/signoff_ci
 .PHONY: ci ci-bench
 ci-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT)
+	signoff run signoff/$(DESIGN)_1g25.toml --only lock,design,bench --out $(SIGNOFF_CI_OUT)_1g25
 
 ci: ci-bench cases macro-clock-rtl ci-flow equiv early check-floorplan
 	@echo "ci: passed"

@@ -85,7 +85,7 @@ figure = "bench_mbist_cycles"
 max = 20000
 
 # power on the sustained workload at TT, from the macros' typical-only views
-# (estimate): idle macros unclocked and their inputs held
+# (estimate): each macro clocked only in the cycles of its own accesses
 [[goal]]
 figure = "power_mw"
 max = 100
