@@ -461,14 +461,24 @@ no difference. Those cases passed but for the findings below.
        release 1.3. The power record gives both figures.
      - area recovery record, section Power
    * - 40
-     - The footprint table's first access after a memory test is lost. Each
+     - The footprint table's first access after a memory test was lost. Each
        collar holds the MBIST command one cycle after ``arrays_busy`` falls,
-       so a write-back held in a slot from before the test is issued while
-       the pins still show the test's last write. This dates from release
-       1.2.
+       and the table issued a request held in a slot from before the test in
+       that cycle, while the pins still showed the test's last write. A held
+       write-back was then dropped without a trace, while one held behind it
+       was stored, and a later entry into the dropped region missed and
+       replayed nothing. A held read took the word that the last write read
+       out, which gave the right miss only because that word's valid bit is
+       0. No tracker could hang, because every read that is issued gives a
+       result in the next cycle. This dated from release 1.2.
      - low
-     - None needed: traffic inside the block when ``mbist_en`` rises is
-       left open by the interface, and the integration guide asks for idle
-       ports during the test. Listed as a weakness of the release.
-     - not covered: the footprint issue case holds requests through a
-       clear but does not read the region back after a memory test
+     - The table issues nothing in the cycle after ``arrays_busy`` falls (one
+       flop), so held requests reach the macros after the collars have given
+       the pins back. Held write-backs are stored and held reads see the
+       cleared table. The interface, section MBIST pins, gives the outcome
+       of each kind of held request.
+     - the footprint MBIST case, run by ``make cases``: three memory tests
+       with reads and write-backs held in both slots, each region read back
+       through its replayed L2 requests and the counters. On release 1.4's
+       RTL it misses the four lines of the region written back from slot 0
+       and reads 4 table hits where 5 are due.

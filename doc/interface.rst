@@ -6,8 +6,11 @@ This document gives everything that can be seen at the ports and registers
 of the block ``btbp``. You can write a testbench and a reference model from it
 alone. How the block is built is described in the Comrie-BTBP specification.
 
-The block has two clocks. ``clk`` (888.9 ps, 1.125 GHz) runs everything but the
-register port front end, which runs on ``cfg_clk`` (4.0 ns, 250 MHz).
+The block has two clocks. ``clk`` runs everything but the register port front
+end, which runs on ``cfg_clk`` (4.0 ns, 250 MHz). The block comes in two speed
+grades of ``clk``, 1.125 GHz (888.9 ps) and 1.25 GHz (800 ps), with the same
+function at every port and the same edge table; only the port budgets on
+``clk`` differ.
 The two clocks are asynchronous. Signals are active high unless the name
 ends in ``_n``.
 
@@ -15,26 +18,30 @@ Ports
 =====
 
 The budget is the largest external delay of the port (input delay for inputs,
-output delay for outputs). Budgets count from the mean clock arrival at the
+output delay for outputs), given for each speed grade. At 1.25 GHz every
+budget on ``clk`` is 0.9 of its 1.125 GHz value, and the MBIST status keeps
+half the period. Budgets count from the mean clock arrival at the
 registers. The smallest input and output delay of each port is 0.
 Every input, the clock pins included, is driven by a ``BUFx4_ASAP7_75t_R``
 cell, and each output drives a load of 5 fF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 6 5 6 9 8 44
+   :widths: 20 6 5 6 9 8 8 38
 
    * - Name
      - Width
      - Dir
      - Edge
      - Clock
-     - Budget
+     - At 1.125 GHz
+     - At 1.25 GHz
      - Meaning
    * - ``clk``
      - 1
      - in
      - west
+     -
      -
      -
      - Core clock.
@@ -44,12 +51,14 @@ cell, and each output drives a load of 5 fF.
      - south
      -
      -
+     -
      - Configuration clock, asynchronous to ``clk``.
    * - ``rst_n``
      - 1
      - in
      - south
      - async
+     -
      -
      - Core domain reset, active low. Synchronized inside.
    * - ``cfg_rst_n``
@@ -58,6 +67,7 @@ cell, and each output drives a load of 5 fF.
      - south
      - async
      -
+     -
      - Configuration domain reset, active low. Synchronized inside.
    * - ``fill_valid``
      - 1
@@ -65,6 +75,7 @@ cell, and each output drives a load of 5 fF.
      - north
      - ``clk``
      - 490 ps
+     - 441 ps
      - An I-cache line is offered.
    * - ``fill_addr``
      - 48
@@ -72,6 +83,7 @@ cell, and each output drives a load of 5 fF.
      - north
      - ``clk``
      - 490 ps
+     - 441 ps
      - Byte address of the line. Bits 5:0 must be 0.
    * - ``fill_way``
      - 3
@@ -79,6 +91,7 @@ cell, and each output drives a load of 5 fF.
      - north
      - ``clk``
      - 490 ps
+     - 441 ps
      - I-cache way that holds the line.
    * - ``fill_data``
      - 512
@@ -86,6 +99,7 @@ cell, and each output drives a load of 5 fF.
      - north
      - ``clk``
      - 490 ps
+     - 441 ps
      - The line. Slot *i* (0 to 15) is bits 32\ *i*\ +31 to 32\ *i*.
    * - ``fill_ready``
      - 1
@@ -93,6 +107,7 @@ cell, and each output drives a load of 5 fF.
      - north
      - ``clk``
      - 400 ps
+     - 360 ps
      - The block takes a line at the next edge if ``fill_valid`` is high.
    * - ``lkp_valid``
      - 1
@@ -100,6 +115,7 @@ cell, and each output drives a load of 5 fF.
      - west
      - ``clk``
      - 310 ps
+     - 279 ps
      - A lookup is requested.
    * - ``lkp_addr``
      - 43
@@ -107,6 +123,7 @@ cell, and each output drives a load of 5 fF.
      - west
      - ``clk``
      - 310 ps
+     - 279 ps
      - Fetch-block address (byte address bits 47:5).
    * - ``lkp_rsp_valid``
      - 1
@@ -114,6 +131,7 @@ cell, and each output drives a load of 5 fF.
      - west
      - ``clk``
      - 310 ps
+     - 279 ps
      - A response is shown.
    * - ``lkp_rsp_hit``
      - 1
@@ -121,6 +139,7 @@ cell, and each output drives a load of 5 fF.
      - west
      - ``clk``
      - 310 ps
+     - 279 ps
      - The fetch block was found.
    * - ``lkp_rsp_way``
      - 3
@@ -128,6 +147,7 @@ cell, and each output drives a load of 5 fF.
      - west
      - ``clk``
      - 310 ps
+     - 279 ps
      - Way hint, the I-cache way of the line when it was installed.
    * - ``lkp_rsp_more``
      - 2
@@ -135,6 +155,7 @@ cell, and each output drives a load of 5 fF.
      - west
      - ``clk``
      - 310 ps
+     - 279 ps
      - Number of further branches after the two records, saturated at 3.
    * - ``lkp_rsp_br0_type``
      - 3
@@ -142,6 +163,7 @@ cell, and each output drives a load of 5 fF.
      - west
      - ``clk``
      - 310 ps
+     - 279 ps
      - Kind of the first branch.
    * - ``lkp_rsp_br0_offset``
      - 3
@@ -149,6 +171,7 @@ cell, and each output drives a load of 5 fF.
      - west
      - ``clk``
      - 310 ps
+     - 279 ps
      - Slot of the first branch in the fetch block.
    * - ``lkp_rsp_br0_target``
      - 48
@@ -156,6 +179,7 @@ cell, and each output drives a load of 5 fF.
      - west
      - ``clk``
      - 310 ps
+     - 279 ps
      - Target byte address of the first branch.
    * - ``lkp_rsp_br1_type``, ``lkp_rsp_br1_offset``, ``lkp_rsp_br1_target``
      - 3, 3, 48
@@ -163,6 +187,7 @@ cell, and each output drives a load of 5 fF.
      - west
      - ``clk``
      - 310 ps
+     - 279 ps
      - The same for the second branch.
    * - ``fetched_valid``
      - 1
@@ -170,6 +195,7 @@ cell, and each output drives a load of 5 fF.
      - west
      - ``clk``
      - 310 ps
+     - 279 ps
      - A line was fetched.
    * - ``fetched_addr``
      - 42
@@ -177,6 +203,7 @@ cell, and each output drives a load of 5 fF.
      - west
      - ``clk``
      - 310 ps
+     - 279 ps
      - Line address (byte address bits 47:6).
    * - ``l2_req_valid``
      - 1
@@ -184,6 +211,7 @@ cell, and each output drives a load of 5 fF.
      - east
      - ``clk``
      - 400 ps
+     - 360 ps
      - A prefetch request is offered.
    * - ``l2_req_addr``
      - 42
@@ -191,6 +219,7 @@ cell, and each output drives a load of 5 fF.
      - east
      - ``clk``
      - 400 ps
+     - 360 ps
      - Line address of the request.
    * - ``l2_req_ready``
      - 1
@@ -198,12 +227,14 @@ cell, and each output drives a load of 5 fF.
      - east
      - ``clk``
      - 400 ps
+     - 360 ps
      - L2 takes the request at the next edge if ``l2_req_valid`` is high.
    * - ``reg_req``
      - 1
      - in
      - south
      - ``cfg_clk``
+     - 2.0 ns
      - 2.0 ns
      - Register request level.
    * - ``reg_wr``
@@ -212,12 +243,14 @@ cell, and each output drives a load of 5 fF.
      - south
      - ``cfg_clk``
      - 2.0 ns
+     - 2.0 ns
      - 1 for a write, 0 for a read.
    * - ``reg_addr``
      - 12
      - in
      - south
      - ``cfg_clk``
+     - 2.0 ns
      - 2.0 ns
      - Byte address. Bits 1:0 are ignored.
    * - ``reg_wdata``
@@ -226,12 +259,14 @@ cell, and each output drives a load of 5 fF.
      - south
      - ``cfg_clk``
      - 2.0 ns
+     - 2.0 ns
      - Write data.
    * - ``reg_ack``
      - 1
      - out
      - south
      - ``cfg_clk``
+     - 2.0 ns
      - 2.0 ns
      - Acknowledge level.
    * - ``reg_rdata``
@@ -240,12 +275,14 @@ cell, and each output drives a load of 5 fF.
      - south
      - ``cfg_clk``
      - 2.0 ns
+     - 2.0 ns
      - Read data, valid while ``reg_ack`` is high after a read.
    * - ``scan_en``
      - 1
      - in
      - south
      - shift
+     - 2.5 ns
      - 2.5 ns
      - Scan shift enable. Low in functional and MBIST use.
    * - ``test_mode``
@@ -254,12 +291,14 @@ cell, and each output drives a load of 5 fF.
      - south
      - static
      -
+     -
      - Test mode. Low in functional and MBIST use.
    * - ``scan_in``
      - 16
      - in
      - south
      - shift
+     - 2.5 ns
      - 2.5 ns
      - Scan chain inputs.
    * - ``scan_out``
@@ -268,12 +307,14 @@ cell, and each output drives a load of 5 fF.
      - south
      - shift
      - 2.5 ns
+     - 2.5 ns
      - Scan chain outputs.
    * - ``mbist_en``
      - 1
      - in
      - south
      - async
+     -
      -
      - Starts the memory test on its rise. Synchronized inside.
    * - ``mbist_done``
@@ -282,6 +323,7 @@ cell, and each output drives a load of 5 fF.
      - south
      - ``clk``
      - 444 ps
+     - 400 ps
      - The memory test has finished.
    * - ``mbist_fail``
      - 1
@@ -289,7 +331,10 @@ cell, and each output drives a load of 5 fF.
      - south
      - ``clk``
      - 444 ps
+     - 400 ps
      - The memory test found a fault.
+
+
 
 The shift clock is applied to both clock pins at 5.0 ns in scan shift.
 
@@ -422,6 +467,40 @@ The test must finish within 20,000 ``clk`` cycles of the rise of
 
 Raise ``mbist_en`` only after the clear that follows a core reset has
 finished (``STATUS.clear_done`` = 1), and hold it low while ``rst_n`` is low.
+
+The test clears the footprint table but not the trackers. Each tracker keeps
+its region and the footprint of its current visit, and writes it back when
+it is next replaced, as in normal operation.
+
+Because ``mbist_en`` passes a synchronizer, fetched lines that the block
+samples at the first three ``clk`` edges at which ``mbist_en`` is high are
+still handled. A region entry made then, or just before, can leave its
+requests in the table's request buffer when the arrays turn busy. These
+requests are kept through the test and served in order after it, from the
+second cycle after ``mbist_done`` rises and ahead of every region entry made
+after the test. No tracker waits beyond that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Request in the buffer when the arrays turn busy
+     - Outcome
+   * - Read of a new region, already issued
+     - Completes in the first cycle of the test. On a hit the footprint is
+       replayed, and its L2 requests can be offered during the test.
+   * - Read of a new region, not yet issued
+     - Served after the test. It sees the cleared table and any write-back
+       served before it, usually a miss that gives the tracker way 0.
+   * - Write-back of a replaced tracker, not yet issued
+     - Stored after the test in the tracker's way. A later entry into that
+       region hits and replays the footprint.
+   * - Write-back of a replaced tracker, already issued
+     - Stored before the test, then cleared by it like every other word.
+
+While the buffer still holds two such requests after the test, a new region
+entry is dropped and counted in ``EVENT_REGION_DROPS``, as at any time the
+buffer is full.
 
 The test writes and reads the pattern of each word as follows, cut to the
 width of the macro (128 or 64 bits). Bit *i* of the word at address *a* is
@@ -794,7 +873,9 @@ there. The rules are given under L2 request port.
 Counters
 --------
 
-Each counter adds the number of its events in each core cycle.
+Each counter adds the number of its events in each core cycle. An event is
+added one core cycle after it happens, which no register access can see,
+because the register port's handshake takes several core cycles.
 
 .. list-table::
    :header-rows: 1

@@ -59,13 +59,12 @@ core reset.
      - 2,000
    * - predecoder
      - ``btbp_install_path``
-     - classifies ``SLOTS`` slots (F1) and adds the slot address to each
-       scaled offset (F2)
+     - classifies ``SLOTS`` slots and sign-extends their offsets (F1)
      - 12,000
    * - compactor
      - ``btbp_install_path``
      - keeps the first two branches of each fetch block and counts the rest
-       (F3)
+       (F2), and forms their targets (F3)
      - 3,000
    * - install queue
      - ``btbp_install_path``
@@ -134,13 +133,15 @@ The install path runs one line a cycle through these stages:
      - Fill buffer, two lines. ``fill_ready`` is registered from the free
        space, the reset and the busy state of the arrays.
    * - F1
-     - Classify each slot by its encoding.
+     - Classify each slot by its encoding and sign-extend its word offset
+       to 26 bits.
    * - F2
-     - Add each slot's byte address to its scaled, sign-extended offset
-       (48 bits).
+     - Find the first two branches of each fetch block and count the rest.
+       Add the low 13 bits of each slot's address to its offset.
    * - F3
-     - Compact each fetch block to one entry: first two branches, a
-       saturating count of the rest, the line's I-cache way.
+     - Add the upper 13 bits for the two kept records of each fetch block,
+       take the top 20 target bits from the line address or its neighbour,
+       and write the entries into the install queue.
    * - install queue
      - Eight entries in flops. Up to two entries enter and up to two leave
        per cycle.
@@ -148,6 +149,37 @@ The install path runs one line a cycle through these stages:
      - Two entries in each bank.
    * - bank
      - Tag-checked install: read the set, then write one way.
+
+The stages end in these registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Register
+     - Bits
+     - Contents
+   * - predecoder stage
+     - ``SLOTS`` x 29, and the pass
+     - kind and 26-bit word offset of every slot
+   * - compactor stage
+     - 4 x 34, and the pass
+     - for each kept record: kind, slot, a direct flag, the upper 13 offset
+       bits, the low 13 target bits and their carry
+   * - install queue entry
+     - 8 x 152
+     - the install entry without the two zero bits under each target
+
+F2 finds the two branches in a tree of halves. Each pair, then each half of
+the fetch block, passes on its first and second branch, so every record
+goes through three levels of 2:1 muxes. Only the kept records reach F3,
+which forms their full targets (four adders for 16 slots). The top 20 target
+bits are shared by all slots of a line, because a 26-bit offset can change
+them by one at most. F3 selects the line's upper address bits, or those
+bits plus or minus one, from the carry and the sign of the offset. The
+target of an indirect branch and of a missing record is zero. Entries reach
+the queue in the same cycle as they did when F2 formed all 16 targets, so
+no port sees a different latency.
 
 Each stage stalls in place when the next one is full, so the queue's eight
 entries absorb bank conflicts and are not spent as skid. Ready signals come
@@ -160,6 +192,34 @@ In each cycle it sends the oldest entry whose bank has a credit, and then
 the oldest other entry for a different bank with a credit. A bank without
 credit therefore never stops the queue, and entries for one bank still
 leave in the order in which they arrived. Both send ports are registered.
+
+The choice of the two entries starts from flops. The queue holds, beside
+the age order of the entries, these registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Register
+     - Bits
+     - Set while
+   * - ``wait_for``
+     - 8 x 8
+     - entry j is valid, older than entry i and bound for the same bank
+   * - ``ready``
+     - 8
+     - entry i is valid, waits for no entry and its bank has a credit
+   * - ``credit``
+     - 8 x 2
+     - the bank's write buffer has that many free entries
+
+Both ``wait_for`` and ``ready`` are written one cycle ahead, from the
+entries that leave, the credits that are spent or returned and the entries
+that arrive. An arriving entry waits for every entry of its bank that stays
+in the queue. When two entries arrive in one cycle, the first is the older,
+and the second also waits for the first if both go to one bank. The ready
+entries are the candidates for the pick, and the issue clock gates are
+enabled by one or two ready entries.
 
 An install costs two bank cycles, a read of the set and a write of one way.
 The bank starts them only in cycles that no lookup claims. A bank knows one
@@ -182,6 +242,24 @@ exists for a loop that looks up one bank in each cycle. That bank then has
 no free cycle at all, and without the limit its full write buffer would
 stop the queue and the fill port.
 
+Each entry keeps an age, set to 0 when the entry arrives and counting up to
+255, where it stays. The bank decides one cycle ahead whether an entry has
+reached the limit. In each cycle it compares the age that the entry will
+have in the next cycle with ``INSTALL_WAIT`` and registers the result, so
+the schedule of the write buffer sees a flop and not a compare. An entry has
+expired when it is valid and that flop is set. This gives exactly the drops
+of a compare of the current age in the same cycle:
+
+* an arriving entry has age 0 in the next cycle, which no limit above 0
+  reaches,
+* an entry at the saturated age of 255 has reached every limit,
+* ``INSTALL_WAIT`` = 0 never drops an entry.
+
+A write of ``INSTALL_WAIT`` takes effect one cycle after the core register
+has loaded it. In the cycle after the write the bank still judges the
+entries by the old limit. The register port has no fixed latency, so
+software cannot tell the extra cycle apart.
+
 Lookup
 ------
 
@@ -195,14 +273,26 @@ The lookup has a fixed latency of four cycles and always wins its bank:
      - Work
    * - L0
      - Input registers at the west edge capture ``lkp_valid`` and
-       ``lkp_addr``.
+       ``lkp_addr``. The bank that the address selects learns that it is
+       claimed for the next cycle.
    * - L1
-     - Bank, set and tag cross the spine into the bank input registers.
+     - Bank, set and tag cross the spine. The bank input registers load the
+       set, and the tag waits at each bank's compare register.
    * - L2
-     - Both ways of one bank are read.
+     - Both ways of one bank are read. At the same edge the selected bank
+       loads the tag into its compare register.
    * - L3
      - Macro read data, two-way tag compare, way select (way 0 wins),
        eight-to-one bank mux, into the response registers.
+
+Each bank has its own 14-bit compare register beside its comparators. It is
+clocked through its own clock gate, only at the edge before a compare: the
+read edge of a lookup that selects the bank (``l1_select``, the claim one
+cycle later with the arrays free) and the read edge of the bank's install
+read. A lookup and an install read never use a bank in the same cycle, so
+the register holds either the lookup's tag or the tag of the entry being
+installed. The tag therefore crosses the spine in the L1 cycle, which has
+slack, and the L3 cycle starts at registers inside the bank.
 
 L3 is the critical cycle of the block. Its budget is given under Timing
 budgets below, and the floorplan is arranged around it.
@@ -279,16 +369,47 @@ The configuration registers are flops of the core domain, cleared by the
 core reset. ``L2_GAP`` takes four of them for ``gap``, reset to 0, and the
 read path has a case for its word (0x005, byte address 0x014).
 
+The event counts of each cycle are registered once in the register block
+before they are added to the counters. The sums of the bank events (writes
+and drops of eight banks, up to 8 in a cycle) are formed in one cycle, and
+the 32-bit additions run in the next. Each counter is clocked only in a
+cycle in which its registered count is not zero, in a clear and in a reset.
+The count registers themselves are clocked only while an event is present
+or held.
+
+Each counter therefore adds the events of a cycle one cycle later. A write
+to a counter sets it to the registered count of that cycle, that is to the
+events of the cycle before the write, and the events of the write's own
+cycle are added in the next. No event is lost or counted twice across a
+write. A core reset clears the counters and the registered counts, so the
+events of the last reset cycle are not counted.
+
 MBIST and clear
 ---------------
 
 The MBIST controller runs on ``clk`` and drives one command to all 20
 collars from its output register. A collar gives the macro pins to the
-controller while the command is active, compares the read data in the cycle
-after the macro's read edge, and holds a sticky fail flag. Each access keeps
-the cycle it had in release 1.2, whether it comes from the controller or the
-logic. The controller runs the March test on all macros in parallel, because
-all of them are 256 words deep.
+controller while the command is active and holds a sticky fail flag. Each
+access keeps the cycle it had in release 1.2, whether it comes from the
+controller or the logic. The controller runs the March test on all macros
+in parallel, because all of them are 256 words deep.
+
+A collar compares the read data in the cycle after the macro's read edge, in
+slices of 32 bits (four in a buffer way, two in a footprint-table way). The
+expected word repeats every two bits, so the collar registers only the
+pattern bits of even and odd positions, and each slice reduces its even and
+odd data bits before it compares them with these two bits. The mismatch of
+each slice is registered at the end of the compare cycle, and the sticky
+fail is set from the slice flags one cycle later. A read therefore sets the
+fail at the second edge after its read edge. The slice flags and the fail are
+on the collar's gated test clock, which also runs while a flag is set.
+
+The fail is cleared in the cycles of the first March element, which only
+writes. A clear also drops the slice flags, so no read before or during a
+clear can set the fail after it. The controller samples the fails in its
+done phase, after the final clear of 256 cycles, which leaves far more than
+the five cycles that the last read of the March needs through the collar.
+``mbist_done`` and ``mbist_fail`` keep their cycles at the pins.
 
 After each core reset the controller writes zero to all words of the 20
 macros (256 cycles), then sets ``clear_done``. The arrays are busy until
@@ -624,24 +745,52 @@ on a typical-only model, so the macro figures below are estimates.
 L3 read cycle
 -------------
 
+The L3 cycle starts at the registers on the mean clock. The bank's compare
+register feeds both comparators, and the hit then selects the payload
+through the bank mux into the response registers in the spine. The figures
+in the table are estimates, split by the synthesized path and held to the
+total of the same path on the routed layout of release 1.4. In release 1.4
+the compare register stood in the spine, and its fan-out to the eight banks
+took about 70 ps of buffering and wire where the table now has 15 ps.
+
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
+   :widths: 60 20 20
 
    * - Part
-     - ps
-   * - macro clock to output, 218 ps plus 10% for the typical-only view
-     - 240
-   * - two-way tag compare and way select
-     - 150
-   * - eight-to-one bank mux and up to 150 um of wire
+     - ps at 800 ps
+     - ps at 888.9 ps
+   * - compare register clock to output, on the mean clock
+     - 65
+     - 65
+   * - tag to the comparators of both ways, inside the bank
+     - 15
+     - 15
+   * - two-way tag compare with the valid bit
+     - 160
+     - 160
+   * - way select and the hit's fan-out to the 113 payload bits
+     - 200
+     - 200
+   * - payload select and eight-to-one bank mux, with up to 150 um of wire
+     - 200
      - 200
    * - setup, uncertainty (27 ps) and 5% derate
      - 90
+     - 90
    * - total
-     - 680
-   * - margin to 888.9 ps
-     - 209
+     - 730
+     - 730
+   * - margin
+     - 70
+     - 159
+
+The read data of a macro reach the comparators 240 ps (218 ps plus 10% for
+the typical-only view) after the macro's clock edge, which leads the mean
+arrival by the lead given under Macro inputs and hold. With the same parts
+after the compare, the macro path fits in 800 ps for any lead of 90 ps or
+more at SS, and it is no later than the register path at a lead of 160 ps,
+the lead asked of the tree builder.
 
 Macro inputs and hold
 ---------------------

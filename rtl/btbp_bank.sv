@@ -11,6 +11,7 @@ module btbp_bank
   input  logic        arrays_busy,
   input  logic        lookup_claim,
   input  logic [7:0]  lookup_set,
+  input  logic        lookup_read,
   input  logic [13:0] lookup_tag,
   input  logic        lookup_select,
   output logic        lookup_hit,
@@ -50,6 +51,9 @@ module btbp_bank
   logic       free_slot;
 
   // schedule
+  logic [1:0] arriving_slot;
+  logic [1:0] reached_next;
+  logic [1:0] reached;
   logic [1:0] expired;
   logic [1:0] waiting;
   logic [1:0] comparing;
@@ -98,7 +102,9 @@ module btbp_bank
   payload_t     payload1;
 
   // compare
-  logic [13:0] tag_for_compare;
+  logic        compare_load;
+  logic        compare_clk;
+  logic [13:0] compare_tag;
   logic [1:0]  match;
   logic        hit_way0;
   logic        hit_way1;
@@ -123,10 +129,27 @@ module btbp_bank
   assign incoming_set = incoming.block[10:3];
   assign free_slot = entry_valid[0];
 
+  // decide one cycle ahead whether each entry reaches the wait limit
+  // The compare runs on the age that the entry will have in the next cycle,
+  // so the schedule sees only a flop. An arriving entry starts at age 0, which
+  // no limit above 0 reaches, and a new limit counts from the cycle after its
+  // write.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      arriving_slot[s] = arriving && (free_slot == 1'(s));
+      reached_next[s] = !arriving_slot[s] && (wait_limit != 8'd0)
+                        && ({1'b0, entry_age[s]} + 9'd1 >= {1'b0, wait_limit});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reached <= reached_next;
+  end
+
   // classify the entries
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      expired[s] = entry_valid[s] && (wait_limit != 8'd0) && (entry_age[s] >= wait_limit);
+      expired[s] = entry_valid[s] && reached[s];
       waiting[s] = entry_valid[s] && !entry_issued[s] && !expired[s];
       comparing[s] = read2_valid && (read2_slot == 1'(s)) && entry_valid[s] && entry_issued[s]
                      && !entry_decided[s] && !expired[s];
@@ -313,13 +336,29 @@ module btbp_bank
     .mbist_fail        (mbist_fail[1])
   );
 
+  // register the tag to compare at the read edge
+  // A lookup read and an install read never fall in the same cycle of a bank,
+  // so one register serves both. The install's slot keeps its tag until the
+  // compare, because no entry can arrive in a slot that is being read.
+  assign compare_load = lookup_read || read1_valid;
+
+  btbp_clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (compare_load),
+    .test_enable (clock_test_enable),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    compare_tag <= read1_valid ? entry_tag[read1_slot] : lookup_tag;
+  end
+
   // compare both ways
   // The lookup path runs from here through the bank mux, so it sees only valid and tag.
   assign word0 = buffer_word_t'(rdata0);
   assign word1 = buffer_word_t'(rdata1);
-  assign tag_for_compare = read2_valid ? entry_tag[read2_slot] : lookup_tag;
-  assign match[0] = word0.valid && (word0.tag == tag_for_compare);
-  assign match[1] = word1.valid && (word1.tag == tag_for_compare);
+  assign match[0] = word0.valid && (word0.tag == compare_tag);
+  assign match[1] = word1.valid && (word1.tag == compare_tag);
 
   // select the lookup result, way 0 first
   assign hit_way0 = lookup_select && match[0];

@@ -25,6 +25,9 @@ module btbp_collar
   output logic             mbist_fail
 );
 
+  localparam int SLICE_WIDTH = 32;
+  localparam int SLICES = WIDTH / SLICE_WIDTH;
+
   logic             test_load;
   logic             test_clk;
   logic             active;
@@ -34,18 +37,17 @@ module btbp_collar
   logic             invert;
   logic             checkerboard;
 
+  logic             clearing;
   logic             check;
-  logic             check_addr0;
-  logic             check_invert;
-  logic             check_checkerboard;
+  logic [1:0]       check_pattern;
 
-  logic [WIDTH-1:0] expected;
-  logic             mismatch;
+  logic [SLICES-1:0] slice_differs;
+  logic [SLICES-1:0] slice_mismatch;
 
   // Clock the command and compare registers only around a test, a clear
   // and a reset. In any other cycle they would keep their values or load
   // ones that nothing reads.
-  assign test_load = logic_rst || mbist_cmd.active || active || check;
+  assign test_load = logic_rst || mbist_cmd.active || active || check || (|slice_mismatch);
 
   btbp_clock_gate u_test_gate (
     .clk         (clk),
@@ -105,21 +107,50 @@ module btbp_collar
   end
 
   // compare the read data in the cycle after the read edge
+  // The pattern repeats every two bits, so only its lowest two are registered.
   always_ff @(posedge test_clk) begin
     check <= active & read;
-    check_addr0 <= test_addr0;
-    check_invert <= invert;
-    check_checkerboard <= checkerboard;
+    check_pattern <= 2'(mbist_pattern({7'd0, test_addr0}, invert, checkerboard));
   end
 
-  assign expected = WIDTH'(mbist_pattern({7'd0, check_addr0}, check_invert, check_checkerboard));
-  assign mismatch = |(macro_rdata ^ expected);
+  // Compare each slice's even and odd bits with their pattern bit at the end
+  // of an AND and an OR tree, so that the two pattern flops drive a few gates
+  // and not every data bit.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+    logic [SLICE_WIDTH/2-1:0] even_bits;
+    logic [SLICE_WIDTH/2-1:0] odd_bits;
+    logic                     even_differs;
+    logic                     odd_differs;
+
+    for (genvar bit_index = 0; bit_index < SLICE_WIDTH / 2; bit_index++) begin : g_bit
+      assign even_bits[bit_index] = macro_rdata[slice*SLICE_WIDTH + 2*bit_index];
+      assign odd_bits[bit_index] = macro_rdata[slice*SLICE_WIDTH + 2*bit_index + 1];
+    end
+
+    assign even_differs = check_pattern[0] ? !(&even_bits) : (|even_bits);
+    assign odd_differs = check_pattern[1] ? !(&odd_bits) : (|odd_bits);
+    assign slice_differs[slice] = even_differs || odd_differs;
+  end
+
+  // Register a mismatch flag per slice and set the sticky fail from the flags
+  // one cycle later, because the full compare and the fail do not fit in one
+  // cycle at 800 ps. A clear also drops the flags, so no read ahead of the clear
+  // can set the fail after it.
+  assign clearing = active && clear_fail;
+
+  always_ff @(posedge test_clk) begin
+    if (logic_rst || clearing) begin
+      slice_mismatch <= '0;
+    end else begin
+      slice_mismatch <= {SLICES{check}} & slice_differs;
+    end
+  end
 
   // hold a fail until cleared
   always_ff @(posedge test_clk) begin
-    if (logic_rst || (active && clear_fail)) begin
+    if (logic_rst || clearing) begin
       mbist_fail <= 1'b0;
-    end else if (check && mismatch) begin
+    end else if (|slice_mismatch) begin
       mbist_fail <= 1'b1;
     end
   end

@@ -16,7 +16,7 @@ module btbp_compactor
   input  logic [PASS_BITS-1:0] in_pass,
   input  logic [2:0] in_way,
   input  logic [SLOTS-1:0][2:0] in_kind,
-  input  logic [SLOTS-1:0][45:0] in_target,
+  input  logic [SLOTS-1:0][25:0] in_displacement,
 
   // install_t with the two zero bits under each target left out
   output logic [1:0] out_valid,
@@ -26,6 +26,9 @@ module btbp_compactor
 );
 
   localparam int BLOCKS = SLOTS / 8;
+  localparam int SLOT_BITS = (SLOTS == 16) ? 4 : 3;
+  localparam int LOW_PASS_BITS = 26 - SLOT_BITS;
+  localparam int SPLIT = 13;
 
   logic take;
   logic stage_clk;
@@ -34,40 +37,77 @@ module btbp_compactor
   logic [PASS_BITS-1:0] stage_pass;
   logic [2:0] stage_way;
   logic [BLOCKS-1:0][1:0] block_more;
-  logic [BLOCKS-1:0][51:0] block_first;
-  logic [BLOCKS-1:0][51:0] block_second;
+  logic [BLOCKS-1:0][1:0] block_direct;
+  logic [BLOCKS-1:0][1:0][2:0] block_kind;
+  logic [BLOCKS-1:0][1:0][2:0] block_offset;
+  logic [BLOCKS-1:0][1:0][25:0] block_partial;
+  logic [BLOCKS-1:0][1:0] block_carry;
   logic [BLOCKS-1:0][1:0] stage_more;
-  logic [BLOCKS-1:0][51:0] stage_first;
-  logic [BLOCKS-1:0][51:0] stage_second;
+  logic [BLOCKS-1:0][1:0] stage_direct;
+  logic [BLOCKS-1:0][1:0][2:0] stage_kind;
+  logic [BLOCKS-1:0][1:0][2:0] stage_offset;
+  logic [BLOCKS-1:0][1:0][25:0] stage_partial;
+  logic [BLOCKS-1:0][1:0] stage_carry;
+  logic [BLOCKS-1:0][1:0][51:0] stage_record;
   logic [BLOCKS-1:0][42:0] stage_block;
+  logic [19:0] upper;
+  logic [19:0] upper_next;
+  logic [19:0] upper_previous;
 
   // pick two branches per fetch block
   for (genvar block = 0; block < BLOCKS; block++) begin : g_block
     logic [7:0] branch;
-    logic [7:0] direct;
-    logic seen_one;
-    logic seen_two;
-    logic [7:0] first;
-    logic [7:0] second;
+    logic [3:0][7:0] any;
+    logic [3:0][7:0] many;
+    logic [7:0][SPLIT:0] low_sum;
+    logic [3:0][7:0][33:0] first;
+    logic [3:0][7:0][33:0] second;
     logic [3:0] count;
 
-    // flag branches and direct targets
+    // flag branches
     always_comb begin
       for (int index = 0; index < 8; index++) begin
         branch[index] = in_kind[8*block+index] != KIND_NONE;
-        direct[index] = branch[index] && !in_kind[8*block+index][2];
       end
     end
 
-    // rank branches in slot order
+    // Add the low target bits of every slot while the branch search settles, because the records reach the first
+    // mux level only after its select.
+    for (genvar index = 0; index < 8; index++) begin : g_low
+      logic [25:0] base;
+
+      assign base = {in_pass[LOW_PASS_BITS-1:0], SLOT_BITS'(8 * block + index)};
+      assign low_sum[index] = {1'b0, base[SPLIT-1:0]} + {1'b0, in_displacement[8*block+index][SPLIT-1:0]};
+    end
+
+    // Find the first two branches in a tree of halves rather than ranking every slot, so that the wide records
+    // pass three mux levels and each select comes from a short OR tree. A half with no branch yields a slot
+    // of kind none.
     always_comb begin
-      seen_one = 1'b0;
-      seen_two = 1'b0;
+      any = '0;
+      many = '0;
+      first = '0;
+      second = '0;
       for (int index = 0; index < 8; index++) begin
-        first[index] = branch[index] && !seen_one;
-        second[index] = branch[index] && seen_one && !seen_two;
-        seen_two = seen_two || (seen_one && branch[index]);
-        seen_one = seen_one || branch[index];
+        any[0][index] = branch[index];
+        first[0][index] = {!in_kind[8*block+index][2], in_kind[8*block+index], 3'(index),
+                           in_displacement[8*block+index][25:SPLIT], low_sum[index]};
+        second[0][index] = first[0][index];
+      end
+      for (int level = 1; level < 4; level++) begin
+        for (int group = 0; group < (8 >> level); group++) begin
+          any[level][group] = any[level-1][2*group] || any[level-1][2*group+1];
+          many[level][group] = many[level-1][2*group] || many[level-1][2*group+1]
+                               || (any[level-1][2*group] && any[level-1][2*group+1]);
+          first[level][group] = any[level-1][2*group] ? first[level-1][2*group] : first[level-1][2*group+1];
+          if (many[level-1][2*group]) begin
+            second[level][group] = second[level-1][2*group];
+          end else if (any[level-1][2*group]) begin
+            second[level][group] = first[level-1][2*group+1];
+          end else begin
+            second[level][group] = second[level-1][2*group+1];
+          end
+        end
       end
     end
 
@@ -89,19 +129,17 @@ module btbp_compactor
       end
     end
 
-    // select both records
-    always_comb begin
-      block_first[block] = '0;
-      block_second[block] = '0;
-      for (int index = 0; index < 8; index++) begin
-        block_first[block][51:49] |= {3{first[index]}} & in_kind[8*block+index];
-        block_first[block][48:46] |= {3{first[index]}} & 3'(index);
-        block_first[block][45:0] |= {46{first[index] && direct[index]}} & in_target[8*block+index];
-        block_second[block][51:49] |= {3{second[index]}} & in_kind[8*block+index];
-        block_second[block][48:46] |= {3{second[index]}} & 3'(index);
-        block_second[block][45:0] |= {46{second[index] && direct[index]}} & in_target[8*block+index];
-      end
-    end
+    // keep the upper displacement and the low sum, clear missing records
+    assign block_direct[block][0] = any[3][0] && first[3][0][33];
+    assign block_kind[block][0] = first[3][0][32:30];
+    assign block_offset[block][0] = {3{any[3][0]}} & first[3][0][29:27];
+    assign block_partial[block][0] = {first[3][0][26:SPLIT+1], first[3][0][SPLIT-1:0]};
+    assign block_carry[block][0] = first[3][0][SPLIT];
+    assign block_direct[block][1] = many[3][0] && second[3][0][33];
+    assign block_kind[block][1] = {3{many[3][0]}} & second[3][0][32:30];
+    assign block_offset[block][1] = {3{many[3][0]}} & second[3][0][29:27];
+    assign block_partial[block][1] = {second[3][0][26:SPLIT+1], second[3][0][SPLIT-1:0]};
+    assign block_carry[block][1] = second[3][0][SPLIT];
 
     assign entry_valid[block] = (|branch) && install_en;
   end
@@ -130,8 +168,49 @@ module btbp_compactor
     stage_pass <= in_pass;
     stage_way <= in_way;
     stage_more <= block_more;
-    stage_first <= block_first;
-    stage_second <= block_second;
+    stage_direct <= block_direct;
+    stage_kind <= block_kind;
+    stage_offset <= block_offset;
+    stage_partial <= block_partial;
+    stage_carry <= block_carry;
+  end
+
+  // Share the upper 20 target bits, because a 26-bit displacement changes them by at most one.
+  assign upper = stage_pass[PASS_BITS-1 -: 20];
+  assign upper_next = upper + 20'd1;
+  assign upper_previous = upper - 20'd1;
+
+  // finish the target of each kept record
+  for (genvar block = 0; block < BLOCKS; block++) begin : g_target
+    for (genvar record = 0; record < 2; record++) begin : g_record
+      logic [25:0] base;
+      logic [26-SPLIT:0] high_sum;
+      logic carry;
+      logic negative;
+      logic [19:0] upper_sum;
+      logic [45:0] target;
+
+      assign base = {stage_pass[LOW_PASS_BITS-1:0], {SLOT_BITS{1'b0}}};
+      assign high_sum = {1'b0, base[25:SPLIT]} + {1'b0, stage_partial[block][record][25:SPLIT]}
+                        + (26 - SPLIT + 1)'(stage_carry[block][record]);
+      assign carry = high_sum[26-SPLIT];
+      assign negative = stage_partial[block][record][25];
+
+      always_comb begin
+        if (carry && !negative) begin
+          upper_sum = upper_next;
+        end else if (!carry && negative) begin
+          upper_sum = upper_previous;
+        end else begin
+          upper_sum = upper;
+        end
+      end
+
+      // clear indirect and missing targets
+      assign target = {upper_sum, high_sum[25-SPLIT:0], stage_partial[block][record][SPLIT-1:0]};
+      assign stage_record[block][record] = {stage_kind[block][record], stage_offset[block][record],
+                                            {46{stage_direct[block][record]}} & target};
+    end
   end
 
   // form the entries
@@ -139,12 +218,12 @@ module btbp_compactor
     assign stage_block[0] = {stage_pass, 1'b0};
     assign stage_block[1] = {stage_pass, 1'b1};
     assign out_valid = stage_valid;
-    assign out_entry0 = {stage_block[0], stage_way, stage_more[0], stage_first[0], stage_second[0]};
-    assign out_entry1 = {stage_block[1], stage_way, stage_more[1], stage_first[1], stage_second[1]};
+    assign out_entry0 = {stage_block[0], stage_way, stage_more[0], stage_record[0][0], stage_record[0][1]};
+    assign out_entry1 = {stage_block[1], stage_way, stage_more[1], stage_record[1][0], stage_record[1][1]};
   end else begin : g_block_entries
     assign stage_block[0] = stage_pass;
     assign out_valid = {1'b0, stage_valid};
-    assign out_entry0 = {stage_block[0], stage_way, stage_more[0], stage_first[0], stage_second[0]};
+    assign out_entry0 = {stage_block[0], stage_way, stage_more[0], stage_record[0][0], stage_record[0][1]};
     assign out_entry1 = '0;
   end
 

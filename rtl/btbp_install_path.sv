@@ -39,7 +39,7 @@ module btbp_install_path
   logic [PASS_BITS-1:0] slots_pass;
   logic [2:0] slots_way;
   logic [SLOTS-1:0][2:0] slots_kind;
-  logic [SLOTS-1:0][45:0] slots_target;
+  logic [SLOTS-1:0][25:0] slots_displacement;
   logic [1:0] entry_valid;
   logic entry_ready;
   logic [151:0] entry0;
@@ -68,7 +68,7 @@ module btbp_install_path
     .event_misaligned(event_misaligned)
   );
 
-  // F1 classify and F2 targets
+  // F1 classify
   btbp_predecode #(
     .SLOTS(SLOTS)
   ) u_predecode (
@@ -85,10 +85,10 @@ module btbp_install_path
     .out_pass(slots_pass),
     .out_way(slots_way),
     .out_kind(slots_kind),
-    .out_target(slots_target)
+    .out_displacement(slots_displacement)
   );
 
-  // F3 compaction
+  // F2 compaction and F3 targets
   btbp_compactor #(
     .SLOTS(SLOTS)
   ) u_compactor (
@@ -101,7 +101,7 @@ module btbp_install_path
     .in_pass(slots_pass),
     .in_way(slots_way),
     .in_kind(slots_kind),
-    .in_target(slots_target),
+    .in_displacement(slots_displacement),
     .out_valid(entry_valid),
     .out_ready(entry_ready),
     .out_entry0(entry0),

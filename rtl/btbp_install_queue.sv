@@ -29,6 +29,17 @@ module btbp_install_queue
   logic [PAIRS-1:0] order;
   logic [ENTRIES-1:0][ENTRIES-1:0] older;
   logic [7:0][1:0] credit;
+  logic [7:0][1:0] credit_next;
+  logic [1:0][2:0] arrival_bank;
+  logic [1:0][ENTRIES-1:0] arrival_wait;
+  logic [1:0] arrival_ready;
+  logic [ENTRIES-1:0] first_arrival;
+  logic [ENTRIES-1:0] leave;
+  logic [ENTRIES-1:0] stay;
+  logic [ENTRIES-1:0][ENTRIES-1:0] wait_for;
+  logic [ENTRIES-1:0][ENTRIES-1:0] wait_next;
+  logic [ENTRIES-1:0] ready;
+  logic [ENTRIES-1:0] ready_next;
   logic [ENTRIES-1:0] free_first;
   logic [ENTRIES-1:0] free_second;
   logic [ENTRIES-1:0] second_slot;
@@ -93,21 +104,14 @@ module btbp_install_queue
   assign second_slot = in_valid[0] ? free_second : free_first;
   assign insert = ({ENTRIES{in_valid[0] && in_ready}} & free_first) | ({ENTRIES{in_valid[1] && in_ready}} & second_slot);
 
-  // find each bank's oldest entry with a credit
+  // read each entry's bank
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_bank
     assign entry_bank[entry] = entry_data[entry][111:109];
   end
 
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      logic blocked;
-      blocked = 1'b0;
-      for (int j = 0; j < ENTRIES; j++) begin
-        blocked = blocked || (entry_valid[j] && older[i][j] && (entry_bank[j] == entry_bank[i]));
-      end
-      candidate[i] = entry_valid[i] && (credit[entry_bank[i]] != 2'd0) && !blocked;
-    end
-  end
+  // A candidate is the oldest entry of its bank and its bank has a credit. Both facts are kept in ready, one cycle
+  // ahead, so that the pick starts from flops.
+  assign candidate = ready;
 
   // Pick the two oldest candidates. Each is the head of its own bank, so the two picks never share a bank.
   always_comb begin
@@ -120,34 +124,80 @@ module btbp_install_queue
   end
 
   // spend and return credits
+  assign leave = pick_first | pick_second;
+
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
       spend[bank] = 1'b0;
       for (int i = 0; i < ENTRIES; i++) begin
-        spend[bank] = spend[bank] || ((pick_first[i] || pick_second[i]) && (entry_bank[i] == 3'(bank)));
+        spend[bank] = spend[bank] || (leave[i] && (entry_bank[i] == 3'(bank)));
+      end
+      if (spend[bank] && !bank_release[bank]) begin
+        credit_next[bank] = credit[bank] - 2'd1;
+      end else if (!spend[bank] && bank_release[bank]) begin
+        credit_next[bank] = credit[bank] + 2'd1;
+      end else begin
+        credit_next[bank] = credit[bank];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 8; bank++) begin
-      if (logic_rst) begin
-        credit[bank] <= 2'd2;
-      end else if (spend[bank] && !bank_release[bank]) begin
-        credit[bank] <= credit[bank] - 2'd1;
-      end else if (!spend[bank] && bank_release[bank]) begin
-        credit[bank] <= credit[bank] + 2'd1;
+    if (logic_rst) begin
+      credit <= {8{2'd2}};
+    end else begin
+      credit <= credit_next;
+    end
+  end
+
+  // Track, for each entry, the older entries of its bank that stay in the queue. The second arrival of a cycle
+  // also waits for the first when both go to one bank.
+  assign stay = entry_valid & ~leave;
+  assign first_arrival = free_first & {ENTRIES{in_valid[0]}};
+  assign arrival_bank[0] = in_entry0[111:109];
+  assign arrival_bank[1] = in_entry1[111:109];
+
+  always_comb begin
+    for (int arrival = 0; arrival < 2; arrival++) begin
+      for (int j = 0; j < ENTRIES; j++) begin
+        arrival_wait[arrival][j] = stay[j] && (entry_bank[j] == arrival_bank[arrival]);
+      end
+    end
+    if (in_valid[0] && (arrival_bank[0] == arrival_bank[1])) begin
+      arrival_wait[1] |= free_first;
+    end
+    for (int arrival = 0; arrival < 2; arrival++) begin
+      arrival_ready[arrival] = !(|arrival_wait[arrival]) && (credit_next[arrival_bank[arrival]] != 2'd0);
+    end
+  end
+
+  // Build the next wait and ready bits apart from the slot choice, which only selects at the end.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (insert[i] && first_arrival[i]) begin
+        wait_next[i] = arrival_wait[0];
+        ready_next[i] = arrival_ready[0];
+      end else if (insert[i]) begin
+        wait_next[i] = arrival_wait[1];
+        ready_next[i] = arrival_ready[1];
+      end else begin
+        wait_next[i] = wait_for[i] & ~leave;
+        ready_next[i] = stay[i] && !(|wait_next[i]) && (credit_next[entry_bank[i]] != 2'd0);
       end
     end
   end
 
-  // update valid bits and age order
+  // update valid bits, age order and ready bits
   always_ff @(posedge clk) begin
     if (logic_rst) begin
       entry_valid <= '0;
       order <= '0;
+      wait_for <= '0;
+      ready <= '0;
     end else begin
-      entry_valid <= (entry_valid & ~pick_first & ~pick_second) | insert;
+      entry_valid <= stay | insert;
+      wait_for <= wait_next;
+      ready <= ready_next;
       for (int i = 0; i < ENTRIES; i++) begin
         for (int j = i + 1; j < ENTRIES; j++) begin
           if (insert[j]) begin
@@ -172,7 +222,7 @@ module btbp_install_queue
     );
 
     always_ff @(posedge entry_clk[entry]) begin
-      data <= (free_first[entry] && in_valid[0]) ? in_entry0 : in_entry1;
+      data <= first_arrival[entry] ? in_entry0 : in_entry1;
     end
 
     assign entry_data[entry] = data;
@@ -193,20 +243,20 @@ module btbp_install_queue
     if (logic_rst) begin
       issue_valid <= 2'b00;
     end else begin
-      issue_valid <= {|pick_second, |pick_first};
+      issue_valid <= {several(candidate), |candidate};
     end
   end
 
   btbp_clock_gate u_gate_issue0 (
     .clk(clk),
-    .enable(|pick_first),
+    .enable(|candidate),
     .test_enable(clock_test_enable),
     .gated_clk(issue_clk[0])
   );
 
   btbp_clock_gate u_gate_issue1 (
     .clk(clk),
-    .enable(|pick_second),
+    .enable(several(candidate)),
     .test_enable(clock_test_enable),
     .gated_clk(issue_clk[1])
   );

@@ -10,7 +10,8 @@ module btbp_lookup
   input  logic [42:0]         lkp_addr,
   output logic [7:0]          claim,
   output logic [7:0]          claim_set,
-  output logic [13:0]         compare_tag,
+  output logic [7:0]          read_select,
+  output logic [13:0]         read_tag,
   output logic [7:0]          select,
   input  logic [7:0]          bank_hit,
   input  payload_t [7:0]      bank_payload,
@@ -71,8 +72,13 @@ module btbp_lookup
 
   always_ff @(posedge clk) begin
     l1_tag <= buffer_tag(l0_addr);
-    compare_tag <= l1_tag;
   end
+
+  // hand the read cycle's bank and tag to the banks
+  // Each bank registers the tag beside its comparators at the read edge, so
+  // the spine carries the tag in the L1 cycle and not in the compare cycle.
+  assign read_select = l1_select;
+  assign read_tag = l1_tag;
 
   // merge the bank results
   // Each bank returns zeros unless it is selected and hits, so an OR tree is the 8:1 mux.

@@ -140,7 +140,7 @@ module btbp_mbist
 
   // register the outputs
   // The fails are sampled in the done phase, after the final clear, which leaves far more than the
-  // four cycles that the last read needs through the collar stages.
+  // five cycles that the last read needs through the collar stages.
   always_ff @(posedge clk) begin
     if (logic_rst) begin
       mbist_cmd <= '0;

@@ -1,4 +1,4 @@
-// Predecode and branch targets
+// Slot predecode
 
 module btbp_predecode #(
   parameter int SLOTS = 16,
@@ -19,11 +19,8 @@ module btbp_predecode #(
   output logic [PASS_BITS-1:0] out_pass,
   output logic [2:0] out_way,
   output logic [SLOTS-1:0][2:0] out_kind,
-  output logic [SLOTS-1:0][45:0] out_target
+  output logic [SLOTS-1:0][25:0] out_displacement
 );
-
-  localparam int SLOT_BITS = (SLOTS == 16) ? 4 : 3;
-  localparam int LOW_PASS_BITS = 26 - SLOT_BITS;
 
   logic take;
   logic stage_clk;
@@ -33,9 +30,6 @@ module btbp_predecode #(
   logic [2:0] stage_way;
   logic [SLOTS-1:0][2:0] stage_kind;
   logic [SLOTS-1:0][25:0] stage_displacement;
-  logic [19:0] upper;
-  logic [19:0] upper_next;
-  logic [19:0] upper_previous;
 
   // classify every slot
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_decode
@@ -76,36 +70,6 @@ module btbp_predecode #(
   assign out_pass = stage_pass;
   assign out_way = stage_way;
   assign out_kind = stage_kind;
-
-  // Share the upper 20 target bits across slots, because a 26-bit displacement changes them by at most one.
-  assign upper = stage_pass[PASS_BITS-1 -: 20];
-  assign upper_next = upper + 20'd1;
-  assign upper_previous = upper - 20'd1;
-
-  // add slot address and displacement
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_target
-    logic [25:0] base;
-    logic [26:0] low_sum;
-    logic carry;
-    logic negative;
-    logic [19:0] upper_sum;
-
-    assign base = {stage_pass[LOW_PASS_BITS-1:0], SLOT_BITS'(slot)};
-    assign low_sum = {1'b0, base} + {1'b0, stage_displacement[slot]};
-    assign carry = low_sum[26];
-    assign negative = stage_displacement[slot][25];
-
-    always_comb begin
-      if (carry && !negative) begin
-        upper_sum = upper_next;
-      end else if (!carry && negative) begin
-        upper_sum = upper_previous;
-      end else begin
-        upper_sum = upper;
-      end
-    end
-
-    assign out_target[slot] = {upper_sum, low_sum[25:0]};
-  end
+  assign out_displacement = stage_displacement;
 
 endmodule

@@ -45,6 +45,7 @@ module btbp_region_table (
   slot_t [SLOTS-1:0] updated;
   slot_t incoming;
 
+  logic        busy_before;
   logic        issue;
   logic        issue_slot;
   logic        issue_write;
@@ -68,12 +69,20 @@ module btbp_region_table (
   logic        use_random;
   logic [15:0] lfsr;
 
+  // Hold the slots one cycle past the end of a test or clear
+  // The collars give the macro pins back one edge after arrays_busy falls,
+  // so an access issued in that cycle would meet the test's last write and
+  // be lost.
+  always_ff @(posedge clk) begin
+    busy_before <= arrays_busy;
+  end
+
   // Issue in request order, one access a cycle: the write-back first, then
   // the read. The next request may start while the oldest read is compared.
   always_comb begin
     issue = 1'b0;
     issue_slot = 1'b0;
-    if (!arrays_busy) begin
+    if (!arrays_busy && !busy_before) begin
       if (slot_valid[0] && !slot[0].read_issued) begin
         issue = 1'b1;
       end else if (slot_valid[1]) begin

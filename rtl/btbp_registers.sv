@@ -38,6 +38,9 @@ module btbp_registers (
   logic [9:0] word;
   logic [2:0] control;
   logic misaligned_sticky;
+  wire  [btbp_pkg::EVENTS-1:0][3:0] event_held;
+  logic events_load;
+  logic events_clk;
   logic [btbp_pkg::EVENTS-1:0][31:0] counter;
   logic [btbp_pkg::EVENTS-1:0] counter_clear;
   logic [btbp_pkg::EVENTS-1:0] counter_load;
@@ -96,12 +99,45 @@ module btbp_registers (
     end
   end
 
-  // Event counters. A write clears the counter, and the events of that
-  // cycle are still counted. Each counter is clocked only in a cycle in which
-  // it changes.
+  // Hold the event counts for one cycle ahead of the counter adders
+  // The bank sums and the 32-bit add do not fit in one cycle at 800 ps. Only
+  // the bank sums are 4 bits wide, and every other event drives bit 0 alone,
+  // so the upper bits of the rest are not registered.
+  assign events_load = logic_rst || (|event_count) || (|event_held);
+
+  btbp_clock_gate u_events_gate (
+    .clk         (clk),
+    .enable      (events_load),
+    .test_enable (clock_test_enable),
+    .gated_clk   (events_clk)
+  );
+
+  for (genvar i = 0; i < btbp_pkg::EVENTS; i++) begin : g_event
+    if (i == btbp_pkg::EVENT_INSTALLS || i == btbp_pkg::EVENT_INSTALL_DROPS) begin : g_sum
+      logic [3:0] held;
+
+      always_ff @(posedge events_clk) begin
+        held <= logic_rst ? 4'd0 : event_count[4*i +: 4];
+      end
+
+      assign event_held[i] = held;
+    end else begin : g_single
+      logic held;
+
+      always_ff @(posedge events_clk) begin
+        held <= !logic_rst && event_count[4*i];
+      end
+
+      assign event_held[i] = {3'd0, held};
+    end
+  end
+
+  // Event counters. Each counter adds the events of the cycle before. A write
+  // clears the counter, and the held events of that cycle are still counted.
+  // Each counter is clocked only in a cycle in which it changes.
   for (genvar i = 0; i < btbp_pkg::EVENTS; i++) begin : g_counter
     assign counter_clear[i] = write && word == WORD_COUNTER + 10'(i);
-    assign counter_load[i] = logic_rst || counter_clear[i] || (event_count[4*i +: 4] != 4'd0);
+    assign counter_load[i] = logic_rst || counter_clear[i] || (event_held[i] != 4'd0);
 
     btbp_clock_gate u_gate (
       .clk         (clk),
@@ -114,9 +150,9 @@ module btbp_registers (
       if (logic_rst) begin
         counter[i] <= 32'd0;
       end else if (counter_clear[i]) begin
-        counter[i] <= {28'd0, event_count[4*i +: 4]};
+        counter[i] <= {28'd0, event_held[i]};
       end else begin
-        counter[i] <= counter[i] + {28'd0, event_count[4*i +: 4]};
+        counter[i] <= counter[i] + {28'd0, event_held[i]};
       end
     end
   end

@@ -4,6 +4,7 @@ BUILD ?= build/btbp
 LOGS ?= $(BUILD)/logs
 BENCH_LIST ?= tb/bench.f
 CASES_SOURCES := $(sort $(wildcard tests/cases/*_tb.sv))
+CASES_LISTED ?= footprint_issue_tb footprint_mbist_tb
 CASES_RTL ?= rtl
 CASES_WORK ?= $(BUILD)/cases
 CASES_TIMEOUT ?= 120
@@ -16,6 +17,8 @@ cases: SHELL := /bin/bash
 cases: .SHELLFLAGS := -o pipefail -c
 
 # Run every case on the RTL, each with its own module as the top
+# Every case in CASES_LISTED must be present, so that a lost file fails
+# rather than leaving its case out.
 # A case reads the bench's sources without the testbench and the reference
 # model, with CASES_RTL in place of rtl/, so that a changed copy of the RTL
 # can be run as well. A case passes only on exit 0 with its PASS line and no
@@ -23,6 +26,9 @@ cases: .SHELLFLAGS := -o pipefail -c
 cases:
 	@mkdir -p $(CASES_WORK) $(LOGS)
 	@test -n "$(CASES_SOURCES)" || { echo "FAIL: cases, no test in tests/cases"; exit 1; }
+	@for name in $(CASES_LISTED); do \
+	   test -s tests/cases/$$name.sv || { echo "FAIL: cases, listed case tests/cases/$$name.sv is missing"; exit 1; }; \
+	 done
 	@test -s $(BENCH_LIST) || { echo "FAIL: cases, no file list $(BENCH_LIST)"; exit 1; }
 	@test -s $(CASES_RTL)/btbp.sv || { echo "FAIL: cases, no RTL in $(CASES_RTL)"; exit 1; }
 	grep -v -E '^(tb/btbp_[a-z_]*tb\.sv|model/)' $(BENCH_LIST) | sed 's#^rtl/#$(CASES_RTL)/#' > $(CASES_WORK)/files.f

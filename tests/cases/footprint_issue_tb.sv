@@ -253,8 +253,8 @@ module footprint_issue_tb;
     // The first request is loaded at the edge where the arrays turn busy and
     // the second one in the first busy cycle, as the trackers can do. Both
     // must wait for the end of the clear and then read a cleared table.
-    // Whether the held write-back is stored is left open by the interface,
-    // so region D is not read again.
+    // The footprint MBIST case reads held write-backs back after a test,
+    // so region D is not read again here.
     $display("footprint issue: two requests held through a clear from cycle %0d", cycle);
     send("write-back held by the clear", write_held, 1'b0, 2'd0, '0, 1'b1);
     next_cycle();
