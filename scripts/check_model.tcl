@@ -72,18 +72,33 @@ proc write_port_figures {path} {
 # a lumped pin capacitance, so only a short wire between a pin and its first
 # cell lets both readings agree. The bare comparison stays at SS to show the
 # model's own error.
-set constraint_files [list bare $work_dir/btbp_func_model.sdc driven $views_dir/constraints/btbp_func.sdc]
+# The driven constraints are the standalone func file of the grade that the
+# session names. The models are written at the layout's grade, so the bare
+# constraints exist at that grade only.
+set model_grade [views_setting VIEWS_MODEL_GRADE]
+
+proc constraint_file {constraints grade} {
+  global work_dir model_grade
+  if {$constraints eq "driven"} {
+    return [need_file [standalone_sdc $grade func]]
+  }
+  if {$grade ne $model_grade} {
+    error "the bare constraints exist only at the grade $model_grade, not at $grade"
+  }
+  return [need_file $work_dir/btbp_func_model.sdc]
+}
 
 # Time the routed netlist at one corner
 if {$step eq "flat"} {
   set corner [views_setting VIEWS_CORNER $corners]
-  set constraints [views_setting VIEWS_CONSTRAINTS [dict keys $constraint_files]]
-  puts "check model: flat netlist at $corner, $constraints constraints"
+  set constraints [views_setting VIEWS_CONSTRAINTS {bare driven}]
+  set grade [views_setting BTBP_GRADE]
+  puts "check model: flat netlist at $corner, $constraints constraints, grade $grade"
   read_corner_libraries $corner
   read_routed_netlist
   set ::btbp_corner $corner
-  read_sdc [need_file [dict get $constraint_files $constraints]]
-  write_port_figures $work_dir/model_flat_${corner}_$constraints.txt
+  read_sdc [constraint_file $constraints $grade]
+  write_port_figures $work_dir/model_flat_${corner}_${constraints}_$grade.txt
   exit
 }
 
@@ -93,8 +108,9 @@ if {$step eq "flat"} {
 # libraries are read for the driving cell.
 if {$step eq "wrapper"} {
   set corner [views_setting VIEWS_CORNER $corners]
-  set constraints [views_setting VIEWS_CONSTRAINTS [dict keys $constraint_files]]
-  puts "check model: $corner model in a wrapper, $constraints constraints"
+  set constraints [views_setting VIEWS_CONSTRAINTS {bare driven}]
+  set grade [views_setting BTBP_GRADE]
+  puts "check model: $corner model in a wrapper, $constraints constraints, grade $grade"
   set channel [open [need_file $build_dir/final.v]]
   set declarations {}
   set names {}
@@ -127,8 +143,8 @@ if {$step eq "wrapper"} {
   read_verilog $wrapper
   link_design btbp_wrapper
   set ::btbp_corner $corner
-  read_sdc [need_file [dict get $constraint_files $constraints]]
-  write_port_figures $work_dir/model_wrapper_${corner}_$constraints.txt
+  read_sdc [constraint_file $constraints $grade]
+  write_port_figures $work_dir/model_wrapper_${corner}_${constraints}_$grade.txt
   exit
 }
 
@@ -169,20 +185,20 @@ proc port_group {name} {
   return $name
 }
 
-# Compare one corner's model with the flat netlist under one set of constraints
+# Compare one corner's model with the flat netlist under one set of constraints and grade
 # Every clocked side of every port must agree within the tolerance. Sides
 # whose worst path is bound by a set_max_delay are left out, because the
 # model holds the clock latency in its arcs, which -ignore_clock_latency then
 # cannot take off. Clock sources are left out too.
-proc compare_figures {corner constraints} {
+proc compare_figures {corner constraints grade} {
   global work_dir tolerance
-  set label "$corner $constraints"
+  set label "$corner $constraints $grade"
   set failures 0
   set skipped 0
   set compared 0
   set worst 0.0
-  set flat [read_figures $work_dir/model_flat_${corner}_$constraints.txt]
-  set model [read_figures $work_dir/model_wrapper_${corner}_$constraints.txt]
+  set flat [read_figures $work_dir/model_flat_${corner}_${constraints}_$grade.txt]
+  set model [read_figures $work_dir/model_wrapper_${corner}_${constraints}_$grade.txt]
   set groups {}
   foreach port [lsort -unique -dictionary [concat [dict keys $flat] [dict keys $model]]] {
     if {![dict exists $flat $port] || ![dict exists $model $port]} {
@@ -219,7 +235,7 @@ proc compare_figures {corner constraints} {
 
   # Print the largest difference in each port group
   puts ""
-  puts "[string toupper $corner] model against the flat netlist, $constraints constraints, largest difference in each port group (ps)"
+  puts "[string toupper $corner] model against the flat netlist, $constraints constraints, grade $grade, largest difference in each port group (ps)"
   puts "  inputs: latest and earliest arrival that meet setup and hold; outputs: clock-to-output"
   puts [format "  %-22s %-6s %-9s %9s %9s %7s" group dir figure flat model diff]
   dict for {key row} $groups {
@@ -234,23 +250,23 @@ proc compare_figures {corner constraints} {
 try {
   set verdicts {}
   foreach check [views_setting VIEWS_MODEL_CHECKS] {
-    lassign [split $check _] corner constraints
-    if {$corner ni $corners || ![dict exists $constraint_files $constraints]} {
+    lassign [split $check _] corner constraints check_grade
+    if {[llength [split $check _]] != 3 || $corner ni $corners || $constraints ni {bare driven}} {
       error "not a comparison: $check"
     }
-    lassign [compare_figures $corner $constraints] compared skipped worst failures
+    lassign [compare_figures $corner $constraints $check_grade] compared skipped worst failures
     if {$failures} {
-      lappend verdicts [format "FAIL: model %s %s, %d port figures differ from the flat netlist by more than %.1f ps or are missing" \
-                          $corner $constraints $failures $tolerance]
+      lappend verdicts [format "FAIL: model %s %s %s, %d port figures differ from the flat netlist by more than %.1f ps or are missing" \
+                          $corner $constraints $check_grade $failures $tolerance]
     } else {
-      lappend verdicts [format "PASS: model %s %s, %d port figures within %.1f ps of the flat netlist (largest %.2f ps, %d bound or clock sides left out)" \
-                          $corner $constraints $compared $tolerance $worst $skipped]
+      lappend verdicts [format "PASS: model %s %s %s, %d port figures within %.1f ps of the flat netlist (largest %.2f ps, %d bound or clock sides left out)" \
+                          $corner $constraints $check_grade $compared $tolerance $worst $skipped]
     }
   }
 
   set outputs {}
   foreach corner $corners {
-    set figures [read_figures $work_dir/model_wrapper_${corner}_bare.txt]
+    set figures [read_figures $work_dir/model_wrapper_${corner}_bare_$model_grade.txt]
     dict for {port row} $figures {
       lassign $row direction late - late_kind
       if {$direction eq "output" && [is_time $late]} {

@@ -2,6 +2,7 @@
 
 source scripts/views_corner.tcl
 set step [views_setting VIEWS_STEP {flow views compare}]
+set grade [views_setting BTBP_GRADE]
 set modes {func shift mbist}
 set corners {ss tt ff}
 set tolerance 0.5
@@ -30,17 +31,19 @@ proc write_port_slacks {path} {
 }
 
 # Time the ports with the committed constraints, as the flow does
+# BTBP_GRADE, which this session is given, selects the grade.
 if {$step eq "flow"} {
   set mode [views_setting VIEWS_MODE $modes]
   set corner [views_setting VIEWS_CORNER $corners]
-  puts "check views sdc: $mode at $corner, flow constraints"
+  puts "check views sdc: $mode at $corner, grade $grade, flow constraints"
   set ::clock_tree_built 1
   read_platform [dict get $corner_of $corner]
   read_db [need_file $build_dir/final.odb]
   read_spef [need_file $build_dir/final.spef]
   read_sdc [need_file constraints/btbp_$mode.sdc]
   set_propagated_clock [all_clocks]
-  write_port_slacks $work_dir/slack_flow_${mode}_$corner.txt
+  puts [format "clk period %.1f ps" [get_property [get_clocks clk] period]]
+  write_port_slacks $work_dir/slack_flow_${grade}_${mode}_$corner.txt
   exit
 }
 
@@ -48,12 +51,14 @@ if {$step eq "flow"} {
 if {$step eq "views"} {
   set mode [views_setting VIEWS_MODE $modes]
   set corner [views_setting VIEWS_CORNER $corners]
-  puts "check views sdc: $mode at $corner, standalone constraints"
+  set path [standalone_sdc $grade $mode]
+  puts "check views sdc: $mode at $corner, grade $grade, standalone constraints [file tail $path]"
   read_corner_libraries $corner
   read_routed_netlist
   set ::btbp_corner $corner
-  read_sdc [need_file $views_dir/constraints/btbp_$mode.sdc]
-  write_port_slacks $work_dir/slack_views_${mode}_$corner.txt
+  read_sdc [need_file $path]
+  puts [format "clk period %.1f ps" [get_property [get_clocks clk] period]]
+  write_port_slacks $work_dir/slack_views_${grade}_${mode}_$corner.txt
   exit
 }
 
@@ -89,7 +94,7 @@ proc port_group {name} {
   return $name
 }
 
-# Compare every port in each mode at each corner
+# Compare every port of the grade in each mode at each corner
 # Both sessions are compared with the credit for clock reconvergence
 # pessimism off, because a port delay given as a number cannot carry the
 # credit that a reference pin earns. The credit that the numbers give up is
@@ -103,14 +108,14 @@ try {
     set worst_difference 0.0
     set worst_credit 0.0
     foreach corner $corners {
-      set flow [read_slacks $work_dir/slack_flow_${mode}_$corner.txt]
-      set views [read_slacks $work_dir/slack_views_${mode}_$corner.txt]
+      set flow [read_slacks $work_dir/slack_flow_${grade}_${mode}_$corner.txt]
+      set views [read_slacks $work_dir/slack_views_${grade}_${mode}_$corner.txt]
       set groups {}
       foreach port [lsort -unique -dictionary [concat [dict keys $flow] [dict keys $views]]] {
         if {![dict exists $flow $port] || ![dict exists $views $port]} {
           set row [expr {[dict exists $flow $port] ? [dict get $flow $port] : [dict get $views $port]}]
           if {[lsort -unique [lrange $row 1 end]] ne "INF" && [incr mode_failures] <= 20} {
-            puts "check views sdc: $mode $corner: $port is timed in one session only"
+            puts "check views sdc: $grade $mode $corner: $port is timed in one session only"
           }
           continue
         }
@@ -121,7 +126,7 @@ try {
                 standalone [list $views_setup $views_hold] standalone_plain [list $views_setup_plain $views_hold_plain] {
           if {[string match *INF* "$flow_plain $standalone_plain $flow_credit $standalone"]} {
             if {($flow_plain ne $standalone_plain || $flow_credit ne $standalone) && [incr mode_failures] <= 20} {
-              puts "check views sdc: $mode $corner $port $side: flow $flow_plain, standalone $standalone_plain"
+              puts "check views sdc: $grade $mode $corner $port $side: flow $flow_plain, standalone $standalone_plain"
             }
             continue
           }
@@ -130,8 +135,8 @@ try {
           set worst_difference [expr {max($worst_difference, abs($difference))}]
           set worst_credit [expr {max($worst_credit, $credit)}]
           if {(abs($difference) > $tolerance || $credit < -$tolerance) && [incr mode_failures] <= 20} {
-            puts [format "check views sdc: %s %s %s %s: flow %.2f ps (%.2f with credit), standalone %.2f ps (%.2f)" \
-                    $mode $corner $port $side $flow_plain $flow_credit $standalone_plain $standalone]
+            puts [format "check views sdc: %s %s %s %s %s: flow %.2f ps (%.2f with credit), standalone %.2f ps (%.2f)" \
+                    $grade $mode $corner $port $side $flow_plain $flow_credit $standalone_plain $standalone]
           }
           set key [list $group $side]
           if {![dict exists $groups $key] || $standalone < [lindex [dict get $groups $key] 1]} {
@@ -142,7 +147,7 @@ try {
 
       # Print the worst slack of each port group
       puts ""
-      puts "$mode at $corner, worst slack of each port group (ps)"
+      puts "$mode at $corner, grade $grade, worst slack of each port group (ps)"
       puts [format "  %-22s %-6s %9s %9s %9s %9s" group dir setup flow hold flow]
       foreach group [lsort -unique [lmap key [dict keys $groups] { lindex $key 0 }]] {
         set cells {}
@@ -158,15 +163,15 @@ try {
       }
     }
     if {$mode_failures} {
-      puts [format "FAIL: views sdc %s, %d port slacks differ from the flow's by more than %.1f ps" $mode $mode_failures $tolerance]
+      puts [format "FAIL: views sdc %s %s, %d port slacks differ from the flow's by more than %.1f ps" $grade $mode $mode_failures $tolerance]
       lappend failed $mode
     } else {
-      puts [format "PASS: views sdc %s, every port slack at %s within %.1f ps of the flow's (largest %.3f ps); the numbers give up at most %.1f ps of reconvergence credit" \
-              $mode [join $corners {, }] $tolerance $worst_difference $worst_credit]
+      puts [format "PASS: views sdc %s %s, every port slack at %s within %.1f ps of the flow's (largest %.3f ps); the numbers give up at most %.1f ps of reconvergence credit" \
+              $grade $mode [join $corners {, }] $tolerance $worst_difference $worst_credit]
     }
   }
 } on error message {
-  puts "FAIL: views sdc, the comparison could not run: $message"
+  puts "FAIL: views sdc $grade, the comparison could not run: $message"
   exit 1
 }
 if {[llength $failed]} {

@@ -29,6 +29,17 @@ proc views_setting {name {choices {}}} {
   return $value
 }
 
+# Name the standalone constraints of a grade and mode
+# The 1.125 GHz grade keeps the names that the views had before the second
+# grade, and the other grades carry their name.
+proc standalone_sdc {grade mode} {
+  global views_dir
+  if {$grade eq "1g125"} {
+    return $views_dir/constraints/btbp_$mode.sdc
+  }
+  return $views_dir/constraints/btbp_${grade}_$mode.sdc
+}
+
 # Check that a file is there before a step reads it
 proc need_file {path} {
   if {![file isfile $path] || [file size $path] == 0} {

@@ -2,25 +2,28 @@
 
 source scripts/views_corner.tcl
 set step [views_setting VIEWS_STEP {resolve compose}]
+set grade [views_setting BTBP_GRADE]
 set modes {func shift mbist}
 set corners {ss tt ff}
 file mkdir $work_dir
 
 # Resolve one mode at one corner
-# The committed constraints are read as the flow reads them, and the
-# sign-off's at_mean_arrival picks each clock's reference register. The
-# timer then writes them out with every variable and procedure resolved, and
-# the reference registers' clock arrivals are kept beside them.
+# The committed constraints are read as the flow reads them, at the grade
+# that BTBP_GRADE gives this session, and the sign-off's at_mean_arrival
+# picks each clock's reference register. The timer then writes them out with
+# every variable and procedure resolved, and the reference registers' clock
+# arrivals are kept beside them.
 if {$step eq "resolve"} {
   set mode [views_setting VIEWS_MODE $modes]
   set corner [views_setting VIEWS_CORNER $corners]
-  set prefix $work_dir/resolved_${mode}_$corner
+  set prefix $work_dir/resolved_${grade}_${mode}_$corner
   set ::clock_tree_built 1
   read_platform [dict get $corner_of $corner]
   read_db [need_file $build_dir/final.odb]
   read_spef [need_file $build_dir/final.spef]
   read_sdc [need_file constraints/btbp_$mode.sdc]
   set_propagated_clock [all_clocks]
+  puts [format "%s %s at %s: clk period %.1f ps" $mode $corner $grade [get_property [get_clocks clk] period]]
   write_sdc -digits 4 $prefix.sdc
 
   # Read the arrival of each reference register's clock
@@ -36,7 +39,7 @@ if {$step eq "resolve"} {
     set found 0
     foreach {-> clock early late} [regexp -all -inline {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $report] {
       puts $table [list $clock $name $early $late]
-      puts [format "%s %s: %s at %s, early %.1f ps, late %.1f ps" $mode $corner $clock $name $early $late]
+      puts [format "%s %s at %s: %s at %s, early %.1f ps, late %.1f ps" $mode $corner $grade $clock $name $early $late]
       incr found
     }
     if {!$found} {
@@ -174,9 +177,9 @@ proc port_pattern {ports buses directions} {
   return "\[get_ports {[string range $text 1 end]}\]"
 }
 
-# Compose the standalone file of one mode
-proc compose {mode path {leave_out {}}} {
-  global work_dir views_dir corners
+# Compose the standalone file of one grade and mode
+proc compose {grade mode path {leave_out {}}} {
+  global work_dir corners
   set buses {}
   set directions {input {} output {}}
   set channel [open [need_file $work_dir/ports.txt]]
@@ -195,7 +198,7 @@ proc compose {mode path {leave_out {}}} {
   set body ""
   foreach corner $corners {
     set arrivals {}
-    set channel [open [need_file $work_dir/resolved_${mode}_$corner.arrival]]
+    set channel [open [need_file $work_dir/resolved_${grade}_${mode}_$corner.arrival]]
     while {[gets $channel line] >= 0} {
       lassign $line clock pin early late
       if {[dict exists $table $corner $clock]} {
@@ -209,12 +212,12 @@ proc compose {mode path {leave_out {}}} {
 
     set groups {}
     set lines {}
-    foreach pair [read_commands $work_dir/resolved_${mode}_$corner.sdc] {
+    foreach pair [read_commands $work_dir/resolved_${grade}_${mode}_$corner.sdc] {
       lassign $pair command raw
       set parts [one_port_command $command]
       if {![llength $parts]} {
         if {[string match *-reference_pin* $command]} {
-          error "$mode $corner: a reference pin outside a port delay: $command"
+          error "$grade $mode $corner: a reference pin outside a port delay: $command"
         }
         lappend lines [list text $command $raw]
         continue
@@ -242,18 +245,18 @@ proc compose {mode path {leave_out {}}} {
       }
     }
     if {$body ne "" && $text ne $body} {
-      error "$mode: the constraints at $corner differ from those at [lindex $corners 0] in more than the clock arrivals"
+      error "$grade $mode: the constraints at $corner differ from those at [lindex $corners 0] in more than the clock arrivals"
     }
     set body $text
     set commands $written
   }
   if {![dict size $table]} {
-    error "$mode: no reference register found, so the port delays cannot be resolved"
+    error "$grade $mode: no reference register found, so the port delays cannot be resolved"
   }
 
   # Write the file
   set channel [open $path w]
-  puts $channel "# Comrie-BTBP $mode mode, standalone"
+  puts $channel "# Comrie-BTBP $mode mode, grade $grade, standalone"
   puts $channel ""
   puts $channel "# Select the corner"
   puts $channel "# Times are in ps and loads in fF. Each port delay counts from its clock's"
@@ -278,7 +281,7 @@ proc compose {mode path {leave_out {}}} {
   }
   puts $channel "}"
   puts $channel "if {!\[info exists ::btbp_corner\] || !\[dict exists \$btbp_arrival \$::btbp_corner\]} {"
-  puts $channel "  error \"btbp_$mode.sdc: set btbp_corner to [join [lrange $corners 0 end-1] {, }] or [lindex $corners end] first\""
+  puts $channel "  error \"[file tail $path]: set btbp_corner to [join [lrange $corners 0 end-1] {, }] or [lindex $corners end] first\""
   puts $channel "}"
   foreach clock [dict keys [dict get $table [lindex $corners 0]]] {
     puts $channel "lassign \[dict get \$btbp_arrival \$::btbp_corner $clock\] btbp_${clock}_early btbp_${clock}_late"
@@ -327,11 +330,16 @@ proc compose {mode path {leave_out {}}} {
   puts "views sdc: wrote $path"
 }
 
-# Write the three modes and the model's copy of func
-# The model's copy leaves out the driving cells, so that no arc of the model
-# counts a driver that the top's own netlist already has.
+# Write the three modes of the grade
 file mkdir $views_dir/constraints
 foreach mode $modes {
-  compose $mode $views_dir/constraints/btbp_$mode.sdc
+  compose $grade $mode [standalone_sdc $grade $mode]
 }
-compose func $work_dir/btbp_func_model.sdc set_driving_cell
+
+# Write the model's copy of func at the grade of the layout
+# The copy leaves out the driving cells, so that no arc of the model counts
+# a driver that the top's own netlist already has. No arc depends on the
+# period, so one set of models serves every grade.
+if {$grade eq [views_setting VIEWS_MODEL_GRADE]} {
+  compose $grade func $work_dir/btbp_func_model.sdc set_driving_cell
+}
