@@ -180,7 +180,11 @@ include scripts/cases.mk
 # any of them failed. A check that fails while signoff/pending lists it under
 # its own name, with its figure and cause, is reported as open, and the
 # target then ends with OPEN.
-SIGNOFF_RUN ?= signoff run -j $(THREADS)
+# The sign-off's own thread count is apart from the flow's, whose results
+# depend on it. SIGNOFF_FLAGS can add --release or --record.
+SIGNOFF_THREADS ?= 12
+SIGNOFF_FLAGS ?=
+SIGNOFF_RUN ?= signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 SIGNOFF_CHECKS := check-floorplan check-utilization area-split cases scan-shift check-vt hold-buffers clock-report four-state bank-bypass lockup-report \
   macro-clock-rtl macro-clock-netlist
 

@@ -19,6 +19,10 @@ name = "mbist"
 sdc = ["constraints/btbp_mbist.sdc"]
 vars = { BTBP_GRADE = "1g125" }
 
+# power on the workload run at the grade's period
+[power]
+workload = "test=workload"
+
 # scan data and MBIST status outside shift: half the core period
 [[timing.port]]
 name = "scan_*"

@@ -19,6 +19,10 @@ name = "mbist"
 sdc = ["constraints/btbp_mbist.sdc"]
 vars = { BTBP_GRADE = "1g25" }
 
+# power on the workload run at the grade's period
+[power]
+workload = "test=workload +period_ns=0.8"
+
 # scan data and MBIST status outside shift: half the core period
 [[timing.port]]
 name = "scan_*"

@@ -29,9 +29,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
-[power]
-workload = "test=workload"
-
 # drop order in a bank's write buffer
 [[coverage.exclude]]
 module = "btbp_bank"
