@@ -11,8 +11,10 @@ same way, and three more cases were found. A third review took the changed
 clock plan of release 1.1 (the macro lead built by the tree, port buffers
 held at their pins, hold at the inputs met after the port buffer). A fourth
 took the L2 request spacing of release 1.2 and its ECO plan, a fifth the
-macro clock gates and held macro inputs of release 1.3, and a sixth the
-shared bank input registers of release 1.4.
+macro clock gates and held macro inputs of release 1.3, a sixth the
+shared bank input registers of release 1.4, and a seventh the plan of the
+1.25 GHz speed grade. An eighth took the RTL change of release 2.0 that
+the speed grade asked for.
 
 Bench runs are named by their plusargs.
 
@@ -482,3 +484,100 @@ no difference. Those cases passed but for the findings below.
        through its replayed L2 requests and the counters. On release 1.4's
        RTL it misses the four lines of the region written back from slot 0
        and reads 4 table hits where 5 are due.
+
+Speed grade of release 2.0
+==========================
+
+The reader had the requirements, the Comrie-BTBP specification and
+interface, and the RTL change that adds the 1.25 GHz grade: a compare
+register in each bank loaded at the read edge, a registered wait-limit flag
+per write-buffer entry, registered slice mismatch flags in the collars,
+event counts held for a cycle before the counter adds, the compactor's tree
+of halves with the targets finished after F3, registered ``wait_for`` and
+``ready`` flags in the install queue, and the footprint table held for one
+cycle after ``arrays_busy`` falls. The reader worked a lookup meeting an
+install of the same entry at every offset, lookups in consecutive cycles
+included, MBIST entry and exit with and without a faulty macro, the clear
+of the collar fail, core and configuration resets in mid-traffic with
+accesses in the first cycles after them, the counters across clears and
+resets, ``INSTALL_WAIT`` written while entries wait, scan capture by
+inspection of the clock gates and the reset of each new register, and the
+register and area count against the frozen outline.
+
+Every run of the locked bench passed on the changed RTL (the twelve of the
+sign-off, ``test=workload +period_ns=0.8``, ``test=random +seed=7`` and
+``test=core_reset +seed=3``), as did the directed cases, the four-state
+run, the macro clock check on the RTL and the bank bypass check. The
+footprint MBIST case failed on release 1.4's RTL as stated in case 40. The
+reader also ran release 1.4's RTL in lockstep with the changed RTL at
+800 ps, about 1,000,000 cycles over nine seeds (one with 8 slots and one
+from a random start state), with random fills, lookups, bank loops,
+fetched lines, register traffic, at least 15 core resets, 24 configuration
+resets and 36 memory tests, 16 of them with a stuck bit. Every port was
+compared in every cycle. Each counter matched release 1.4's value one
+cycle earlier, plus after a clear the events of the cycle before the
+write, and the faulty collar set its fail exactly one edge after release
+1.4's. Apart from the cycles of the first reset of the random start, the
+copies differed only where ``INSTALL_WAIT`` was written, and not at all
+when release 1.4's banks were given the limit one cycle late. In 168
+lookups, a lookup saw an install exactly when its write reached the macro
+at edge *n* + 1 or earlier. The lockstep failed on a copy whose banks
+loaded the lookup tag one edge late.
+
+Synthesis of both trees with the flow's script at 800 ps gave 10,118
+registers against 9,933, which is the 185 flops that the change adds (98
+compare tag bits, 16 wait-limit flags, 52 collar flops, 18 held counts, 72
+queue flags and one hold flop, less 72 compactor bits), and cells of
+4,953 um\ :sup:`2` against 5,371 um\ :sup:`2`. On the frozen core one
+point of utilization is 597 um\ :sup:`2`, so the measured 53.85% leaves
+about 690 um\ :sup:`2` to 55%. Layout timing, scan shift on a netlist and
+equivalence were not run. Those cases passed but for the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 41
+     - The interface, section Counters, still says that an event is added
+       one core cycle after it happens. With the held counts it is added
+       one cycle later than in release 1.4: an event of cycle *c* is in its
+       counter from cycle *c* + 2. After a write that clears a counter in
+       cycle *k*, the counter also keeps the events of cycle *k* - 1, which
+       the row of Where requests meet for an event in the cycle of a
+       clearing write does not allow.
+     - low
+     - The interface gives two cycles and lets the row cover the cycle
+       before the write as well. No register access can see either cycle,
+       so the RTL stays.
+     - ``test=registers``, ``test=bank_loop`` (counters read after quiet
+       cycles)
+   * - 42
+     - The interface, section Register map, says that a write takes effect
+       in the core cycle after the access. The banks judge the entries by
+       the old ``INSTALL_WAIT`` for one more cycle. With the limit written
+       from 0 to 2 while bank 6 held an entry of age 2, release 1.4 dropped
+       the entry in the first cycle with the new value and the changed RTL
+       in the next.
+     - low
+     - The interface states that the banks apply ``INSTALL_WAIT`` one core
+       cycle later than other registers take effect, which no access can
+       see, as the specification does.
+     - the install wait case, run by ``make cases``: ``INSTALL_WAIT``
+       written while a bank loop holds entries
+   * - 43
+     - The specification's Clocks table gives ``clk`` at 888.9 ps only,
+       and the Ports table gives the inner budgets of that grade. At
+       800 ps, with the 1.25 GHz budgets and 27 ps of uncertainty, the fill
+       inputs have 800 - 441 - 27 = 332 ps, not 372 ps, ``fill_ready`` and
+       the L2 port 413 ps, the lookup port 494 ps and the MBIST status
+       373 ps. The text names 372 ps for ``fill_valid`` into its 1,126 load
+       enables, 40 ps more than the fast grade leaves.
+     - low
+     - Both tables give each grade, and the text gives 332 ps for
+       ``fill_valid``.
+     - Sign-off setup of the 1.25 GHz configuration in each mode

@@ -799,7 +799,9 @@ Register map
 Registers are 32 bits wide at byte addresses ``reg_addr[11:0]``, with bits
 1:0 ignored. Unlisted addresses read 0 and ignore writes. Unlisted bits read
 0 and ignore writes. A write takes effect in the core cycle after the access
-is performed.
+is performed, except ``INSTALL_WAIT``, which the banks apply one core cycle
+later. Because the register port has no fixed latency in core cycles, no
+access can see the difference.
 
 .. list-table::
    :header-rows: 1
@@ -873,9 +875,10 @@ there. The rules are given under L2 request port.
 Counters
 --------
 
-Each counter adds the number of its events in each core cycle. An event is
-added one core cycle after it happens, which no register access can see,
-because the register port's handshake takes several core cycles.
+Each counter adds the number of its events in each core cycle. An event of
+core cycle *c* is in its counter from cycle *c* + 2, which no register
+access can see, because the register port's handshake takes several core
+cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1050,7 +1053,8 @@ must accept both.
        not wait.
    * - A line emitted while the L2 queue is full
      - The scanner waits. Footprints behind it wait in the replay queue.
-   * - An event in the cycle of a write that clears its counter
+   * - An event in the cycle of a write that clears its counter, or in the
+       cycle before it
      - The order is free. The event may be counted or lost.
    * - A misaligned fill in the cycle of a write that clears
        ``STATUS.misaligned``

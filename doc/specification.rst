@@ -19,8 +19,8 @@ section 2.2. Here the way is only a hint, because the I-cache still checks
 its tag, so a stale hint costs energy and nothing is invalidated.
 
 The block is one flat level, ``btbp``, in ASAP7 with 20 fakeram macros. It
-closes at 1.125 GHz at the SS corner (0.63 V, 100 C), with hold also closed
-at FF. It must scan one line and install two entries per cycle. With a
+closes at 1.25 GHz and at 1.125 GHz, two speed grades of one layout, at the
+SS corner (0.63 V, 100 C), with hold also closed at FF. It must scan one line and install two entries per cycle. With a
 lookup in each cycle the workload run must show at least 0.9 lines a cycle
 (``FIGURE lines_per_kcycle`` of at least 900).
 
@@ -522,7 +522,7 @@ Clocks and resets
      - Pin edge
      - Drives
    * - ``clk``
-     - 888.9 ps
+     - 888.9 ps or 800 ps
      - west
      - all logic except the register front end, the macros and MBIST
        included
@@ -530,6 +530,16 @@ Clocks and resets
      - 4.0 ns
      - south
      - the register port front end
+
+The block has two speed grades, 1.125 GHz (``clk`` at 888.9 ps) and
+1.25 GHz (800 ps), from one RTL tree and one layout. The layout is built to
+the 1.25 GHz constraints and signed off at both. The constraints hold each
+grade's period and the scale of its port budgets on ``clk`` in one table,
+and the grade is chosen by the variable ``BTBP_GRADE`` (``1g125`` or
+``1g25``). At 1.25 GHz every port budget on ``clk`` is 0.9 of its 1.125 GHz
+value, because the fetch unit and L2 run on the same clock. The
+uncertainties, ``cfg_clk``, the register port and scan shift are the same
+in both grades.
 
 The two clocks are asynchronous. In scan shift both clock pins run at
 5.0 ns in phase, and a lockup latch joins the two domains wherever a chain
@@ -559,6 +569,17 @@ enable driven by ``scan_en`` or ``test_mode``.
    * - ``rst_n``, ``cfg_rst_n``
      - pin to its domain
      - reset synchronizer
+
+The register handshake's address, write flag and write data are first used
+at least two ``clk`` periods after the synchronized request that qualifies
+them is first sampled. Their paths into ``clk`` are therefore bounded so
+that the path with its 5% late derate, the receiving flop's setup time (at
+most 30 ps at SS), the 27 ps setup uncertainty and up to 40 ps between the
+clocks of the synchronizer and of the data registers fit within two periods
+*T*. The bound is (2 *T* - 97 ps) / 1.05, rounded down to 10 ps: 1,600 ps
+at 888.9 ps and 1,430 ps at 800 ps. The read data and done level crossing
+back into ``cfg_clk`` are bounded at 6,000 ps, two configuration periods
+less the 2,000 ps that ``reg_rdata`` has outside.
 
 All flops use synchronous resets, because the ASAP7 scan flops have no
 asynchronous reset. There is no asynchronous clear anywhere in the block.
@@ -832,51 +853,71 @@ and the derate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 14 14 40
+   :widths: 26 11 11 11 11 30
 
    * - Port
-     - Outside
-     - Inside
+     - Outside at 1.125 GHz
+     - Inside at 1.125 GHz
+     - Outside at 1.25 GHz
+     - Inside at 1.25 GHz
      - How it is met
    * - ``fill_*`` inputs
      - 490 ps
      - 372 ps
+     - 441 ps
+     - 332 ps
      - fill buffer flops within about 60 um of the north pins
    * - ``fill_ready``
      - 400 ps
      - 462 ps
+     - 360 ps
+     - 413 ps
      - from a flop in the fill buffer
    * - ``lkp_valid``, ``lkp_addr``, ``fetched_*``
      - 310 ps
      - 552 ps
+     - 279 ps
+     - 494 ps
      - captured in flops next to the west pins
    * - ``lkp_rsp_*``
      - 310 ps
      - 552 ps
+     - 279 ps
+     - 494 ps
      - from the response registers in the spine, up to about 90 um of wire
    * - ``l2_req_valid``, ``l2_req_addr``
      - 400 ps
      - 462 ps
+     - 360 ps
+     - 413 ps
      - from the head register of the L2 queue
    * - ``l2_req_ready``
      - 400 ps
      - 462 ps
+     - 360 ps
+     - 413 ps
      - reaches only the head logic of the L2 queue
    * - ``reg_*``
+     - 2.0 ns
+     - 1,973 ps
      - 2.0 ns
      - 1,973 ps
      - on ``cfg_clk`` (4.0 ns), captured and driven by flops
    * - ``mbist_done``, ``mbist_fail``
      - 444 ps
      - 418 ps
+     - 400 ps
+     - 373 ps
      - from flops, half the period outside
    * - scan ports
+     - 2.5 ns
+     - 2,473 ps
      - 2.5 ns
      - 2,473 ps
      - in shift (5.0 ns), half the period outside
 
 The tightest input is ``fill_valid``, which must reach the load enables of
-both fill buffer entries (1,126 flops) within 372 ps.
+both fill buffer entries (1,126 flops) within 332 ps at 1.25 GHz.
 
 Each port has a buffer at its pin, with at most 0.4 fF of wire between them,
 so that the timing model of the block sees the same load at the pin as the
