@@ -142,10 +142,16 @@ equiv: $(BUILD)/place.odb
 	$(call run_stage,equiv,$(EQUIV_RUN) $(BUILD)/equiv $(BUILD)/place.v $(SLOTS) $(RTL))
 
 # Sign-off's early checks on the placed design
+# Both configurations run side by side, each with its own folder and log.
 early: $(BUILD)/place.odb
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml --early $(BUILD)/place.def --out $(BUILD)/signoff_early_$$config || exit 1; \
-	done
+	@pids=""; for config in $(SIGNOFF_CONFIGS); do \
+	   echo "early: $$config, log in $(LOGS)/early_$$config.log"; \
+	   signoff run signoff/$$config.toml --early $(BUILD)/place.def --out $(BUILD)/signoff_early_$$config \
+	     > $(LOGS)/early_$$config.log 2>&1 & pids="$$pids $$!"; \
+	 done; \
+	 failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	 for config in $(SIGNOFF_CONFIGS); do grep -v '^        note:' $(LOGS)/early_$$config.log; done; \
+	 test $$failed -eq 0
 
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/place.odb
@@ -220,9 +226,16 @@ FORCE:
 SIGNOFF_CI_OUT := $(BUILD)/signoff_ci
 
 .PHONY: ci ci-bench
+# The 1.25 GHz configuration's lock, design and bench checks run beside the
+# main configuration's, which adds coverage and mutants.
 ci-bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT)
-	signoff run signoff/$(DESIGN)_1g25.toml --only lock,design,bench --out $(SIGNOFF_CI_OUT)_1g25
+	@mkdir -p $(LOGS)
+	@signoff run signoff/$(DESIGN)_1g25.toml --only lock,design,bench --out $(SIGNOFF_CI_OUT)_1g25 \
+	   > $(LOGS)/ci_bench_1g25.log 2>&1 & grade=$$!; \
+	 signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT); main=$$?; \
+	 wait $$grade; other=$$?; \
+	 cat $(LOGS)/ci_bench_1g25.log; \
+	 test $$main -eq 0 -a $$other -eq 0
 
 ci: ci-bench cases macro-clock-rtl ci-flow equiv early check-floorplan
 	@echo "ci: passed"

@@ -97,7 +97,7 @@ and arrivals are limited by the install queue's credit rule (at most one
 arrival a cycle, and only with a credit). A shadow flag follows the
 mutant's rule on the design's state, and the check asserts that it equals
 ``entry_bypassed[1]`` in every cycle where the flag is read with slot 1
-valid. Three helper assertions carry the induction: an entry that is not
+valid. Three auxiliary assertions carry the induction: an entry that is not
 issued has no pending flag, and while slot 1 is decided behind a valid
 slot 0, slot 0 is not waiting, both read slots are 1 and both flags equal
 ``entry_pending[1]``. The same model with the flag loaded inverted at the
