@@ -22,7 +22,7 @@ FLOW_GRADE := 1g25
 export BTBP_GRADE := $(FLOW_GRADE)
 SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_1g25
 
-.PHONY: all synth floorplan place cts route hold finish gds signoff ci-flow equiv early check-floorplan check-utilization area-split pictures clean FORCE
+.PHONY: all synth floorplan place cts route vt hold finish gds signoff ci-flow equiv early check-floorplan check-utilization area-split pictures clean FORCE
 all: place
 
 # Stage keys
@@ -53,9 +53,19 @@ $(BUILD)/synth.v: $(BUILD)/synth.key
 
 synth: $(BUILD)/synth.v
 
+# Run-time copies of the register libraries
+LIBERTY_COPIES := scripts/liberty_copies.py
+
+$(BUILD)/liberty.key: FORCE
+	$(call stage_key,$(LIBERTY_COPIES),kit=$(PLATFORM_DIR))
+
+$(BUILD)/liberty/copied: $(BUILD)/liberty.key
+	$(call run_stage,liberty,python3 $(LIBERTY_COPIES) --kit $(PLATFORM_DIR)/lib/NLDM --out $(BUILD)/liberty)
+	@touch $@
+
 # Floorplan, power grid and scan flops
-$(BUILD)/floorplan.key: $(BUILD)/synth.v FORCE
-	$(call stage_key,$(BUILD)/synth.v $(FLOW_COMMON) flow/btbp/init.tcl flow/btbp/floorplan.tcl flow/btbp/pdn.tcl flow/btbp/scan_swap.tcl,grade=$(FLOW_GRADE))
+$(BUILD)/floorplan.key: $(BUILD)/synth.v $(BUILD)/liberty/copied FORCE
+	$(call stage_key,$(BUILD)/synth.v $(FLOW_COMMON) $(LIBERTY_COPIES) flow/btbp/init.tcl flow/btbp/floorplan.tcl flow/btbp/pdn.tcl flow/btbp/scan_swap.tcl,grade=$(FLOW_GRADE))
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.key
 	$(call run_stage,floorplan,$(PNR_RUN) flow/btbp/init.tcl)
@@ -64,7 +74,7 @@ floorplan: $(BUILD)/floorplan.odb
 
 # Placement and scan stitch
 $(BUILD)/place.key: $(BUILD)/floorplan.odb FORCE
-	$(call stage_key,$(BUILD)/floorplan.def $(FLOW_COMMON) flow/btbp/place.tcl flow/btbp/scan_procs.tcl flow/btbp/scan_stitch.tcl,grade=$(FLOW_GRADE))
+	$(call stage_key,$(BUILD)/floorplan.def $(FLOW_COMMON) $(LIBERTY_COPIES) flow/btbp/place.tcl flow/btbp/scan_procs.tcl flow/btbp/scan_stitch.tcl,grade=$(FLOW_GRADE))
 
 $(BUILD)/place.odb: $(BUILD)/place.key
 	$(call run_stage,place,$(PNR_RUN) flow/btbp/place.tcl)
@@ -73,7 +83,7 @@ place: $(BUILD)/place.odb
 
 # Clock tree
 $(BUILD)/cts.key: $(BUILD)/place.odb FORCE
-	$(call stage_key,$(BUILD)/place.def $(FLOW_COMMON) flow/btbp/clock.tcl flow/btbp/scan_procs.tcl flow/btbp/scan_restitch.tcl $(CLOCK_SKEW_HOOK),grade=$(FLOW_GRADE))
+	$(call stage_key,$(BUILD)/place.def $(FLOW_COMMON) $(LIBERTY_COPIES) flow/btbp/clock.tcl flow/btbp/scan_procs.tcl flow/btbp/scan_restitch.tcl $(CLOCK_SKEW_HOOK),grade=$(FLOW_GRADE))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.key
 	$(call run_stage,cts,$(PNR_RUN) flow/btbp/clock.tcl)
@@ -82,28 +92,64 @@ cts: $(BUILD)/cts.odb
 
 # Routing
 $(BUILD)/route.key: $(BUILD)/cts.odb FORCE
-	$(call stage_key,$(BUILD)/cts.def $(FLOW_COMMON) flow/btbp/route.tcl,grade=$(FLOW_GRADE))
+	$(call stage_key,$(BUILD)/cts.def $(FLOW_COMMON) $(LIBERTY_COPIES) flow/btbp/route.tcl,grade=$(FLOW_GRADE))
 
 $(BUILD)/route.odb: $(BUILD)/route.key
 	$(call run_stage,route,$(PNR_RUN) flow/btbp/route.tcl)
 
 route: $(BUILD)/route.odb
 
+# Extraction and final timing by OpenROAD
+# The stages from here on extract with OpenROAD's extractor, the one that
+# the sign-off uses, and the final timing runs in OpenROAD one mode and one
+# corner a session, three sessions at a time.
+export EXTRACT_RUN := openroad -no_init -no_splash -threads 1 -exit
+TIMING_RUN := openroad -no_init -no_splash -threads 1 -exit
+EXTRACT_SCRIPTS := flow/btbp/extract.tcl
+
+# Threshold assignment on the extracted wires of the routed block
+# It comes before hold repair, so that repair sees the final cells. A swap
+# between flavours keeps the footprint and pins, so nothing is routed again.
+$(BUILD)/vt.key: $(BUILD)/route.odb FORCE
+	$(call stage_key,$(BUILD)/route.def $(FLOW_COMMON) $(LIBERTY_COPIES) $(EXTRACT_SCRIPTS) flow/btbp/vt.tcl,grade=$(FLOW_GRADE))
+
+$(BUILD)/vt.odb: $(BUILD)/vt.key
+	$(call run_stage,vt,$(PNR_RUN) flow/btbp/vt.tcl)
+
+vt: $(BUILD)/vt.odb
+
 # Hold repair on the extracted wires of the routed block
-$(BUILD)/hold.key: $(BUILD)/route.odb FORCE
-	$(call stage_key,$(BUILD)/route.def $(FLOW_COMMON) flow/btbp/hold.tcl,grade=$(FLOW_GRADE))
+$(BUILD)/hold.key: $(BUILD)/vt.odb FORCE
+	$(call stage_key,$(BUILD)/vt.def $(FLOW_COMMON) $(LIBERTY_COPIES) $(EXTRACT_SCRIPTS) flow/btbp/hold.tcl,grade=$(FLOW_GRADE))
 
 $(BUILD)/hold.odb: $(BUILD)/hold.key
 	$(call run_stage,hold,$(PNR_RUN) flow/btbp/hold.tcl)
 
 hold: $(BUILD)/hold.odb
 
-# Fill and final timing
+# Fill, extraction and final timing
+# Each session writes every mode's worst endpoints at SS and FF to
+# reports/timing, which scripts/compare_timing.py holds against a sign-off
+# run's folder.
 $(BUILD)/final.key: $(BUILD)/hold.odb FORCE
-	$(call stage_key,$(BUILD)/hold.def $(FLOW_COMMON) flow/btbp/eco.tcl,grade=$(FLOW_GRADE))
+	$(call stage_key,$(BUILD)/hold.def $(FLOW_COMMON) $(LIBERTY_COPIES) $(EXTRACT_SCRIPTS) flow/btbp/eco.tcl flow/btbp/timing.tcl,grade=$(FLOW_GRADE))
 
 $(BUILD)/final.odb: $(BUILD)/final.key
 	$(call run_stage,finish,$(PNR_RUN) flow/btbp/eco.tcl)
+
+$(BUILD)/reports/timing/timed: $(BUILD)/final.odb
+	$(call run_stage,timing,sh -c 'status=0; \
+	  for corner in slow fast; do \
+	    pids=""; \
+	    for mode in func mbist shift; do \
+	      TIMING_MODE=$$mode TIMING_CORNER=$$corner $(TIMING_RUN) flow/btbp/timing.tcl \
+	        > $(LOGS)/timing_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || status=1; done; \
+	  done; \
+	  grep -h "^timing:" $(LOGS)/timing_*_slow.log $(LOGS)/timing_*_fast.log | tee $(BUILD)/reports/final.wns.rpt; \
+	  test $$status -eq 0 && test $$(wc -l < $(BUILD)/reports/final.wns.rpt) -eq 6')
+	@touch $@
 
 # GDS of the finished block
 # The cells' GDS is merged from the kit, and the fakeram macros, which have
@@ -123,7 +169,7 @@ $(BUILD)/final.gds: $(BUILD)/gds.key
 
 gds: $(BUILD)/final.gds
 
-finish: $(BUILD)/final.gds
+finish: $(BUILD)/final.gds $(BUILD)/reports/timing/timed
 
 # Continuous integration: through global placement, then the checks
 # A check fails on an unconstrained endpoint, a misplaced macro or a floating

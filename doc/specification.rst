@@ -941,8 +941,72 @@ too.
 Threshold voltages
 ------------------
 
-Flops and the clock tree use LVT cells, the rest RVT. SLVT cells are used
-only where repair needs them, at most 35% of all cells.
+Flops and the clock tree use LVT cells, the rest RVT. Repair at placement
+and routing may take SLVT cells where a path needs them,
+and a threshold stage after routing takes more where setup is short. SLVT
+cells must stay at or below 35% of all standard cells (fill, decap and tap
+cells and the macros are not counted), which ``make check-vt`` checks on the
+finished block.
+
+The threshold stage runs on the routed block before hold repair, on the
+wires extracted as the sign-off extracts them, with SS, FF and TT loaded.
+Each round takes every endpoint whose setup slack at SS is below the margin
+and swaps the cells of its worst path to the SLVT cell of the same
+footprint, so that the wires stay as routed. The register that launches the
+path may be swapped too, because its clock-to-output delay is the largest
+single stage of the short paths. The stage never swaps clock tree cells or
+any cell that drives a clock, clock gates, latches, hold cells, macros or
+cells marked don't-touch. After each round, every FF hold path that has
+fallen below the hold stage's need margin and lost more than 0.5 ps is
+traced, and the swaps on it are undone, so that hold repair gets no new
+work from the stage. Rounds stop when the worst setup slack gains less than
+the minimum gain, or after the last round.
+
+.. list-table:: Threshold stage settings
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - Setup margin at SS
+     - 10 ps
+   * - Hold need margin at FF
+     - 5 ps
+   * - Hold loss that undoes a swap
+     - 0.5 ps
+   * - Rounds
+     - 6 at most
+   * - Minimum gain of a round
+     - 0.5 ps
+
+The margin covers the load that hold cells add later. The stage comes
+before hold repair because SLVT cells are faster on short paths too, so
+hold repair then sees the final cells. You can find the swaps, the rounds
+and the TT leakage before and after in ``reports/vt.rpt``.
+
+.. list-table:: Threshold stage at 800 ps
+   :header-rows: 1
+
+   * - Layout
+     - Endpoints below margin
+     - Cells swapped
+     - Worst setup at SS
+     - SLVT share
+     - TT leakage
+   * - Release 1.4's routed block
+     - 289
+     - 1,369
+     - -41.0 ps to -14.9 ps
+     - 6.9% to 10.1%
+     - +12.2 uW
+   * - Release 1.4's RTL built to the 1.25 GHz grade
+     - 0
+     - 0
+     - +28.3 ps
+     - 12.6%
+     - no change
+
+On the block built to the 1.25 GHz grade, repair at routing had already met
+setup by more than the margin, so the stage made no swaps.
 
 Power
 =====

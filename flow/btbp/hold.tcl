@@ -3,7 +3,7 @@
 source flow/btbp/setup.tcl
 source flow/lib/stage.tcl
 set ::clock_tree_built 1
-load_stage route {slow fast}
+load_stage vt {slow fast}
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -12,12 +12,8 @@ set block [ord::get_db_block]
 # The constraints are read again on the extracted clock arrivals, so that
 # the input delays count from the same mean arrival as at sign-off.
 proc time_extracted {name} {
-  global build_dir platform_dir sdc_file
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/$name.spef
-  }
+  global sdc_file
+  extract_layout $name {slow fast}
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
   puts "hold: $name, worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps"
@@ -150,7 +146,7 @@ proc spare_hold_cells {} {
 # the smallest size that gives the delay the loads need, and the rest go.
 # The merge keeps a smaller margin than taking cells off, because a cell of
 # the right size stays where the chain began. Its delay came within 4 ps of
-# the typical one, and the sign-off read such a path 2.5 ps below the flow.
+# the typical one.
 proc merged_hold_chains {} {
   global hold_merge_margin
   set sums [dict create]
@@ -231,7 +227,7 @@ proc short_hold_nets {margin} {
 # extracted wires as misses. So for the first repair every signal net is
 # held but those that feed a pin short of the need margin on the extracted
 # wires, and the hold cells stand at the pins that need them.
-time_extracted route
+time_extracted hold_start
 set needed [short_hold_nets $hold_need_margin]
 set held {}
 foreach net [$block getNets] {

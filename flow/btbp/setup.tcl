@@ -17,19 +17,26 @@ set macro_lefs [lmap name $macro_names { string cat $platform_dir/lef/ $name .le
 set sdc_file constraints/btbp_func.sdc
 file mkdir $build_dir/reports
 
-# Libraries at SS for setup and FF for hold
+# Libraries at SS for setup, FF for hold and TT for power
+# The register libraries are run-time copies in the build folder, written by
+# scripts/liberty_copies.py, so that clock gates with a held enable keep their
+# clock arc as at sign-off.
+set liberty_dir $build_dir/liberty
 set corner_libs(slow) {}
 set corner_libs(fast) {}
-foreach corner {slow fast} tag {SS FF} {
+set corner_libs(typ) {}
+foreach corner {slow fast typ} tag {SS FF TT} {
   foreach vt {LVT RVT SLVT} {
-    foreach {group release} {INVBUF 220122.lib.gz AO 211120.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+    foreach {group release} {INVBUF 220122.lib.gz AO 211120.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz} {
       lappend corner_libs($corner) $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
     }
+    lappend corner_libs($corner) $liberty_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
   }
   foreach name $macro_names {
     lappend corner_libs($corner) $platform_dir/lib/NLDM/$name.lib
   }
 }
+set corner_tags {slow SS fast FF typ TT}
 
 # Floorplan and power grid
 # The outline is 1.4 to 1 and holds the 54% utilization of the specification.
@@ -82,6 +89,15 @@ set macro_clock_latency 160
 # the gate is a strong one.
 set macro_gate_master ICGx4_ASAP7_75t_L
 
+# Threshold assignment on the routed block
+# Endpoints below the margin at SS get their worst path in SLVT. The margin
+# covers the load of hold cells added later. Rounds end when the worst
+# setup slack gains less than the minimum gain.
+set vt_setup_margin 10.0
+set vt_hold_window 20.0
+set vt_rounds 6
+set vt_min_gain 0.5
+
 # Hold repair on the routed block
 # Repair may use the kit's hold buffers there, which the placement and
 # tree stages never use.
@@ -98,3 +114,16 @@ foreach vt {R L SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
+
+# Extraction and final timing
+# The extracted wires come from OpenROAD's extractor with the sign-off's
+# settings, because the router's own extraction read clock nets up to 6 ps
+# faster. The LEF has no via resistance, so each cut layer gets the
+# platform's value in ohms.
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
+# The final timing runs in OpenROAD too, one mode and corner a session,
+# because the router's timer took other reference pins for the port budgets
+# and read gates with joined inputs slower. Each session keeps the worst
+# endpoints of each path group.
+set timing_endpoints 1000

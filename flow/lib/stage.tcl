@@ -72,3 +72,24 @@ proc report_stage {name} {
   puts "$name: [string trim [read $area_file]]"
   close $area_file
 }
+
+# Extract the wires of the block as it stands into a SPEF
+# The DEF of the block goes to OpenROAD's extractor, whose command is in
+# EXTRACT_RUN, and the SPEF is read back for each loaded corner.
+proc extract_layout {name {corners {}}} {
+  global build_dir
+  write_def $build_dir/$name.def
+  set ::env(EXTRACT_DEF) $build_dir/$name.def
+  set ::env(EXTRACT_SPEF) $build_dir/$name.spef
+  file delete -force $build_dir/$name.spef
+  if {[catch {exec {*}$::env(EXTRACT_RUN) flow/btbp/extract.tcl >& $build_dir/logs/extract_$name.log} message]
+      || ![file exists $build_dir/$name.spef]} {
+    error "extraction of $name failed, see $build_dir/logs/extract_$name.log"
+  }
+  if {![llength $corners]} {
+    read_spef $build_dir/$name.spef
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/$name.spef
+  }
+}
