@@ -238,7 +238,7 @@ SIGNOFF_THREADS ?= 12
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUN ?= signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 SIGNOFF_CHECKS := check-floorplan check-utilization area-split cases scan-shift check-vt hold-buffers clock-report four-state bank-bypass lockup-report \
-  macro-clock-rtl macro-clock-netlist
+  macro-clock-rtl macro-clock-netlist compare-timing
 
 # Name the checks' make through a variable. A line that names $(MAKE) itself
 # runs even under make -n, which would start the whole sign-off run.

@@ -485,6 +485,85 @@ no difference. Those cases passed but for the findings below.
        RTL it misses the four lines of the region written back from slot 0
        and reads 4 table hits where 5 are due.
 
+1.25 GHz speed grade plan
+=========================
+
+The reader had the requirements, the plan of the 1.25 GHz grade, its limits
+and release 1.4, and hunted faults against the budgets, at limits and at
+mode changes, by reading only. The port budgets and their inside figures
+were confirmed. The path figures were the project's recorded ones. Two
+findings on release 1.4 from its own review are listed after them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The plan counted 120 ps of L3 margin at 800 ps from a budget that
+       starts at the macro clock. The real paths start at registers on the
+       mean clock: the spine's ``compare_tag`` fed the comparators of all
+       eight banks and the hit returned through the bank mux, so L3 could
+       fail at 800 ps with no stage to spare.
+     - high
+     - L3 was timed on release 1.4's layout at 800 ps (+18.7 ps, 71 ps of
+       it the tag's fan-out across the spine) and re-budgeted from that
+       path. Each bank now registers its own compare tag at the L1 to L2
+       edge beside its comparators.
+     - the path classes of release 1.4 at 800 ps and the L3 paths of the
+       release 2.0 sign-off in both grades (``runs/speed_grade.rst``)
+   * - S2
+     - The bound of the crossings from ``cfg_clk`` into ``clk`` (1,600 ps)
+       was derived as two core periods less setup, uncertainty and derate.
+       At 800 ps it equals two whole periods, so a held address could pass
+       its bound and still be captured a period late.
+     - medium
+     - The constraints compute the bound from the grade's period,
+       (2 *T* - 97 ps) / 1.05: 1,600 ps at 888.9 ps and 1,430 ps at
+       800 ps. The specification gives the derivation.
+     - crossings and slack of the sign-off of both grades
+   * - S3
+     - The collar compare (``expected`` to 128 XORs and a 128-bit OR into
+       the sticky fail) was left out of the plan's path classes. It read
+       -28.7 ps at 800 ps on release 1.4's layout, in mbist and func alike.
+     - medium
+     - Each collar registers a mismatch flag per 32-bit slice and sets the
+       fail from the flags a cycle later.
+     - mbist-mode slack of the sign-off at 800 ps, and the March within
+       20,000 cycles on the locked testbench
+   * - S4
+     - The plan put the macro input paths at about 10 ps after the lead at
+       800 ps and offered a shallower tree as a lever. A lead cut by 30 ps
+       at FF breaks the macro's 50 ps hold over the earliest register, and
+       a shallower tree returns only the derate on what it removes.
+     - low
+     - The lead stays as it is. The macro input paths were timed: those of
+       the buffer banks keep more than 150 ps at 800 ps and those of the
+       footprint table, whose address comes from the request slots, 32.1 ps
+       on release 1.4's layout. The threshold stage and the RTL are the
+       levers.
+     - the clock report's lead range and the hold cell count of release
+       2.0, and the macro input paths in ``runs/speed_grade.rst``
+   * - 1.4/5
+     - Hold at sign-off was +0.6 ps on release 1.4 (region table slot to a
+       tracker's scan input, FF) where the flow read +4.9 ps.
+     - medium
+     - The router's extraction read the clock tree faster. The flow now
+       extracts and times the finished block as the sign-off does, and its
+       worst 20 paths of every mode agree with the sign-off's within 1 ps.
+     - ``make compare-timing``, run by ``make signoff``;
+       ``runs/flow_timing.rst``
+   * - 1.4/6
+     - The footprint table lost its first access after a memory test when a
+       request was held from before it.
+     - low
+     - Fixed in the RTL; see case 40.
+     - the footprint MBIST case of ``make cases``
+
 Speed grade of release 2.0
 ==========================
 

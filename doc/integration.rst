@@ -4,8 +4,10 @@ Comrie-BTBP integration
 
 Comrie-BTBP is delivered as one hardened block, ``btbp``, which you place
 once in each core of the CPU. It is a flat ASAP7 layout with 20 fakeram
-macros. The core clock ``clk`` runs at 888.9 ps (1.125 GHz) and the
-configuration clock ``cfg_clk`` at 4.0 ns (250 MHz), asynchronous to it.
+macros, in two speed grades of the core clock ``clk``: 1.25 GHz (800 ps)
+and 1.125 GHz (888.9 ps). One layout serves both, with the same function,
+outline, pins and clocks. The configuration clock ``cfg_clk`` runs at
+4.0 ns (250 MHz), asynchronous to ``clk``.
 This guide describes the files that you receive and what the block expects
 of the chip around it. The behaviour at the ports is given in the
 Comrie-BTBP interface, and the way the block is built in the Comrie-BTBP
@@ -56,14 +58,19 @@ can also be run alone:
        M1 to M4), the pin order file against the layout, and the scan
        description against the chain report of the stitch.
    * - ``views-timing``
-     - The Liberty models at SS, TT and FF and the standalone constraints of
-       the three modes. It then times every port of each mode at each corner
-       with the standalone constraints and with the flow's own. It compares
-       the SS and FF models with the routed netlist and SPEF port by port,
-       with the driving cell and load of the constraints, within 2 ps: the
-       setup and hold requirement of every input and the clock-to-output
-       times of every output. It also checks that every clock-to-output time
-       of the FF model is shorter than that of the SS model.
+     - The Liberty models at SS, TT and FF, one set for both speed grades,
+       and the standalone constraints of the three modes for each grade. It
+       then runs the checks of ``views-timing-check``.
+   * - ``views-timing-check``
+     - Nothing new in the views. For each grade it times every port of each
+       mode at each corner with the standalone constraints and with the
+       flow's own at that grade, and every slack must agree within 0.5 ps.
+       It compares the SS and FF models with the routed netlist and SPEF
+       port by port, with the driving cell and load of the func constraints
+       of each grade, within 2 ps: the setup and hold requirement of every
+       input and the clock-to-output times of every output. It also checks
+       that every clock-to-output time of the FF model is shorter than that
+       of the SS model.
    * - ``views-mbist``
      - The MBIST pattern, recorded from a run of the RTL and replayed on the
        routed netlist.
@@ -77,9 +84,19 @@ brings it up to date before they write anything. Every deliverable lands in
 the views folder. The layout and MBIST parts leave their logs there
 (``layout.log``, ``check_abstract.log``, ``check_pins.log``,
 ``check_scan.log``, ``scan_description.log`` and ``mbist.log``), and the
-timing part keeps one log for each session in the folder's ``timing``.
-Each part ends with a PASS or FAIL line and fails when one of its checks
-fails.
+timing part keeps one log for each session in the folder's ``timing``,
+with the time of every session in ``times.txt``. Each part ends with a
+PASS or FAIL line and fails when one of its checks fails. The timing part
+gives one line for each grade and mode of the standalone constraints (for
+example ``PASS: views sdc 1g25 func``) and one for each model comparison,
+named by its corner, constraints and grade.
+
+The layout is built to the 1.25 GHz constraints, but the timing part reads
+the committed constraints at each grade in turn, with the grade set for
+every session, so both sets of standalone constraints are written and
+checked in every run. ``views-timing-check`` can be run alone once the
+views are written. It reads them as they stand, which lets you check a
+standalone file again after you have changed it.
 
 Deliverables
 ============
@@ -104,10 +121,14 @@ Deliverables
        obstruction of its own on M1 to M4 and the vias V1 to V4.
    * - ``btbp_ss.lib``, ``btbp_tt.lib``, ``btbp_ff.lib``
      - Liberty timing models of the cell ``btbp`` at SS (0.63 V, 100 C), TT
-       and FF, in ps and fF.
+       and FF, in ps and fF. The same models serve both speed grades.
    * - ``constraints/btbp_func.sdc``, ``btbp_shift.sdc``, ``btbp_mbist.sdc``
-     - Standalone constraints of each mode, with every port delay resolved
-       to a number at each corner.
+     - Standalone constraints of each mode at 1.125 GHz (grade ``1g125``),
+       with every port delay resolved to a number at each corner.
+   * - ``constraints/btbp_1g25_func.sdc``, ``btbp_1g25_shift.sdc``,
+       ``btbp_1g25_mbist.sdc``
+     - Standalone constraints of each mode at 1.25 GHz (grade ``1g25``),
+       written in the same way.
    * - ``btbp_pins.txt``
      - Pin order file. It lists every pin shape by edge, in order along the
        edge, with its direction, layer, the centre along the edge and its
@@ -201,7 +222,7 @@ Clocks
      - Edge
      - What the block expects
    * - ``clk``
-     - 888.9 ps
+     - 800 ps or 888.9 ps
      - west
      - Rising-edge clock for all logic but the register port front end.
    * - ``cfg_clk``
@@ -209,8 +230,10 @@ Clocks
      - south
      - Clock of the register port front end, asynchronous to ``clk``.
 
-The block was closed with 27 ps of setup and 8 ps of hold uncertainty on
-both clocks in every mode. It has its own clock tree, and you drive each
+The block was closed at both speed grades, 1.25 GHz (``clk`` at 800 ps)
+and 1.125 GHz (888.9 ps), with 27 ps of setup and 8 ps of hold uncertainty
+on both clocks in every mode. Only the period and the port budgets on
+``clk`` differ between the grades. It has its own clock tree, and you drive each
 clock pin with one net. The crossings between the two clocks are inside the
 block and are closed there. In scan shift both pins take one 5.0 ns clock
 in phase (see Scan).
@@ -282,42 +305,60 @@ The budget of a port is the largest delay outside the block (input delay
 for an input, output delay for an output), counted from the mean clock
 arrival at the block's registers. The smallest outside delay is 0 for every
 port. The inside time is the period less the budget and the 27 ps of
-setup uncertainty, as the specification derives it.
+setup uncertainty, as the specification derives it. At 1.25 GHz every
+budget on ``clk`` is 0.9 of its 1.125 GHz value, and the MBIST status keeps
+half the period.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 16 16 24
+   :widths: 36 12 13 13 13 13
 
    * - Ports
      - Clock
-     - Budget
-     - Inside the block
+     - Budget at 1.25 GHz
+     - Inside at 1.25 GHz
+     - Budget at 1.125 GHz
+     - Inside at 1.125 GHz
    * - ``fill_valid``, ``fill_addr``, ``fill_way``, ``fill_data``
      - ``clk``
+     - 441 ps
+     - 332 ps
      - 490 ps
      - 372 ps
    * - ``fill_ready``
      - ``clk``
+     - 360 ps
+     - 413 ps
      - 400 ps
      - 462 ps
    * - ``lkp_valid``, ``lkp_addr``, ``fetched_*``, ``lkp_rsp_*``
      - ``clk``
+     - 279 ps
+     - 494 ps
      - 310 ps
      - 552 ps
    * - ``l2_req_valid``, ``l2_req_addr``, ``l2_req_ready``
      - ``clk``
+     - 360 ps
+     - 413 ps
      - 400 ps
      - 462 ps
    * - ``mbist_done``, ``mbist_fail``
      - ``clk``
+     - 400 ps
+     - 373 ps
      - 444 ps
      - 418 ps
    * - ``reg_*``
      - ``cfg_clk``
      - 2.0 ns
      - 1,973 ps
+     - 2.0 ns
+     - 1,973 ps
    * - ``scan_in``, ``scan_out``
      - shift clock
+     - 2.5 ns
+     - 2,473 ps
      - 2.5 ns
      - 2,473 ps
 
@@ -333,16 +374,22 @@ buffer within 3.2 um of the pin, with at most 0.4 fF of wire between them,
 so the pin capacitance of the models is the load that your driver sees.
 
 The standalone constraints give each port delay as a number from the clock
-edge at the pin. Each file holds a table, ``btbp_arrival``, with the early
-and late arrival of each clock at a reference register, the register nearest
-the mean arrival of its clock, for SS, TT and FF. An input's late delay is
-its budget plus the late arrival, and an output's late delay is its budget
-less the early arrival. The early delays are the early arrival for an input
-and 0 less the late arrival for an output. You set ``btbp_corner`` to
-``ss``, ``tt`` or ``ff`` before you read a file, and the file stops with an
-error if it is not set. The mean arrivals that the clock report measured are
+edge at the pin. Each grade has its own three files, with the period of
+``clk``, the port budgets and the bound of the crossings into ``clk`` of
+that grade. The 1.125 GHz files keep the names that the views had before
+the second grade (``btbp_func.sdc``), and the 1.25 GHz files carry the
+grade in their name (``btbp_1g25_func.sdc``). The shift files of the two
+grades hold the same constraints, because shift mode does not depend on the
+grade. Each file holds a table, ``btbp_arrival``, with the early and late
+arrival of each clock at a reference register, the register nearest the
+mean arrival of its clock, for SS, TT and FF. An input's late delay is its
+budget plus the late arrival, and an output's late delay is its budget less
+the early arrival. The early delays are the early arrival for an input and
+0 less the late arrival for an output. You set ``btbp_corner`` to ``ss``,
+``tt`` or ``ff`` before you read a file, and the file stops with an error
+if it is not set. The mean arrivals that the clock report measured are
 under Measured figures. The arrivals of the current build are the ones in
-the files.
+the files, and they are the same in both grades.
 
 MBIST
 =====
@@ -514,13 +561,16 @@ views).
 
 Every corner uses the one SPEF of the flow, and the SS, TT and FF models
 differ in cell delays only. A port delay given as a number earns no credit
-for clock reconvergence pessimism, so the standalone constraints read up to
-49.6 ps less slack at an output than the flow's own (``make views`` on the
-release 1.4 layout; 34.1 ps on release 1.3's and 50.6 ps on release
-1.2's). They are pessimistic, not
-wrong.
+for clock reconvergence pessimism, so the standalone constraints of either
+grade read up to 49.6 ps less slack at an output than the flow's own
+(``make views`` on the release 1.4 layout; 34.1 ps on release 1.3's and
+50.6 ps on release 1.2's). They are pessimistic, not wrong.
 
 The models describe the func mode, with ``scan_en`` and ``test_mode`` at 0.
+They are written once, from the 1.25 GHz func constraints to which the
+layout is built, because no arc of a model depends on the clock period or
+the port budgets. You read the same models for either grade and give them
+the clock and budgets of your grade from its standalone func constraints.
 You time the shift and mbist modes from the netlist, the SPEF and the
 standalone constraints of those modes. The model writer leaves out path
 exceptions given with ``-to`` or ``-through``, which in this block are the

@@ -7,11 +7,11 @@ VT_LIMIT ?= 35
 HOLD_BUFFER_LIMIT ?= 1000
 TOOL_NOISE := '^\[(INFO|WARNING) |^  |generated-by:'
 
-.PHONY: scan-shift check-vt hold-buffers clock-report four-state bank-bypass lockup-report
+.PHONY: scan-shift check-vt hold-buffers clock-report four-state bank-bypass lockup-report compare-timing
 
 # Keep a failing stage's exit status through the log's pipe
-scan-shift check-vt hold-buffers clock-report four-state bank-bypass lockup-report: SHELL := /bin/bash
-scan-shift check-vt hold-buffers clock-report four-state bank-bypass lockup-report: .SHELLFLAGS := -o pipefail -c
+scan-shift check-vt hold-buffers clock-report four-state bank-bypass lockup-report compare-timing: SHELL := /bin/bash
+scan-shift check-vt hold-buffers clock-report four-state bank-bypass lockup-report compare-timing: .SHELLFLAGS := -o pipefail -c
 
 # Scan shift through every chain of the routed netlist
 scan-shift: $(BUILD)/final.odb
@@ -78,3 +78,11 @@ lockup-report: $(BUILD)/final.odb
 	for corner in slow fast; do \
 	  LOCKUP_CORNER=$$corner $(PNR_RUN) scripts/lockup_report.tcl 2>&1 | grep -v -E $(TOOL_NOISE) || exit 1; \
 	done | tee $(LOGS)/lockup_report.log
+
+# Flow timing against the sign-off's on the worst 20 paths of each mode
+# The layout is built to one grade, so the flow's timing is held to that
+# grade's sign-off run, whose folder make signoff leaves in build/signoff.
+COMPARE_SIGNOFF ?= build/signoff/btbp_$(FLOW_GRADE)
+compare-timing: $(BUILD)/reports/timing/timed
+	@mkdir -p $(LOGS)
+	python3 scripts/compare_timing.py $(BUILD)/reports/timing $(COMPARE_SIGNOFF) 2>&1 | tee $(LOGS)/compare_timing.log
