@@ -30,14 +30,14 @@ Hold at FF, shift mode and every item of the crossings check pass. The
 crossings from ``cfg_clk`` into ``clk`` keep +520.7 ps against the new
 1,430 ps bound (see below).
 
-The endpoints were then listed with the flow's timer on the sign-off's own
-extracted wires (``scripts/path_classes.tcl`` with ``BTBP_GRADE=1g25``, the
-sign-off's ``SS.spef``) and sorted by ``scripts/path_classes.py``. This
-timer finds 211 endpoints below 0 ps, worst -41.0 ps, where the sign-off
-finds 192 and -40.3 ps. The difference between the two timers is finding 5
-of the review of release 1.4 and is treated in its own section below. The
-func and mbist tables are the same, endpoint for endpoint, because the two
-modes have the same constraints: the March runs at speed on the same clock.
+The endpoints were then listed with ``scripts/path_classes.tcl`` in
+OpenROAD, on the sign-off's own extracted wires (``SS.spef``) and with the
+800 ps constraints (``BTBP_GRADE=1g25``), and sorted by
+``scripts/path_classes.py``. This timing reads the constraints after the
+wires, as the sign-off does, and gives 191 endpoints below 0 ps, worst
+-40.3 ps, where the sign-off counts 192. The func and mbist tables are the
+same, endpoint for endpoint, because the two modes have the same
+constraints: the March runs at speed on the same clock.
 
 .. list-table:: Release 1.4 at 800 ps, func mode, SS, endpoints below +150 ps by class
    :header-rows: 1
@@ -49,69 +49,69 @@ modes have the same constraints: the March runs at speed on the same clock.
      - Worst (ps)
      - Histogram: <-40, <-30, <-20, <-10, <0, <10, <20, <30, <40, <50, >=50 ps
    * - predecoder to compactor (install path F2 to F3)
-     - 91
+     - 88
      - 185
-     - -41.0
-     - 2, 22, 16, 36, 15, 12, 11, 6, 8, 9, 48
-   * - rest of the install path (install queue head)
-     - 72
-     - 639
-     - -34.2
-     - 0, 2, 5, 21, 44, 43, 53, 49, 73, 41, 308
+     - -40.3
+     - 1, 16, 19, 32, 20, 14, 9, 9, 8, 9, 48
    * - event counters
      - 24
      - 141
-     - -34.1
-     - 0, 3, 6, 6, 9, 10, 14, 7, 9, 7, 70
+     - -33.6
+     - 0, 3, 6, 6, 9, 10, 13, 7, 10, 7, 70
    * - wait limit into the banks
-     - 17
-     - 270
-     - -31.3
-     - 0, 1, 0, 8, 8, 5, 5, 39, 27, 31, 146
+     - 15
+     - 271
+     - -31.0
+     - 0, 1, 0, 2, 12, 4, 3, 16, 34, 33, 166
    * - collar compare into the fail flags
-     - 4
-     - 21
-     - -28.7
-     - 0, 0, 1, 2, 1, 2, 2, 2, 4, 1, 6
-   * - clock gate enables
      - 3
-     - 257
-     - -23.8
-     - 0, 0, 1, 1, 1, 6, 1, 6, 30, 75, 136
+     - 21
+     - -28.1
+     - 0, 0, 1, 1, 1, 2, 2, 2, 3, 2, 7
+   * - rest of the install path (install queue head)
+     - 59
+     - 631
+     - -20.9
+     - 0, 0, 3, 19, 37, 49, 53, 50, 73, 46, 301
+   * - clock gate enables
+     - 2
+     - 255
+     - -14.8
+     - 0, 0, 0, 1, 1, 4, 2, 8, 7, 90, 142
    * - the rest (replay scan line into the L2 queue)
      - 0
-     - 599
-     - +1.3
-     - 0, 0, 0, 0, 0, 2, 0, 0, 0, 2, 595
+     - 578
+     - +2.1
+     - 0, 0, 0, 0, 0, 2, 0, 0, 0, 2, 574
    * - footprint table read and compare
      - 0
-     - 612
-     - +12.7
-     - 0, 0, 0, 0, 0, 0, 11, 17, 5, 9, 570
+     - 611
+     - +18.7
+     - 0, 0, 0, 0, 0, 0, 1, 13, 18, 5, 574
    * - L3 read into the response registers
      - 0
-     - 115
-     - +18.7
-     - 0, 0, 0, 0, 0, 0, 1, 6, 43, 39, 26
+     - 114
+     - +19.3
+     - 0, 0, 0, 0, 0, 0, 1, 5, 41, 42, 25
    * - ``fill_*`` inputs
      - 0
      - 1,120
-     - +32.5
-     - 0, 0, 0, 0, 0, 0, 0, 0, 2, 1, 1,117
+     - +49.5
+     - 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1,119
    * - ``l2_req_ready`` to the queue head
      - 0
-     - 6
-     - +50.1
+     - 5
+     - +63.6
      - all at or above +50
    * - scan ports (func mode)
      - 0
-     - 15
-     - +60.4
+     - 6
+     - +73.3
      - all at or above +50
    * - ``fetched_*`` inputs
      - 0
-     - 42
-     - +90.9
+     - 41
+     - +104.2
      - all at or above +50
    * - crossings from ``cfg_clk``
      - 0
@@ -141,91 +141,91 @@ register's clock-to-output time, and wire is the delay on the nets.
      - Wire
      - Stages
    * - predecoder to compactor
-     - -41.0
+     - -40.3
      - 393.7
-     - 334.8
-     - 27.2
-     - 760.7
+     - 334.9
+     - 27.1
+     - 760.0
      - 5.7
      - 30
-   * - install queue head (to ``credit``)
-     - -34.2
-     - 394.1
-     - 341.9
-     - 22.3
-     - 753.4
-     - 5.1
-     - 23
    * - event counters
-     - -34.1
-     - 395.5
+     - -33.6
+     - 395.6
      - 341.3
      - 9.2
-     - 735.5
+     - 735.2
      - 3.1
      - 23
    * - wait limit into the banks
-     - -31.3
+     - -31.0
      - 396.7
      - 341.3
-     - 37.9
-     - 757.1
+     - 37.8
+     - 756.8
      - 5.5
      - 19
    * - collar compare
-     - -28.7
-     - 400.6
+     - -28.1
+     - 400.7
      - 343.6
-     - 57.2
-     - 770.9
+     - 57.3
+     - 770.3
      - 13.3
      - 16
+   * - install queue head
+     - -20.9
+     - 391.4
+     - 343.7
+     - 22.2
+     - 742.3
+     - 3.2
+     - 20
    * - clock gate enables (issue gate of the queue)
-     - -23.8
+     - -14.8
      - 394.1
      - 244.0
-     - 22.3
-     - 607.0
+     - 22.2
+     - 597.9
      - 4.3
      - 18
    * - replay scan line into the L2 queue
-     - +1.3
+     - +2.1
      - 397.3
      - 338.7
      - 23.6
-     - 710.2
+     - 709.6
      - 7.9
      - 18
    * - footprint table read and compare
-     - +12.7
+     - +18.7
      - 400.4
      - 337.5
      - 23.6
-     - 690.8
+     - 684.8
      - 9.3
      - 16
    * - L3 (``compare_tag`` to ``lkp_rsp_payload``)
-     - +18.7
+     - +19.3
      - 400.0
-     - 351.4
+     - 351.5
      - 9.2
-     - 677.6
+     - 676.9
      - 13.6
      - 14
    * - ``fill_valid`` input
-     - +32.5
-     - 408.8
-     - 340.6
+     - +49.5
+     - 395.9
+     - 344.1
      - 0
-     - 197.5
-     - 14.4
-     - 6
+     - 198.9
+     - 8.5
+     - 7
    * - ``l2_req_ready`` to the queue head
-     - +50.1
-     - 408.8
+     - +63.6
+     - 395.9
      - 338.7
      - 0
-     - 267.7
+     - 266.9
      - 6.8
      - 8
 
@@ -235,7 +235,7 @@ capture, most of it the 5% derate on the 360 ps clock latency, less the
 credit on the shared part of the tree. A clock gate's enable is captured at
 the gate, ahead of the registers (244 ps), so those paths have less time.
 
-The L3 cycle fits at 800 ps with +18.7 ps. Its worst path starts at the
+The L3 cycle fits at 800 ps with +19.3 ps. Its worst path starts at the
 spine's ``compare_tag`` register on the mean clock, not at the macro clock,
 and 71 ps of it is the tag's fan-out buffering across the spine to the
 eight banks; the hit then goes through 41 loads of the way select and the
@@ -244,13 +244,10 @@ keep more than 150 ps because the macro clock leads the registers.
 
 The macro input paths of the buffer banks keep more than 150 ps at 800 ps.
 Those of the footprint table's four macros, whose address comes straight
-from the request slots through the slot select, have +32.1 ps at SS
+from the request slots through the slot select, have +32.6 ps at SS
 (``slot_valid[0]`` to ``u_region_way3.u_macro/addr_in[7]``); they are
-listed under footprint table.
-
-With the flow's timer, 4 hold endpoints on ``l2_req_ready`` read -0.6 ps
-at FF, which the sign-off reads as met. That is the disagreement of
-finding 5.
+listed under footprint table. Hold at FF passes at 800 ps, as it does at
+888.9 ps, since no hold check depends on the period.
 
 Plan of fixes
 =============
@@ -315,3 +312,148 @@ stage and those of the data registers, which gives (2 T - 97 ps) / 1.05,
 rounded down to 10 ps. That is 1,600 ps at 888.9 ps, the bound of every
 earlier release, and 1,430 ps at 800 ps, where 1,600 ps would have been
 two whole periods. The constraints compute it from the grade's period.
+
+Builds at 800 ps
+================
+
+Each build below is the whole flow run to the 1.25 GHz constraints. The
+first two timed the RTL fixes with the flow of release 1.4, whose final
+timing read the router's own extraction, and were then timed by the
+sign-off's slack check. The third is the release candidate, with the flow
+that extracts and times the finished block as the sign-off does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Build
+     - Cells (synthesis)
+     - Utilization at placement
+     - Setup at SS, sign-off
+     - Hold at FF, sign-off
+     - Hold cells
+     - SLVT
+   * - A: all fixes but the install path
+     - 33,898
+     - 54.13%
+     - +20.9 ps
+     - +2.2 ps
+     - 1,833
+     - 10.1%
+   * - B: every RTL fix, flow of release 1.4
+     - 32,704
+     - 53.85%
+     - +27.6 ps
+     - +1.0 ps
+     - 894
+     - 7.8%
+   * - C: every RTL fix, extraction and timing as the sign-off
+     - 32,704
+     - 53.85%
+     - +28.1 ps (flow)
+     - +2.1 ps (flow)
+     - 809
+     - 7.8%
+
+Build A kept release 1.4's install path. Its 1,833 hold cells were almost
+all on ``fill_data``: the fill buffer's gated clock landed later at SS than
+in release 1.4, so each bit needed about 44 ps (against 36 to 39 ps on
+release 1.4's routed block), and repair stacked three small hold buffers
+on each. Build B, with the new install path, needed 894 and build C 809;
+the placement and tree differ between the builds, and where the fill
+buffer's clock landed in each was not traced further. A repair
+restricted to the two largest hold buffers was tried on build A's routed
+block: it removed 1,165 cells that left more than 14 ps and cost 35 ps of
+setup, and was not kept.
+
+The threshold stage of build C found no endpoint below its 10 ps margin,
+since repair at routing had met setup by 29.1 ps, and swapped no cell. On
+release 1.4's routed block it had taken the worst path from -41.0 to
+-14.9 ps with 1,369 swaps (``runs/flow_timing.rst``).
+
+Release 2.0 by class
+--------------------
+
+Build C, timed by ``scripts/path_classes.tcl`` on its own extracted wires,
+which now equal the sign-off's:
+
+.. list-table:: Build C at 800 ps, func mode, SS, endpoints below +150 ps by class
+   :header-rows: 1
+   :widths: 34 8 8 12 12
+
+   * - Class
+     - Listed
+     - Worst (ps)
+     - Release 1.4 (ps)
+     - Gain (ps)
+   * - clock gate enables
+     - 195
+     - +28.1
+     - -14.8
+     - 42.9
+   * - ``fill_*`` inputs
+     - 1,120
+     - +35.9
+     - +49.5
+     - -13.6
+   * - event counters
+     - 109
+     - +39.7
+     - -33.6
+     - 73.3
+   * - the rest
+     - 184
+     - +43.8
+     - +2.1
+     - 41.7
+   * - rest of the install path
+     - 517
+     - +47.2
+     - -20.9
+     - 68.1
+   * - ``l2_req_ready`` to the queue head
+     - 10
+     - +50.6
+     - +63.6
+     - -13.0
+   * - predecoder to compactor
+     - 21
+     - +60.5
+     - -40.3
+     - 100.8
+   * - footprint table read and compare
+     - 421
+     - +86.0
+     - +18.7
+     - 67.3
+   * - wait limit into the banks
+     - 14
+     - +102.4
+     - -31.0
+     - 133.4
+   * - L3 read into the response registers
+     - 103
+     - +108.0
+     - +19.3
+     - 88.7
+   * - scan ports (func mode)
+     - 12
+     - +114.5
+     - +73.3
+     - 41.2
+   * - collar compare into the fail flags
+     - 0
+     - above +150
+     - -28.1
+     - more than 178
+
+The worst clock gate enable is now the fill buffer's entry gate, fed from
+``fill_valid`` through two gates. The fill inputs and ``l2_req_ready`` lost
+13 to 14 ps to the 0.9 budget scale, as they must, and keep 35.9 and
+50.6 ps. Every class that failed gained more than its miss, and each gain
+is at the cause that the plan named.
+
+The L3 path now starts at the bank's own compare register and has
++108.0 ps at 800 ps. The macro input paths of the footprint table have
++102.6 ps at SS (``slot[115]`` to ``u_region_way2.u_macro/addr_in[1]``),
+and those of the buffer banks more than 150 ps.

@@ -19,13 +19,17 @@ set out [setting PATH_CLASSES_OUT $build_dir/reports/path_classes_${mode}_$corne
 set side [expr {$corner eq "slow" ? "max" : "min"}]
 
 # Load the layout with its extracted wires
+# The wires are read before the constraints, as the sign-off reads them,
+# because the port budgets count from the mean clock arrival of the routed
+# tree.
 puts "path classes: $layout, $parasitics, mode $mode, corner $corner, grade [setting BTBP_GRADE 1g125]"
 read_platform $corner
 read_def $layout
+read_spef $parasitics
 set ::clock_tree_built 1
 read_sdc constraints/btbp_$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef $parasitics
+set_operating_conditions -analysis_type on_chip_variation
 
 # List every endpoint below the limit with its worst path
 set ends [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
