@@ -1,19 +1,19 @@
 name,figure,value
 btbp,bench_lines_per_kcycle,999
 btbp,bench_mbist_cycles,5380
-btbp,cell_area_um2,7285.26
+btbp,cell_area_um2,6940.55
 btbp,core_area_um2,60286.8
 btbp,die_area_um2,62456.3
-btbp,excepted_endpoints,4950
+btbp,excepted_endpoints,5284
 btbp,exceptions,16
-btbp,hold_slack_ns,0.000589
+btbp,hold_slack_ns,0.002109
 btbp,max_delays_ns,14.4
 btbp,period_ns,0.8889
-btbp,power_mw,85.5744
-btbp,setup_slack_ns,0.048585
-btbp,synth_cells,35251
-btbp,timed_endpoints,69317
-btbp,wire_length_um,601628
+btbp,power_mw,85.6431
+btbp,setup_slack_ns,0.067987
+btbp,synth_cells,32684
+btbp,timed_endpoints,70457
+btbp,wire_length_um,578174
 btbp-eco1,bench_lines_per_kcycle,999
 btbp-eco1,bench_mbist_cycles,5380
 btbp-eco1,cell_area_um2,7550.3
@@ -29,3 +29,18 @@ btbp-eco1,setup_slack_ns,0.024191
 btbp-eco1,synth_cells,38583
 btbp-eco1,timed_endpoints,69764
 btbp-eco1,wire_length_um,600793
+btbp_1g25,bench_lines_per_kcycle,999
+btbp_1g25,bench_mbist_cycles,5380
+btbp_1g25,cell_area_um2,6940.55
+btbp_1g25,core_area_um2,60286.8
+btbp_1g25,die_area_um2,62456.3
+btbp_1g25,excepted_endpoints,5284
+btbp_1g25,exceptions,16
+btbp_1g25,hold_slack_ns,0.002109
+btbp_1g25,max_delays_ns,14.23
+btbp_1g25,period_ns,0.8
+btbp_1g25,power_mw,88.7227
+btbp_1g25,setup_slack_ns,0.028087
+btbp_1g25,synth_cells,32684
+btbp_1g25,timed_endpoints,70457
+btbp_1g25,wire_length_um,578174
