@@ -17,23 +17,19 @@ produced it, in the table under Measured figures.
 Building the views
 ==================
 
-The block you receive is release 1.4 (commit ``0f301af``), a new build
-from the RTL that clocks each macro through its own gate and lets the two
-ways of a prefetch-buffer bank share their input registers (the
-Comrie-BTBP specification, section Macro clocks and inputs). It is a
-drop-in for release 1.3, which held each macro's inputs between accesses:
-the function at every port, the outline, the keep-out, the pins and their
-order and the clocks are unchanged, and ``L2_GAP`` is part of the RTL.
-Release 1.3 (commit ``d304717``) rebuilds in the same way from its own
-commit. Release 1.2 is the routed
-layout of release 1.1 (commit ``b29b34c``) with ``L2_GAP`` added to it by
-an ECO. Each release is rebuilt from its own commit, as the Comrie-BTBP
-README describes under Rebuilding a release. At commit ``8528529``, ``make finish eco-finish``
-builds release 1.1 under ``build/btbp`` and applies the ECO to it under
-``build/btbp_eco1``, and ``make views`` writes the views of release 1.2
-into ``build/btbp_eco1/views``. At commit ``b29b34c``, ``make finish`` and
-``make views`` build release 1.1 and write its views into
-``build/btbp/views``.
+The block you receive is release 2.0, one layout that serves two speed
+grades: 1.25 GHz, to whose constraints it is built, and 1.125 GHz. It is a
+drop-in for release 1.4 at either grade: the function at every port, the
+outline, the keep-out, the pins and their order, the corners and the
+uncertainties are unchanged, and only the period and the port budgets on
+``clk`` differ between the grades (see Clocks and Port budgets). The scan
+chains were stitched again, so their order and polarity differ from release
+1.4's (see Scan). Release 1.4 (commit ``0f301af``) and the earlier releases
+rebuild from their own commits, as the Comrie-BTBP README describes under
+Rebuilding a release. At commit ``8528529``, ``make finish eco-finish``
+builds release 1.1 under ``build/btbp`` and applies the ECO of release 1.2
+to it under ``build/btbp_eco1``, and ``make views`` writes the views of
+release 1.2 into ``build/btbp_eco1/views``.
 
 On the main branch ``L2_GAP`` is part of the RTL. ``make finish`` runs
 every stage from the RTL to the filled, routed layout and streams the GDS
@@ -522,8 +518,8 @@ These are the conditions under which the shift test passed through every
 chain of the routed netlist (the run record Scan shift of the netlist). You
 must drive both clock pins from the same tester clock, because the shift
 mode times them as one clock, the lockup hops included. A load takes as many
-cycles as the longest chain has flops, about 3.5 us at 200 MHz for the
-708 flops of the longest chains.
+cycles as the longest chain has flops, about 3.2 us at 200 MHz for the
+longest chains of release 2.0 (see Measured figures).
 
 The ASAP7 scan flop has only an inverted output, and timing repair has put
 inverters on some scan paths. The polarity of each chain therefore depends
@@ -535,9 +531,10 @@ lockup latch with its chain, the flop that it follows and its clock. The
 third lists every flop in chain order with its clock, its polarity at SI,
 its cell and its instance name. Positions count the flops from 1 at
 ``scan_in``. Release 1.3 had about 1,270 more flops than release 1.2, and
-release 1.4 has 1,388 fewer than release 1.3, so the chains, their order
-and their polarity differ from release to release: take the polarity and
-the order from the scan description of the release that you integrate.
+release 1.4 has 1,388 fewer than release 1.3, and release 2.0 has 185
+more than release 1.4, so the chains, their order and their polarity differ
+from release to release: take the polarity and the order from the scan
+description of the release that you integrate.
 
 What the views leave out
 ========================
@@ -589,11 +586,11 @@ Measured figures
 Setup figures are at SS (0.63 V, 100 C) with 5% on-chip variation and
 27 ps of uncertainty, hold figures at FF with 8 ps, and power and IR drop
 at TT with the activity of the workload run. The figures are those of
-release 1.4. Unless a row says otherwise, they come from the whole
-sign-off recorded at commit ``9c7663e`` (run 29 of the run table), whose
-layout the release run of commit ``0f301af`` rebuilt unchanged, and from
-``make views`` and the project's own checks on the same layout. The
-figures of releases 1.1 and 1.2 are in their run records.
+release 2.0. Unless a row says otherwise, they come from the two whole
+sign-offs recorded from a fresh clone of commit ``a76625c`` (run 36 of the
+run table), one for each grade, and from ``make views`` and the project's
+own checks on the same layout. The figures of earlier releases are in
+their run records.
 
 .. list-table::
    :header-rows: 1
@@ -603,81 +600,82 @@ figures of releases 1.1 and 1.2 are in their run records.
      - Value
      - Run record
    * - cells after synthesis
-     - 35,251, of which 9,933 registers
-     - run 29
+     - 32,684, of which 10,118 registers
+     - run 36
    * - cells placed in the finished layout (sign-off count)
-     - 42,893
-     - run 29
+     - 39,776
+     - run 36
    * - standard-cell area
-     - 7,285 um\ :sup:`2`
-     - run 29
+     - 6,941 um\ :sup:`2`
+     - run 36
    * - utilization at placement
-     - 54.40% against the planned 54%
-     - Release 1.4
+     - 53.85% against the planned 54%
+     - Release 2.0
    * - hold cells
-     - 779, of which 675 on D pins fed from input ports and 58 on scan
-       inputs
-     - Release 1.4
+     - 809
+     - Release 2.0
    * - setup slack, func and mbist
-     - +48.6 ps
-     - run 29
+     - +28.1 ps at 1.25 GHz, +68.0 ps at 1.125 GHz
+     - run 36
    * - setup slack, shift
-     - +736.2 ps
-     - run 29
+     - +734.9 ps
+     - run 36
    * - hold slack, all modes
-     - +0.6 ps
-     - run 29
+     - +2.1 ps
+     - run 36
    * - clock latency at SS
-     - 368 ps
-     - run 29
+     - 380 ps
+     - run 36
    * - clock skew
-     - 31 ps
-     - run 29
+     - 26 ps
+     - run 36
    * - port skew
-     - 23 ps
-     - run 29
+     - 15 ps
+     - run 36
    * - mean arrival of ``clk`` at the registers, SS, TT and FF
-     - 368.2 ps, 273.3 ps, 220.7 ps
-     - run 29
+     - 380.1 ps, 283.6 ps, 229.6 ps
+     - run 36
    * - mean arrival of ``cfg_clk`` at the registers, SS, TT and FF
-     - 105.6 ps, 75.0 ps, 58.4 ps
-     - run 29
+     - 105.5 ps, 75.4 ps, 59.0 ps
+     - run 36
    * - macro clock lead over the mean of the input registers, FF
-     - 78.7 to 86.2 ps, at least 73.3 ps over the earliest register
-     - clock report, Release 1.4
+     - 83.2 to 96.0 ps, at least 76.6 ps over the earliest register
+     - clock report, Release 2.0
    * - worst enable path of the macro clock gates, func and mbist
-     - +110.0 ps setup at SS, +166.0 ps hold at FF
-     - clock report, Release 1.4
+     - +93.7 ps setup at SS at 1.25 GHz, +170.9 ps hold at FF
+     - clock report, Release 2.0
    * - power
-     - 85.6 mW (limit 100 mW), of which the macros 70.9 mW (54.0 mW of
-       them the planned macro figures that the sign-off adds) and the
-       clock network 4.8 mW (estimate)
-     - run 29, Area recovery
+     - 88.7 mW at 1.25 GHz and 85.6 mW at 1.125 GHz (limit 100 mW), of
+       which 54.0 mW is the planned macro figures that the sign-off adds
+       (estimate)
+     - run 36
    * - static IR drop
-     - 5.5 mV, 0.79% of the supply (estimate)
-     - run 29
+     - 6.6 mV, 0.94% of the supply at 1.25 GHz (estimate)
+     - run 36
    * - scan flops and chains
-     - 9,933 in 16 chains of 620 or 621
-     - run 29, scan description of the views
+     - 10,118 in 16 chains of 632 or 633
+     - run 36, scan description of the views
    * - lockup latches
-     - one, in chain 9 after its first 58 flops, on ``cfg_clk``
+     - two, on ``cfg_clk``: in chain 8 after its first 52 flops and in
+       chain 12 after its first 6
      - scan description of the views
    * - chains inverted at ``scan_out``
-     - every chain but 2, 4 and 14
+     - chains 0, 3, 4, 9, 11 and 15
      - scan description of the views
    * - lockup hops in shift, worst hold at FF
-     - +33.7 ps into a latch, +2,369.0 ps out of one
+     - +17.6 ps into a latch, +2,332.4 ps out of one
      - lockup report
    * - timing models against flat timing, with the driving cells
-     - within 1.35 ps at SS and 1.04 ps at FF
+     - within 1.11 ps at SS and 0.70 ps at FF, with the func constraints of
+       either grade
      - views
    * - MBIST cycles from the rise of ``mbist_en``
      - 5,380 (limit 20,000)
-     - run 29
+     - run 36
    * - MBIST pattern
-     - 5,705 cycles, done strobe in cycle 5,681, 17,106 strobes replayed
-       on the netlist without a mismatch
+     - 5,705 cycles, 17,106 strobes replayed on the netlist without a
+       mismatch
      - views
 
 The clock arrivals are the sign-off's, each midway between its early and
-late value.
+late value, and the same in both grades.

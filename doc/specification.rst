@@ -768,50 +768,51 @@ L3 read cycle
 
 The L3 cycle starts at the registers on the mean clock. The bank's compare
 register feeds both comparators, and the hit then selects the payload
-through the bank mux into the response registers in the spine. The figures
-in the table are estimates, split by the synthesized path and held to the
-total of the same path on the routed layout of release 1.4. In release 1.4
-the compare register stood in the spine, and its fan-out to the eight banks
-took about 70 ps of buffering and wire where the table now has 15 ps.
+through the bank mux into the response registers in the spine. The budget
+below is the worst L3 path of release 2.0's routed layout at SS, with the
+sign-off's extraction and 5% derate (``runs/speed_grade.rst``). In
+release 1.4 the compare register stood in the spine, and its fan-out to the
+eight banks took 71 ps of buffering and wire; the path then had +19.3 ps at
+800 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 70 15 15
 
    * - Part
+     - ps
      - ps at 800 ps
-     - ps at 888.9 ps
-   * - compare register clock to output, on the mean clock
-     - 65
-     - 65
-   * - tag to the comparators of both ways, inside the bank
-     - 15
-     - 15
+   * - clock of the compare register behind its gate, less the capture
+       clock of the response register, with the reconvergence credit
+     - 43.0
+     - 43.0
+   * - compare register clock to output
+     - 77.5
+     - 120.5
    * - two-way tag compare with the valid bit
-     - 160
-     - 160
-   * - way select and the hit's fan-out to the 113 payload bits
-     - 200
-     - 200
-   * - payload select and eight-to-one bank mux, with up to 150 um of wire
-     - 200
-     - 200
-   * - setup, uncertainty (27 ps) and 5% derate
-     - 90
-     - 90
-   * - total
-     - 730
-     - 730
-   * - margin
-     - 70
-     - 159
+     - 221.7
+     - 342.2
+   * - way select and the hit's fan-out to the payload bits
+     - 161.2
+     - 503.4
+   * - payload select and eight-to-one bank mux
+     - 137.0
+     - 640.4
+   * - setup time and uncertainty (27 ps)
+     - 51.6
+     - 692.0
+   * - margin to 800 ps
+     - 108.0
+     - 800.0
+
+The margin is 196.9 ps at 888.9 ps.
 
 The read data of a macro reach the comparators 240 ps (218 ps plus 10% for
 the typical-only view) after the macro's clock edge, which leads the mean
-arrival by the lead given under Macro inputs and hold. With the same parts
-after the compare, the macro path fits in 800 ps for any lead of 90 ps or
-more at SS, and it is no later than the register path at a lead of 160 ps,
-the lead asked of the tree builder.
+arrival by the lead given under Macro inputs and hold. On release 2.0's
+layout the paths from the macro reads into the response and compare
+registers keep 110.7 ps at SS at 800 ps (clock report), about as much as
+the register path.
 
 Macro inputs and hold
 ---------------------
@@ -823,8 +824,12 @@ registers by 70 to 110 ps, and the earliest of them by at least 50 ps. The
 data then meets hold with the clock-to-output time of the registers alone,
 and no delay cells are needed on the 2,504 input bits. The input path
 (register and up to 84 um of channel wire) gives up the lead and
-the macro's 50 ps setup and still has more than 100 ps of slack at SS, and
-the read path out of the macro gains the same lead.
+the macro's 50 ps setup and still has more than 100 ps of slack at SS at
+800 ps (100.8 ps on release 2.0's layout, from the clock report), and the
+read path out of the macro gains the same lead. A smaller lead would not
+buy time elsewhere: cut by 30 ps at FF it breaks the macro's hold over the
+earliest register, and a shallower tree returns only the derate on the
+part of the tree that it removes.
 
 The lead is asked of the tree builder as a latency of -160 ps at SS on each
 macro clock pin, which the builder turns into skew inside the tree, through
@@ -1004,9 +1009,15 @@ and the TT leakage before and after in ``reports/vt.rpt``.
      - +28.3 ps
      - 12.6%
      - no change
+   * - Release 2.0
+     - 0
+     - 0
+     - +29.1 ps
+     - 7.8%
+     - no change
 
-On the block built to the 1.25 GHz grade, repair at routing had already met
-setup by more than the margin, so the stage made no swaps.
+On the blocks built to the 1.25 GHz grade, repair at routing had already
+met setup by more than the margin, so the stage made no swaps.
 
 Power
 =====
@@ -1159,6 +1170,16 @@ Release 1.4 keeps the gates and lets the macro inputs move between
 accesses again: the two ways of a bank share their input registers, and the
 footprint-table ways lose their hold registers. This brings the utilization
 at placement back within the floorplan target at the frozen outline.
+
+Release 2.0 adds the 1.25 GHz grade at the same outline, pins and function.
+It moves work out of the cycles that missed at 800 ps: each bank registers
+its own compare tag (section Lookup), each write-buffer entry registers
+whether it has reached the wait limit, each collar registers its compare
+per slice, the event counts are registered before the counters, and the
+install path selects branches before it adds their targets (section
+Install path). The footprint table no longer loses a request held across a
+memory test. The layout is built to the 1.25 GHz constraints and signed
+off at both grades.
 
 Status of the figures
 =====================

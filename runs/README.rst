@@ -348,7 +348,79 @@ The RTL is frozen at commit ``35ede65`` (``rtl_freeze.rst``).
      - 7,285, 779 hold cells
      - ``release_1_4.rst``
 
-``macro_power.rst`` splits the power of releases 1.2 and 1.3,
+   * - 31, release 1.4's layout timed at 800 ps by the sign-off's slack
+       and crossings checks, endpoints sorted by class
+     - ``6d6e6ba``
+     - sign-off slack and crossings
+     - -40.3 (800 ps)
+     - -2,748
+     - +0.6
+     - n/a
+     - n/a
+     - 7,285, 779 hold cells
+     - ``speed_grade.rst``
+   * - 32, build A at 800 ps: every RTL fix but the install path, flow of
+       release 1.4; sign-off slack PASS, 1,833 hold cells
+     - ``486e9f4`` without its install path
+     - GDS, sign-off slack
+     - +20.9
+     - 0
+     - +2.2
+     - 0
+     - n/a
+     - 54.13% at placement, 1,833 hold cells
+     - ``speed_grade.rst``
+   * - 33, build B at 800 ps: every RTL fix, flow of release 1.4;
+       sign-off slack, clocks and electrical PASS
+     - ``486e9f4``
+     - GDS, sign-off slack, clocks, electrical
+     - +27.6
+     - 0
+     - +1.0
+     - 0
+     - n/a
+     - 53.85% at placement, 894 hold cells
+     - ``speed_grade.rst``
+   * - 34, flow timing against the sign-off on release 1.4's layout, and
+       the threshold stage on it at 800 ps
+     - ``6a12cd5``
+     - final timing, sign-off slack
+     - -41.0 to -14.9 with the stage
+     - n/a
+     - +0.6
+     - n/a
+     - n/a
+     - 1,369 cells to SLVT
+     - ``flow_timing.rst``
+   * - 35, build C, the release candidate, flow timing equal to the
+       sign-off's
+     - ``a76625c``
+     - GDS, final timing
+     - +28.1
+     - 0
+     - +2.1
+     - 0
+     - n/a
+     - 6,941, 809 hold cells
+     - ``speed_grade.rst``
+   * - 36, release 2.0 from fresh clones: ``make signoff`` with both
+       grades recorded, ``make signoff`` with ``--release`` of both,
+       ``make views``, ``make ci``
+     - ``a76625c``, ``8b0183e``
+     - GDS, whole sign-off of both grades, own checks, views
+     - +28.1 ps (800 ps), +68.0 (888.9 ps)
+     - 0
+     - +2.1 ps
+     - 0
+     - 0 counted markers
+     - 6,941, 809 hold cells
+     - ``release_2_0.rst``
+
+``speed_grade.rst`` times release 1.4 at 800 ps by path class and follows
+the fixes through the builds at 800 ps, ``flow_timing.rst`` compares the
+flow's timing with the sign-off's, and ``surviving_mutants.rst`` gives the
+test or proof of each mutant that survived the locked testbench in release
+2.0. ``macro_power.rst`` splits the power of releases 1.2 and 1.3,
 ``area_recovery.rst`` the area of releases 1.2, 1.3 and 1.4 and the power
 of releases 1.3 and 1.4, and ``macro_clock_check.rst`` records the check
 that each macro is clocked only at an access and only when its way is
