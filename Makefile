@@ -238,7 +238,7 @@ SIGNOFF_THREADS ?= 12
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUN ?= signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 SIGNOFF_CHECKS := check-floorplan check-utilization area-split cases scan-shift check-vt hold-buffers clock-report four-state bank-bypass lockup-report \
-  macro-clock-rtl macro-clock-netlist compare-timing
+  macro-clock-rtl macro-clock-netlist compare-timing bypass-proof
 
 # Name the checks' make through a variable. A line that names $(MAKE) itself
 # runs even under make -n, which would start the whole sign-off run.
@@ -314,3 +314,4 @@ views-release:
 	  || { head -20 $(VIEWS)/release_pins.diff; \
 	       echo "views-release: FAIL, the abstract or pin order differs from $(RELEASE_PINS), diff in $(VIEWS)/release_pins.diff"; exit 1; }
 	@echo "views-release: PASS, size, pins and pin order equal release 1.2's ($$(sed -n 's/^pins \([0-9]*\) .*/\1/p' $(VIEWS)/abstract_pins.txt) pins)"
+include scripts/formal.mk

@@ -90,22 +90,94 @@ equals the flag that the design stored at the compare. In any other cycle
 the flag can only act on an empty slot 1, whose state is reset when an
 entry arrives, so no port can see it.
 
-The argument was also proved with SymbiYosys by k-induction (depth 24) on
-bank 0 alone. In that model the two ways' read data are free inputs, the
-three clock gates of the bank are load enables, every other input is free,
-and arrivals are limited by the install queue's credit rule (at most one
-arrival a cycle, and only with a credit). A shadow flag follows the
-mutant's rule on the design's state, and the check asserts that it equals
+The argument is also proved by k-induction on bank 0 alone, with the model
+in ``formal/bank_bypass`` and the target ``make bypass-proof``, which works
+in ``build/formal``. The model reads ``rtl/btbp_pkg.sv``,
+``rtl/btbp_clock_gate.sv`` and ``rtl/btbp_bank.sv`` as they stand, so it
+follows every change to the bank. The two way macros with their collars are
+replaced by free read data. The clock gate cell is modelled as a latch and an
+AND gate, which the proof tool turns into a load enable of the register it
+clocks. Only the compare tag register keeps its gate in the model, because
+the address and write data registers drive nothing but the macros that were
+cut. Every other input is free, and arrivals are limited by the install
+queue's credit rule (at most one arrival a cycle, and only with a credit).
+
+A check module is bound into the bank. Its shadow flag follows the mutant's
+rule on the design's state, and it asserts that the shadow equals
 ``entry_bypassed[1]`` in every cycle where the flag is read with slot 1
 valid. Three auxiliary assertions carry the induction: an entry that is not
 issued has no pending flag, and while slot 1 is decided behind a valid
 slot 0, slot 0 is not waiting, both read slots are 1 and both flags equal
-``entry_pending[1]``. The same model with the flag loaded inverted at the
-compare fails at step 5, so the check is reached. The bank bypass check
-(``bank-bypass``) asserts the same invariant in simulation. Run by hand
-with the mutant's RTL, all 12 runs passed with the same counts as the design
-(394 cycles with a bypass flag held and 136 entries read again in the
-refill run).
+``entry_pending[1]``. The inverted variant (define ``BYPASS_INVERTED``)
+loads the complement of the override at slot 1's compare and leaves the
+auxiliary assertions out. It must fail on the flag check, which shows that
+the check is reached. The target passes only when the proof ends in a
+k-induction proof and the variant in that failure. Any other outcome, a
+missing status, a crash or a time-out fails it (120 s in the proof's
+options, 300 s around each run).
+
+On this tree's RTL the target gave the following, in 3 to 4 s over three
+runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 10 40 14
+
+   * - Run
+     - Mode
+     - Depth
+     - Outcome
+     - Time
+   * - ``prove``
+     - k-induction
+     - 24
+     - ``successful proof by k-induction``, induction successful when
+       tried in step 20
+     - 1 s
+   * - ``inverted``
+     - bounded
+     - 24
+     - ``flag_equal`` fails at step 5
+     - 1 s
+
+::
+
+   [build/formal/bank_bypass_prove] summary: successful proof by k-induction.
+   [build/formal/bank_bypass_prove] DONE (PASS, rc=0)
+   [build/formal/bank_bypass_inverted] summary:   failed assertion btbp_bank.\u_bypass_check.flag_equal at bypass_check.sv:72.20-72.69 step 5
+   [build/formal/bank_bypass_inverted] DONE (FAIL, rc=2)
+   bypass proof: PASS, k-induction proof of the mutant's flag, inverted flag fails at step 5 (3 s)
+
+The release 2.0 proof, run from a rewritten copy of the bank outside the
+project, gave the same depth and failing step. The target was seen to fail
+on each of these bad inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Input
+     - Verdict
+   * - Inversion removed from the variant
+     - ``bypass proof: FAIL, inverted ended with exit 0 and status PASS, a
+       pass or an error where a failure was expected``
+   * - Auxiliary assertions removed
+     - ``bypass proof: FAIL, prove ended with exit 4 and status UNKNOWN``
+       (basecase passed, induction failed)
+   * - Shadow loads the inverted override in every cycle
+     - ``bypass proof: FAIL, prove ended with exit 2 and status FAIL``
+       (``shadow_pending`` at step 5)
+   * - ``BYPASS_PROOF_TIMEOUT=0.5``
+     - ``bypass proof: FAIL, prove timed out after 0.5 s, inverted timed out
+       after 0.5 s``
+   * - ``sby`` not on the path
+     - ``bypass proof: FAIL, prove ended with exit 127 and status missing,
+       inverted ended with exit 127 and status missing, ...``
+
+The bank bypass check (``bank-bypass``) asserts the same invariant in
+simulation. Run by hand with the mutant's RTL, all 12 runs passed with the
+same counts as the design (394 cycles with a bypass flag held and 136
+entries read again in the refill run).
 
 Results
 -------
@@ -131,7 +203,7 @@ Results
        ce_in 1, 0 clock edges``, then ``FAIL: macro clock on the RTL,
        failing runs: workload mbist core_reset``
    * - 93
-     - ``make cases``, bank bypass runs, proof
+     - ``make cases``, bank bypass runs, ``make bypass-proof``
      - all pass
      - all pass with the same counts, ``successful proof by
        k-induction``
@@ -153,7 +225,12 @@ The mutants were applied by hand from their descriptions. For mutant 6 the
 inverted free condition was taken to act in the slot 0 branch only, which
 leaves ``issue_slot`` equal to ``slot_valid[1]`` while the table is free.
 For mutant 109 the stuck value was taken to be the hold path after the
-``finish`` branch. The sign-off mutant run itself was not repeated. The proof of mutant 93
-covers its bank model only, with the macros cut out and the queue reduced to
-its credit rule, and the effect on an empty slot 1 rests on the argument
-above. The formal model and its scripts are not part of the project.
+``finish`` branch. The sign-off mutant run itself was not repeated.
+
+The proof of mutant 93 covers bank 0 alone, with the macros and their
+collars cut out, free read data and the install queue reduced to its credit
+rule, and the effect on an empty slot 1 rests on the argument above. The
+proof's own limit of 120 s was never reached, because each run ends in about
+a second, so only the limit around each run was seen to act. ``make
+signoff`` runs ``make bypass-proof`` among its own checks; ``make ci`` does
+not, because CI installs no formal tools.
