@@ -283,7 +283,7 @@ ci-bench:
 	 cat $(LOGS)/ci_bench_1g25.log; \
 	 test $$main -eq 0 -a $$other -eq 0
 
-ci: ci-bench cases macro-clock-rtl ci-flow equiv early check-floorplan
+ci: ci-bench cases cases-eco macro-clock-rtl ci-flow equiv early check-floorplan
 	@echo "ci: passed"
 
 # Hand-off views
@@ -314,4 +314,6 @@ views-release:
 	  || { head -20 $(VIEWS)/release_pins.diff; \
 	       echo "views-release: FAIL, the abstract or pin order differs from $(RELEASE_PINS), diff in $(VIEWS)/release_pins.diff"; exit 1; }
 	@echo "views-release: PASS, size, pins and pin order equal release 1.2's ($$(sed -n 's/^pins \([0-9]*\) .*/\1/p' $(VIEWS)/abstract_pins.txt) pins)"
+
 include scripts/formal.mk
+include eco/eco.mk

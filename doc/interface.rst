@@ -388,6 +388,27 @@ On a miss ``lkp_rsp_hit`` and all other response fields are 0. On a hit
 the two branch records of the entry that matched. When ``lkp_rsp_valid`` is
 low the other response outputs have no meaning.
 
+From release 2.1, ``LOOKUP_OFF.off`` switches the answers off. While
+``off`` is 1, every response reports a miss, with ``lkp_rsp_hit`` and all
+other response fields at 0. ``lkp_rsp_valid`` and the latency stay as they
+are, and installs, footprint recording and replay, the memory test and the
+event counters work as with ``off`` at 0. ``EVENT_LOOKUP_HITS`` still counts
+the lookups that the arrays found, so you can measure the hit rate with the
+answers switched off. With ``off`` at 0 the block behaves as release 2.0.
+
+A lookup sampled at edge *n* is answered with the value that ``off`` holds
+in the cycle before edge *n* + 3, when its result is loaded into the
+response registers. A write to ``LOOKUP_OFF`` that the core performs in the
+cycle ending at edge *w* loads the register at edge *w* and takes effect in
+the next cycle. The first lookup that it affects is therefore the one
+sampled at edge *w* - 2, whose response you sample at edge *w* + 2. The
+lookup sampled at edge *w* - 3 still gets the old value. When a write sets
+``off`` at edge *w1* and a later write clears it at edge *w2*, the lookups
+sampled at edges *w1* - 2 to *w2* - 3 are answered as misses, which is
+*w2* - *w1* responses if a lookup is sampled at every edge. Because the
+register port has no fixed latency, you know *w* only to within the
+handshake (see Where requests meet).
+
 Fetched-line stream
 -------------------
 
@@ -845,6 +866,12 @@ access can see the difference.
      - 0
      - [3:0] ``gap``, the least number of idle cycles between two transfers
        at the L2 request port. From release 1.2.
+   * - 0x020
+     - ``LOOKUP_OFF``
+     - read/write
+     - 0
+     - [0] ``off``, 1 makes every lookup response report a miss. From
+       release 2.1.
    * - 0x040 + 4\ *i*
      - ``COUNTER`` *i* (0 to 11)
      - read only, any write clears
@@ -871,6 +898,12 @@ access can see the difference.
 ``L2_GAP`` lets software space out each core's prefetch requests while the
 shared L2 is loaded. Release 1.1 has no such register, and 0x014 reads 0
 there. The rules are given under L2 request port.
+
+``LOOKUP_OFF`` lets software measure how often the prefetch buffer would
+answer a lookup without the fetch unit using the answers. With ``off`` set,
+``EVENT_LOOKUPS`` and ``EVENT_LOOKUP_HITS`` go on counting, and every
+response reports a miss. Release 2.0 has no such register, and 0x020 reads
+0 there. The rules are given under Lookup port.
 
 Counters
 --------
@@ -907,7 +940,9 @@ cycles.
    * - 4
      - 0x050
      - ``EVENT_LOOKUP_HITS``
-     - responses with ``lkp_rsp_hit`` = 1
+     - responses to lookups that the arrays found, also while
+       ``LOOKUP_OFF.off`` masks them. While ``off`` is 0 these are the
+       responses with ``lkp_rsp_hit`` = 1.
    * - 5
      - 0x054
      - ``EVENT_REGION_ENTRIES``
@@ -1066,6 +1101,14 @@ must accept both.
        keeps the old gap to the transfer before it, and a request offered
        after ``reg_ack`` rises keeps the new one. For a request offered in
        between the order is free, and either gap is correct.
+   * - A write to ``LOOKUP_OFF`` while lookups flow (from release 2.1)
+     - The core performs the write once, after ``reg_req`` is first sampled
+       high and before ``reg_ack`` rises, and it first affects the lookup
+       sampled two edges before the edge at which the register loads (see
+       Lookup port). A lookup whose response is shown before ``reg_req`` is
+       raised gets the old value, and a lookup sampled after ``reg_ack``
+       rises gets the new one. For the lookups in between the order is
+       free, and either answer is correct.
    * - A register access during a core reset
      - Completes once, before or after the reset (see Resets).
    * - A register access during a configuration reset

@@ -1181,6 +1181,91 @@ Install path). The footprint table no longer loses a request held across a
 memory test. The layout is built to the 1.25 GHz constraints and signed
 off at both grades.
 
+ECO 2 (release 2.1)
+===================
+
+Release 2.1 adds the register ``LOOKUP_OFF`` (0x020, field ``off`` [0]).
+While ``off`` is 1 every lookup response reports a miss, and the block
+otherwise works as with ``off`` at 0, the event counters included. Software
+can then measure the hit rate of the prefetch buffer from ``EVENT_LOOKUPS``
+and ``EVENT_LOOKUP_HITS`` while the fetch unit gets no answers. The rules
+seen at the ports, with the first and last response that a write affects,
+are given in the Comrie-BTBP interface, sections Lookup port and Register
+map.
+
+The change is made as an ECO in metal on the routed database of release
+2.0. The RTL, testbench and reference model of release 2.0 stay as they
+are. The RTL change is a patch that make applies to a copy of the sources.
+The testbench and the reference model are not patched, and the released
+testbench runs on the patched RTL unchanged.
+
+Logic
+-----
+
+The register block gains one flop for ``off``, cleared by the core reset
+and loaded with bit 0 of the write data on a write to word 0x008 (byte
+address 0x020), and the read path a case for that word. The flop leaves the
+register block as ``lookup_off`` and passes through the top and the prefetch
+buffer to the lookup pipeline.
+
+The mask is applied at the response registers in the spine, at the end of
+the L3 cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Register
+     - Reset
+     - Loads
+   * - ``lkp_rsp_hit``
+     - none
+     - the merged hit of the banks, and not ``lookup_off``
+   * - ``lkp_rsp_payload``
+     - none
+     - 0 while ``lookup_off`` is 1, else the merged payload
+   * - ``array_hit`` (new)
+     - none
+     - the merged hit of the banks, unmasked
+
+The hit event, which fed ``EVENT_LOOKUP_HITS`` from ``lkp_rsp_valid`` and
+``lkp_rsp_hit``, is taken from ``lkp_rsp_valid`` and ``array_hit``. The
+counter must go on counting what the arrays found while the response is
+masked, and a copy of the unmasked hit in its own register keeps the event
+at the same cycle as before. With ``off`` at 0 every response register
+loads what it loaded in release 2.0, and ``array_hit`` equals
+``lkp_rsp_hit``. ``lkp_rsp_valid``, the lookup event, the banks, the install
+path, the footprint path and MBIST are unchanged.
+
+Because the mask acts at the response registers, a write already changes
+the responses of lookups that are in the pipeline, as the Comrie-BTBP
+interface gives under Lookup port. The mask adds one gate between the bank
+mux and the response registers on the L3 path, whose margin is given under
+L3 read cycle. The gate's other input comes from a flop that changes only
+on a register write.
+
+Verification
+------------
+
+The directed case ``lookup_off_tb`` runs on the patched copy with the
+other directed cases, and on a netlist with the kit's cell models. It
+checks the reset value, the field and the ignored bits, then runs two
+trials from a core reset with the same traffic at the same clock phases:
+lookups of installed entries in every cycle, lines installed, regions
+fetched and replayed to L2, and three pairs of writes that set and clear
+``off`` in one trial and keep it at 0 in the other. Every response to
+which ``off`` applies must be a miss with all fields 0, and every other
+response must equal the other trial's. The lookups at both ends of each
+masked run must be hits in the other trial, and the L2 transfers and all
+12 counters must be equal. A core reset with ``off`` set must clear it.
+The case predicts the edge at which the register loads from the port, as
+the third ``clk`` edge after the ``cfg_clk`` edge that samples ``reg_req``,
+with the request raised away from the ``clk`` edges. On the RTL it also
+finds that edge from inside and holds the two equal. On a netlist it uses
+the predicted edge alone.
+
+.. layout of ECO 2
+
 Status of the figures
 =====================
 

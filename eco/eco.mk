@@ -1,0 +1,69 @@
+# ECO 2: LOOKUP_OFF on the release 2.0 layout
+
+ECO := build/btbp_eco2
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := eco/lookup_off_rtl.patch
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_LOGS := $(ECO)/logs
+
+# Run an ECO stage with its log and runtime in the ECO's own folder
+define run_eco_stage
+	@mkdir -p $(ECO_LOGS) $(ECO)/reports
+	@echo "$(1): running, log in $(ECO_LOGS)/$(1).log"
+	@start=$$(date +%s); $(2) > $(ECO_LOGS)/$(1).log 2>&1; status=$$?; \
+	 echo "$(1) $$(( $$(date +%s) - start )) s, exit $$status" | tee $(ECO)/reports/$(1).time; \
+	 test $$status -eq 0 || { tail -20 $(ECO_LOGS)/$(1).log; exit $$status; }
+endef
+
+.PHONY: eco-src eco-synth cases-eco case-lookup-off-netlist
+
+# Patched copy of the sources
+# Only the RTL is patched. The testbench and reference model are copied as
+# they are, and the copy's design.json and file list name the copied files.
+$(ECO)/src.key: FORCE
+	@mkdir -p $(ECO)
+	$(call stage_key,eco/eco.mk $(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv tb/*.f tb/macros/*.v) model/btbp_model.sv design.json)
+
+$(ECO_SRC)/design.json: $(ECO)/src.key
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	  fix = lambda path: sys.argv[1] + "/" + path if path.split("/")[0] in ("rtl", "tb", "model") else path; \
+	  d["files"] = [fix(p) for p in d["files"]]; d["bench"]["files"] = [fix(p) for p in d["bench"]["files"]]; \
+	  d["model"] = fix(d["model"]); json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(ECO_SRC)
+	sed -E 's#^(rtl|tb|model)/#$(ECO_SRC)/\1/#' $(ECO_SRC)/tb/bench.f > $(ECO_SRC)/bench.f
+	@echo "eco-src: patched copy in $(ECO_SRC)"
+
+eco-src: $(ECO_SRC)/design.json
+
+# Synthesis of the patched RTL with the settings and grade of release 2.0
+$(ECO)/synth.key: $(ECO_SRC)/design.json FORCE
+	$(call stage_key,$(ECO_RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,slots=$(SLOTS) grade=$(FLOW_GRADE))
+
+$(ECO)/synth.v: $(ECO)/synth.key
+	$(call run_eco_stage,eco_synth,$(SYNTH_RUN) top=$(DESIGN) out=$(ECO) sdc=$(SDC) slots=$(SLOTS) $(ECO_RTL))
+
+eco-synth: $(ECO)/synth.v
+
+# Directed cases on the patched RTL, those of the ECO included
+cases-eco: SHELL := /bin/bash
+cases-eco: .SHELLFLAGS := -o pipefail -c
+
+cases-eco: $(ECO_SRC)/design.json
+	$(call cases_rtl_list,$(ECO_SRC)/rtl,$(ECO)/cases,$(CASES_LISTED) $(CASES_ECO))
+	$(call cases_run,rtl,$(ECO)/cases/files.f,$(CASES_SOURCES),$(ECO_SRC)/rtl,$(ECO_LOGS)/cases.log)
+
+# LOOKUP_OFF case on a netlist
+# NETLIST given to make names the netlist. Otherwise the case runs on the
+# ECO's routed netlist, and not on the release's, which the macro clock check
+# takes by default.
+CASE_NETLIST = $(if $(filter file undefined default,$(origin NETLIST)),$(ECO)/final.v,$(NETLIST))
+
+case-lookup-off-netlist: SHELL := /bin/bash
+case-lookup-off-netlist: .SHELLFLAGS := -o pipefail -c
+case-lookup-off-netlist: CASES_TIMEOUT = $(CASES_NETLIST_TIMEOUT)
+
+case-lookup-off-netlist:
+	$(call case_netlist_run,lookup_off_tb,$(CASE_NETLIST),$(ECO)/case_netlist,$(ECO_LOGS)/case_lookup_off_netlist.log)
