@@ -755,6 +755,91 @@ Layers
 
 Signals route on M1 to M7. M8 and M9 carry power only.
 
+Spare cells
+-----------
+
+From release 2.1 the block carries spare cells, so that a later change of
+function can be made in the metal layers alone. They are grouped in
+clusters, each of which holds the cells below in two adjacent rows.
+
+.. list-table:: Cells of one spare cluster
+   :header-rows: 1
+   :widths: 20 35 10
+
+   * - Kind
+     - Cell
+     - Count
+   * - inverter
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+   * - buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - 2
+   * - hold buffer
+     - ``HB1xp67_ASAP7_75t_R``
+     - 1
+   * - NAND2, NOR2
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+   * - AND2
+     - ``AND2x2_ASAP7_75t_L``
+     - 4
+   * - OR2
+     - ``OR2x2_ASAP7_75t_L``
+     - 2
+   * - AOI21, OAI21, AOI22, OAI22
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1`` (LVT)
+     - 1 each
+   * - XOR2
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+   * - flop
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - 2
+   * - tie low
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1 a row
+
+A cluster thus offers 22 gates and 2 flops. The mix covers two levels of
+logic with either polarity, a mux from an AOI22 and an inverter, and a
+parity bit. AND2 gates come four to a cluster, because a gate that holds
+an existing signal off is the commonest ECO gate (ECO 2 takes 17). The gates
+are LVT, like the flops, so that a gate added on a timed path costs as
+little delay as the kit allows. The flops have no scan input, so a flop
+taken by an ECO is not on a scan chain.
+
+Clusters stand at one third and two thirds of the height of each macro
+pair's channel, where the banks' and the footprint table's registers sit,
+and at the points of a 30 um grid over the rest of the core. A grid point
+counts only where rows run through it and through the row above, which
+keeps clusters out of the macros, their halos and the keep-out, and a grid
+point within 15 um of a channel cluster is left out. A cluster fills its
+two rows to the right of a point a quarter of its width left of its centre,
+stepping over taps and fixed cells. The clusters are placed and fixed after
+global placement and its repairs, before detailed placement, so that the
+logic is legalized around them.
+
+Every input of a spare gate is tied to its row's tie cell, and every output
+is left open. The gates and tie cells are marked don't-touch, so that no
+repair sizes or removes them. The flops' clock pins join the core clock
+``clk`` before the tree is built, so that the tree reaches them and an ECO
+that takes a flop changes no clock net. Their data pins are tied low, so
+they never toggle, and the cost is their clock pins on the tree (104 sinks
+beside 10,118 registers). The flops are not don't-touch, because the tree
+builder stops at a don't-touch sink.
+
+Cells are named ``spare_CLUSTER_KINDn`` (for example
+``spare_bank3a_and2``), tie cells ``spare_CLUSTER_tieR`` and their nets
+``spare_CLUSTER_lowR``, where CLUSTER is ``bankNa``, ``bankNb``,
+``tableNa``, ``tableNb`` or ``xCyR`` for the grid point in column C and row
+R, and R of a tie is the cluster's row, 0 or 1.
+
+The spares must leave, after ECO 2, at least 20 gates and 4 flops free
+within 40 um of the centre of the registers of each unit (register block,
+lookup response registers, install queue, compactor, each bank's control,
+trackers, L2 queue), and take at most 2% of the standard-cell area.
+``make spare-plan`` counts them on the ECO layout.
+
 Timing budgets
 ==============
 
@@ -1193,8 +1278,9 @@ seen at the ports, with the first and last response that a write affects,
 are given in the Comrie-BTBP interface, sections Lookup port and Register
 map.
 
-The change is made as an ECO in metal on the routed database of release
-2.0. The RTL, testbench and reference model of release 2.0 stay as they
+The change is made as an ECO in metal, from spare cells, on the routed
+database of the release 2.1 base, which is release 2.0 with spare cells
+(section Spare cells). The RTL, testbench and reference model of release 2.0 stay as they
 are. The RTL change is a patch that make applies to a copy of the sources.
 The testbench and the reference model are not patched, and the released
 testbench runs on the patched RTL unchanged.

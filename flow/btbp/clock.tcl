@@ -119,11 +119,12 @@ estimate_parasitics -placement
 # Remove clock buffers left without a load
 # Moving sinks between leaves can leave a buffer, or a branch of them, that
 # drives nothing. Each round removes the buffers whose output has no load.
+# Spare buffers are dont_touch and stay.
 set removed 0
 while {1} {
   set unloaded {}
   foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]

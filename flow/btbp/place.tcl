@@ -121,6 +121,9 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 
+# Add the spare cells, fixed ahead of legalization
+source flow/btbp/spares.tcl
+
 # Legalize, then fix the port buffers and macro gates where they stand
 # Annealing and the later repairs would draw them toward their loads again.
 # A buffer that grew in place could overlap a fixed neighbour, so their sizes

@@ -79,6 +79,33 @@ set clock_layers M4-M7
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFASRHQN* DHL* DLL*}
 
+# Spare cells
+# Each cluster holds these kinds and counts, inputs tied low by the row's tie
+# cell and outputs left open. The grid pitch and the kinds are derived in the
+# specification's Spare cells section.
+set spare_pitch 30.0
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_clock clk
+set spare_kinds {
+  inv INVx2_ASAP7_75t_L 2
+  buf BUFx2_ASAP7_75t_L 2
+  hold HB1xp67_ASAP7_75t_R 1
+  nand NAND2x1_ASAP7_75t_L 2
+  nor NOR2x1_ASAP7_75t_L 2
+  and AND2x2_ASAP7_75t_L 4
+  or OR2x2_ASAP7_75t_L 2
+  aoi AOI21x1_ASAP7_75t_L 1
+  oai OAI21x1_ASAP7_75t_L 1
+  aoi22_ AOI22x1_ASAP7_75t_L 1
+  oai22_ OAI22x1_ASAP7_75t_L 1
+  xor XOR2x1_ASAP7_75t_L 1
+  flop DFFHQNx1_ASAP7_75t_L 2
+}
+
+# ECO routing
+# The changed nets of a metal-only ECO are routed to this rule's spacing.
+set eco_route_rule CTS_NDR_0
+
 # Clock tree
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
