@@ -74,7 +74,7 @@ floorplan: $(BUILD)/floorplan.odb
 
 # Placement and scan stitch
 $(BUILD)/place.key: $(BUILD)/floorplan.odb FORCE
-	$(call stage_key,$(BUILD)/floorplan.def $(FLOW_COMMON) $(LIBERTY_COPIES) flow/btbp/place.tcl flow/btbp/scan_procs.tcl flow/btbp/scan_stitch.tcl,grade=$(FLOW_GRADE))
+	$(call stage_key,$(BUILD)/floorplan.def $(FLOW_COMMON) $(LIBERTY_COPIES) flow/btbp/place.tcl flow/btbp/spares.tcl flow/btbp/macro_names.tcl flow/btbp/scan_procs.tcl flow/btbp/scan_stitch.tcl,grade=$(FLOW_GRADE))
 
 $(BUILD)/place.odb: $(BUILD)/place.key
 	$(call run_stage,place,$(PNR_RUN) flow/btbp/place.tcl)
@@ -137,18 +137,46 @@ $(BUILD)/final.key: $(BUILD)/hold.odb FORCE
 $(BUILD)/final.odb: $(BUILD)/final.key
 	$(call run_stage,finish,$(PNR_RUN) flow/btbp/eco.tcl)
 
-$(BUILD)/reports/timing/timed: $(BUILD)/final.odb
-	$(call run_stage,timing,sh -c 'status=0; \
-	  for corner in slow fast; do \
-	    pids=""; \
-	    for mode in func mbist shift; do \
-	      TIMING_MODE=$$mode TIMING_CORNER=$$corner $(TIMING_RUN) flow/btbp/timing.tcl \
-	        > $(LOGS)/timing_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+# Final timing at both grades
+# The 1.125 GHz grade is timed on the same layout with BTBP_GRADE=1g125. Its
+# sessions run first, and their reports are moved from reports/timing to
+# reports/timing_1g125 before the flow grade's sessions start. timing.tcl
+# keeps its one report folder because the finish stage's key hashes it.
+OTHER_GRADE := $(filter-out $(FLOW_GRADE),1g125 1g25)
+TIMING_REPORTS_$(FLOW_GRADE) := $(BUILD)/reports/timing
+TIMING_REPORTS_$(OTHER_GRADE) := $(BUILD)/reports/timing_$(OTHER_GRADE)
+
+# Time a finished layout in folder $(1) at both grades
+# BUILD_DIR names the folder for the timing sessions.
+define time_layout
+BUILD_DIR=$(1) sh -c 'status=0; \
+	  rm -rf $(1)/reports/timing_$(OTHER_GRADE); \
+	  rm -f $(1)/reports/timing/final_*; \
+	  for grade in $(OTHER_GRADE) $(FLOW_GRADE); do \
+	    echo "timing: grade $$grade"; \
+	    start=$$(date +%s); \
+	    for corner in slow fast; do \
+	      pids=""; \
+	      for mode in func mbist shift; do \
+	        BTBP_GRADE=$$grade TIMING_MODE=$$mode TIMING_CORNER=$$corner $(TIMING_RUN) flow/btbp/timing.tcl \
+	          > $(1)/logs/timing_$${grade}_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	      done; \
+	      for pid in $$pids; do wait $$pid || status=1; done; \
 	    done; \
-	    for pid in $$pids; do wait $$pid || status=1; done; \
+	    if [ $$grade = $(FLOW_GRADE) ]; then summary=final; else summary=final_$$grade; \
+	      mkdir -p $(1)/reports/timing_$(OTHER_GRADE); \
+	      mv $(1)/reports/timing/final_* $(1)/reports/timing_$(OTHER_GRADE)/ || status=1; \
+	    fi; \
+	    grep -h "^timing:" $(1)/logs/timing_$${grade}_*_slow.log $(1)/logs/timing_$${grade}_*_fast.log \
+	      | sed "s/^timing:/timing $$grade:/" | tee $(1)/reports/$$summary.wns.rpt; \
+	    test $$(wc -l < $(1)/reports/$$summary.wns.rpt) -eq 6 || status=1; \
+	    echo "timing: grade $$grade timed in $$(( $$(date +%s) - start )) s"; \
 	  done; \
-	  grep -h "^timing:" $(LOGS)/timing_*_slow.log $(LOGS)/timing_*_fast.log | tee $(BUILD)/reports/final.wns.rpt; \
-	  test $$status -eq 0 && test $$(wc -l < $(BUILD)/reports/final.wns.rpt) -eq 6')
+	  exit $$status'
+endef
+
+$(BUILD)/reports/timing/timed: $(BUILD)/final.odb
+	$(call run_stage,timing,$(call time_layout,$(BUILD)))
 	@touch $@
 
 # GDS of the finished block
@@ -226,40 +254,55 @@ include scripts/macro_clock.mk
 include scripts/cases.mk
 
 # Full build and sign-off
-# Every stage is brought up to date first. Then the sign-off run of each
-# grade and each
-# own check run to their end, even after a failure, and the target fails if
-# any of them failed. A check that fails while signoff/pending lists it under
-# its own name, with its figure and cause, is reported as open, and the
-# target then ends with OPEN.
-# The sign-off's own thread count is apart from the flow's, whose results
-# depend on it. SIGNOFF_FLAGS can add --release or --record.
+# The base is built first, and the ECO as well when one of its
+# configurations is named. Then each sign-off run and the own checks of each
+# layout named run to their end, even after a failure, and the target fails
+# if any of them failed. A check that fails while signoff/pending lists it
+# under its key (the check's name on the base, with -eco2 on the ECO), with
+# its figure and cause, is reported as open, and the target then ends with
+# OPEN. SIGNOFF_CONFIGS can name a subset of the runs, such as
+# SIGNOFF_CONFIGS="btbp_eco2 btbp_1g25_eco2" for the ECO alone. The
+# sign-off's own thread count is apart from the flow's, whose results depend
+# on it. SIGNOFF_FLAGS can add --release or --record.
 SIGNOFF_THREADS ?= 12
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUN ?= signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 SIGNOFF_CHECKS := check-floorplan check-utilization area-split cases scan-shift check-vt hold-buffers clock-report four-state bank-bypass lockup-report \
   macro-clock-rtl macro-clock-netlist compare-timing bypass-proof
+ECO_CHECKS := $(filter-out bypass-proof,$(SIGNOFF_CHECKS)) locked-bench spare-plan case-lookup-off-netlist
+
+# List the sign-off runs in order, each into build/signoff/NAME
+# The list is set for this target alone, so that early keeps the base's two.
+signoff: SIGNOFF_CONFIGS = $(DESIGN)_1g25 $(DESIGN) $(DESIGN)_1g25_eco2 $(DESIGN)_eco2
+signoff_base = $(filter-out %_eco2,$(SIGNOFF_CONFIGS))
+signoff_eco = $(filter %_eco2,$(SIGNOFF_CONFIGS))
 
 # Name the checks' make through a variable. A line that names $(MAKE) itself
 # runs even under make -n, which would start the whole sign-off run.
 CHECK_MAKE = $(MAKE) --no-print-directory
 
 signoff:
-	$(MAKE) finish
+	@test -n "$(strip $(SIGNOFF_CONFIGS))" || { echo "signoff: FAIL: SIGNOFF_CONFIGS names no configuration"; exit 1; }
+	$(MAKE) finish $(if $(signoff_eco),eco-finish)
 	@failed=""; open=""; \
 	 for config in $(SIGNOFF_CONFIGS); do \
 	   echo "signoff: running the sign-off of $$config, log in $(LOGS)/signoff_$$config.log"; \
 	   $(SIGNOFF_RUN) signoff/$$config.toml > $(LOGS)/signoff_$$config.log 2>&1 || failed="$$failed sign-off:$$config"; \
 	   tail -3 $(LOGS)/signoff_$$config.log; \
 	 done; \
-	 for check in $(SIGNOFF_CHECKS); do \
+	 for check in $(if $(signoff_base),$(SIGNOFF_CHECKS)); do \
 	   if ! $(CHECK_MAKE) $$check; then \
 	     if grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then open="$$open $$check"; else failed="$$failed $$check"; fi; \
 	   fi; \
 	 done; \
+	 for check in $(if $(signoff_eco),$(ECO_CHECKS)); do \
+	   if ! $(CHECK_MAKE) -f eco/eco_checks.mk $$check; then \
+	     if grep -q "^$$check-eco2[[:space:]]" signoff/pending 2>/dev/null; then open="$$open $$check-eco2"; else failed="$$failed $$check-eco2"; fi; \
+	   fi; \
+	 done; \
 	 if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	 if [ -n "$$open" ]; then echo "signoff: OPEN, the sign-off passed and these checks are listed in signoff/pending:$$open"; exit 0; fi; \
-	 echo "signoff: PASS, sign-off and $(SIGNOFF_CHECKS)"
+	 echo "signoff: PASS, sign-off of $(strip $(SIGNOFF_CONFIGS)) and the own checks of $(if $(signoff_base),$(if $(signoff_eco),the base and the ECO,the base),the ECO)"
 
 clean:
 	rm -rf $(BUILD)
@@ -287,18 +330,24 @@ ci: ci-bench cases cases-eco macro-clock-rtl ci-flow equiv early check-floorplan
 	@echo "ci: passed"
 
 # Hand-off views
-# Each part of the views has its own include. make views writes them all from
-# the finished block and then holds the abstract and the pin order to those
-# of release 1.2, whose text is committed in runs/release_1_2_pins.txt.
+# Each part of the views has its own include. make views writes the views of
+# release 2.1 from the ECO's layout, in build/btbp_eco2/views, and make
+# views-base those of the base layout. Both then hold the abstract and the pin
+# order to those of release 1.2, whose text is committed in
+# runs/release_1_2_pins.txt.
 VIEWS := $(BUILD)/views
 RELEASE_PINS := runs/release_1_2_pins.txt
 
 include scripts/views_layout.mk scripts/views_timing.mk scripts/views_mbist.mk
 
-.PHONY: views views-release
-views: views-layout views-timing views-mbist
+.PHONY: views views-base views-release
+views: eco-finish
+	$(MAKE) --no-print-directory -f eco/eco_views.mk views-layout views-timing views-mbist views-release
+	@echo "views: release 2.1 written to build/btbp_eco2/views"
+
+views-base: views-layout views-timing views-mbist
 	$(MAKE) --no-print-directory views-release
-	@echo "views: written to $(VIEWS)"
+	@echo "views: base written to $(VIEWS)"
 
 # Keep a failing step's exit status through the pipe
 views-release: SHELL := /bin/bash

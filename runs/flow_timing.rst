@@ -186,6 +186,73 @@ stage took 171 to 208 s (33 s for release 1.4), the fill stage 44 to 53 s
 build took 13 to 14 minutes. Built twice from the same files, the block's
 final DEF was the same.
 
+Both grades
+-----------
+
+The layout is built to the 1.25 GHz constraints and signed off at both
+grades. Up to release 2.0, ``make compare-timing`` held the flow's timing to
+the 1.25 GHz sign-off alone, and the 1.125 GHz comparison was made by hand.
+
+The timing stage now times the finished block at both grades, in the same
+sessions of one mode and one corner each, three at a time, with the grade
+set by ``BTBP_GRADE``. The 1.25 GHz reports stay in ``reports/timing`` and
+the 1.125 GHz reports are written to ``reports/timing_1g125``. The worst
+slacks of each grade are in ``reports/final.wns.rpt`` and
+``reports/final_1g125.wns.rpt``. ``make compare-timing`` runs
+``scripts/compare_timing.py`` once for each grade, against
+``build/signoff/btbp_1g25`` at 1.25 GHz and ``build/signoff/btbp`` at
+1.125 GHz, names the grade before and after each comparison, and fails if
+either grade fails. A missing report or sign-off folder fails its grade in
+the same way as a missing path. On a build that was timed before this
+change, delete ``reports/timing/timed`` once so that the stage times the
+second grade.
+
+On release 2.0's finished build, with only the timing stage run again:
+
+.. list-table:: Flow timing against the sign-off of each grade
+   :header-rows: 1
+
+   * - Grade
+     - Sign-off folder
+     - Setup at SS, func (ps)
+     - Hold at FF (ps)
+     - Largest difference (ps)
+     - Failures
+   * - 1.25 GHz (800 ps)
+     - ``btbp_1g25``
+     - +28.09
+     - +2.11
+     - 0.00
+     - 0
+   * - 1.125 GHz (888.9 ps)
+     - ``btbp``
+     - +67.99
+     - +2.11
+     - 0.00
+     - 0
+
+The check ended with::
+
+  compare-timing: grade 1g25 passed
+  compare-timing: grade 1g125 passed
+  compare-timing: PASS at grades 1g25 and 1g125
+
+The six sessions of the second grade took 291 s, so the timing stage took
+539 s where it took 247 s with one grade.
+
+The check failed at 1.125 GHz when those reports were held to the 1.25 GHz
+sign-off folder. In func and mbist, 33 of the 53 setup endpoints compared
+were 39.90 to 88.90 ps apart::
+
+  compare timing: largest difference 88.90 ps, 66 failures
+  compare-timing: FAIL at grade 1g125
+
+It also failed at that grade with one report file removed, with the
+sign-off folder missing, and at 1.25 GHz when that grade was held to the
+1.125 GHz folder. With an unknown grade in place of 1g125, every session of
+that grade stopped in the constraints, and the timing stage failed with
+exit 1 after timing the flow grade, so the check did not run.
+
 Not checked
 -----------
 
@@ -195,3 +262,7 @@ were not rewritten. The comparison covers the worst 20 endpoints of each
 mode at SS for setup and FF for hold, not the TT corner. Setup and hold
 repair before routing still time with the router's timer, whose port
 budgets and joined inputs differ from the sign-off's as described above.
+
+The comparison of both grades was run on release 2.0's build with the
+sign-off folders of its release run. A whole ``make signoff`` with the
+comparison of both grades was not run.

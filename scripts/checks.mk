@@ -80,9 +80,19 @@ lockup-report: $(BUILD)/final.odb
 	done | tee $(LOGS)/lockup_report.log
 
 # Flow timing against the sign-off's on the worst 20 paths of each mode
-# The layout is built to one grade, so the flow's timing is held to that
-# grade's sign-off run, whose folder make signoff leaves in build/signoff.
-COMPARE_SIGNOFF ?= build/signoff/btbp_$(FLOW_GRADE)
+# The one layout is timed at both grades, and each grade's timing is held to
+# that grade's sign-off run, whose folder make signoff leaves in
+# build/signoff. A grade whose reports or sign-off folder are missing fails.
+COMPARE_SIGNOFF_1g25 ?= build/signoff/btbp_1g25
+COMPARE_SIGNOFF_1g125 ?= build/signoff/btbp
 compare-timing: $(BUILD)/reports/timing/timed
 	@mkdir -p $(LOGS)
-	python3 scripts/compare_timing.py $(BUILD)/reports/timing $(COMPARE_SIGNOFF) 2>&1 | tee $(LOGS)/compare_timing.log
+	@{ failed=""; \
+	   $(foreach grade,$(FLOW_GRADE) $(OTHER_GRADE), \
+	     echo "compare-timing: grade $(grade), $(TIMING_REPORTS_$(grade)) against $(COMPARE_SIGNOFF_$(grade))"; \
+	     python3 scripts/compare_timing.py $(TIMING_REPORTS_$(grade)) $(COMPARE_SIGNOFF_$(grade)) \
+	       && echo "compare-timing: grade $(grade) passed" \
+	       || { echo "compare-timing: grade $(grade) failed"; failed="$$failed $(grade)"; };) \
+	   if [ -n "$$failed" ]; then echo "compare-timing: FAIL at grade$$failed"; exit 1; fi; \
+	   echo "compare-timing: PASS at grades $(FLOW_GRADE) and $(OTHER_GRADE)"; \
+	 } 2>&1 | tee $(LOGS)/compare_timing.log

@@ -1,36 +1,6 @@
 # Comrie-BTBP sign-off configuration, 1.125 GHz grade (888.9 ps)
-include = ["signoff/btbp.limits.toml", "signoff/btbp_common.toml"]
+include = ["signoff/btbp.limits.toml", "signoff/btbp_common.toml", "signoff/btbp_modes.toml"]
 design = "design.json"
 
-# one constraint set by mode; BTBP_GRADE picks the grade's period and port
-# budgets in constraints/btbp.sdc
-[[mode]]
-name = "func"
-sdc = ["constraints/btbp_func.sdc"]
-vars = { BTBP_GRADE = "1g125" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/btbp_shift.sdc"]
-vars = { BTBP_GRADE = "1g125" }
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/btbp_mbist.sdc"]
-vars = { BTBP_GRADE = "1g125" }
-
-# power on the workload run at the grade's period
-[power]
-workload = "test=workload"
-
-# scan data and MBIST status outside shift: half the core period
-[[timing.port]]
-name = "scan_*"
-modes = ["func", "mbist"]
-input_ns = [0.0, 0.4445]
-output_ns = [0.0, 0.4445]
-
-[[timing.port]]
-name = "mbist_*"
-modes = ["func", "mbist"]
-output_ns = [0.0, 0.4445]
+[vars]
+layout = "build/btbp"

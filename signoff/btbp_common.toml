@@ -1,13 +1,8 @@
-# Comrie-BTBP sign-off configuration: the part that both speed grades share
-# Both grades judge the same layout with the same constraint files; each
-# grade's configuration (signoff/btbp.toml at 1.125 GHz, signoff/btbp_1g25.toml
-# at 1.25 GHz) includes this file and its own locked limits, and names the
-# grade for the constraints in its modes.
+# Comrie-BTBP sign-off, shared part
 
-# layout outputs; -D layout=FOLDER judges a saved copy
-[vars]
-layout = "build/btbp"
-
+# layout outputs
+# Each configuration sets layout to its own build folder, and -D
+# layout=FOLDER judges a saved copy.
 [files]
 synth = "$layout/synth.v"
 def = "$layout/final.def"

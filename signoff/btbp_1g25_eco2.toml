@@ -1,0 +1,35 @@
+# Comrie-BTBP sign-off configuration of ECO 2, 1.25 GHz grade (800 ps)
+include = ["signoff/btbp_1g25.limits.toml", "signoff/btbp_common.toml", "signoff/btbp_1g25_modes.toml"]
+name = "btbp_1g25-eco2"
+design = "build/btbp_eco2/src/design.json"
+
+# ECO layout and its base
+# The ECO's synth is the netlist of the patched RTL. -D base=FOLDER judges
+# the ECO against a saved copy of the base.
+[vars]
+layout = "build/btbp_eco2"
+base = "build/btbp"
+
+# metal-only change on the base's routed database
+[frozen]
+start = "$base/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "LOOKUP_OFF is made by rewiring spare cells that the base already holds, placed and on the clk tree, so only wires and vias change"
+
+# no cell added, removed or moved
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# at most the nets that the ECO's edit list reconnects
+[[goal]]
+figure = "nets_rerouted"
+max = 60
