@@ -17,8 +17,12 @@ produced it, in the table under Measured figures.
 Building the views
 ==================
 
-The block you receive is release 2.0, one layout that serves two speed
-grades: 1.25 GHz, to whose constraints it is built, and 1.125 GHz. It is a
+The block you receive is release 2.1, the layout of ECO 2 on the release
+2.1 base. The base is release 2.0 built again with spare cells (see Spare
+cells), and ECO 2 adds the register ``LOOKUP_OFF`` (0x020) in the metal
+layers alone, from those spares (see Register LOOKUP_OFF). Everything this
+section says of release 2.0 holds for both release 2.1 layouts. Release 2.0
+is one layout that serves two speed grades: 1.25 GHz, to whose constraints it is built, and 1.125 GHz. It is a
 drop-in for release 1.4 at either grade: the function at every port, the
 outline, the keep-out, the pins and their order, the corners and the
 uncertainties are unchanged, and only the period and the port budgets on
@@ -579,6 +583,34 @@ patterns come with the block. The MBIST pattern's expected values come from
 the RTL of release 1.4, and the pattern is replayed on its routed netlist,
 without timing. The at-speed
 test therefore rests on the sign-off's mbist mode.
+
+Register LOOKUP_OFF
+===================
+
+Release 2.1 adds one read/write register, ``LOOKUP_OFF`` at byte address
+0x020, field ``off`` [0], cleared by the core reset. While ``off`` is 1
+every lookup response reports a miss, and the event counters go on
+counting what the arrays found, so that software can measure the hit rate
+of the prefetch buffer with the answers switched off. The rules at the
+lookup port, with the first and last response that a write affects, are
+in the Comrie-BTBP interface, sections Register map and Lookup port. No
+port, pin, budget or clock changes. The register's two flops are not on a
+scan chain, so the scan description and the chains are release 2.1's
+base's.
+
+Spare cells
+===========
+
+The layout holds 53 clusters of spare cells for later changes in metal,
+two in each macro pair's channel and the rest on a 30 um grid (the
+Comrie-BTBP specification, section Spare cells). Each cluster has 22 gates
+(inverters, buffers, a hold buffer, NAND2, NOR2, four AND2, OR2, AOI21,
+OAI21, AOI22, OAI22 and XOR2) and two flops on the ``clk`` tree, with its
+inputs tied low and its outputs open. ECO 2 took 41 of them (the run record
+ECO 2, LOOKUP_OFF in metal lists them by name and place). ``make spare-plan``
+counts, for each unit, the spares still free within 40 um of its
+registers after ECO 2: at least 20 gates and 4 flops are left near every
+unit.
 
 Measured figures
 ================

@@ -1294,8 +1294,8 @@ address 0x020), and the read path a case for that word. The flop leaves the
 register block as ``lookup_off`` and passes through the top and the prefetch
 buffer to the lookup pipeline.
 
-The mask is applied at the response registers in the spine, at the end of
-the L3 cycle:
+The payload is masked as it is loaded into the response registers in the
+spine, at the end of the L3 cycle, and the hit at the output:
 
 .. list-table::
    :header-rows: 1
@@ -1304,31 +1304,28 @@ the L3 cycle:
    * - Register
      - Reset
      - Loads
-   * - ``lkp_rsp_hit``
+   * - ``array_hit`` (was ``lkp_rsp_hit``)
      - none
-     - the merged hit of the banks, and not ``lookup_off``
+     - the merged hit of the banks, unmasked
    * - ``lkp_rsp_payload``
      - none
      - 0 while ``lookup_off`` is 1, else the merged payload
-   * - ``array_hit`` (new)
+   * - ``response_off`` (new)
      - none
-     - the merged hit of the banks, unmasked
+     - ``lookup_off``
 
-The hit event, which fed ``EVENT_LOOKUP_HITS`` from ``lkp_rsp_valid`` and
-``lkp_rsp_hit``, is taken from ``lkp_rsp_valid`` and ``array_hit``. The
-counter must go on counting what the arrays found while the response is
-masked, and a copy of the unmasked hit in its own register keeps the event
-at the same cycle as before. With ``off`` at 0 every response register
-loads what it loaded in release 2.0, and ``array_hit`` equals
-``lkp_rsp_hit``. ``lkp_rsp_valid``, the lookup event, the banks, the install
-path, the footprint path and MBIST are unchanged.
+``lkp_rsp_hit`` is ``array_hit`` and not ``response_off``, so the hit and
+the payload of one response are masked by the same value of ``lookup_off``.
+``EVENT_LOOKUP_HITS`` still counts ``lkp_rsp_valid`` and ``array_hit``, so
+the counter goes on counting what the arrays found while the response is
+masked, at the same cycle as before. With ``off`` at 0 every response
+register loads what it loaded in release 2.0. ``lkp_rsp_valid``, the lookup
+event, the banks, the install path, the footprint path and MBIST are
+unchanged.
 
-Because the mask acts at the response registers, a write already changes
+Because the mask acts where the response is loaded, a write already changes
 the responses of lookups that are in the pipeline, as the Comrie-BTBP
-interface gives under Lookup port. The mask adds one gate between the bank
-mux and the response registers on the L3 path, whose margin is given under
-L3 read cycle. The gate's other input comes from a flop that changes only
-on a register write.
+interface gives under Lookup port.
 
 Verification
 ------------
@@ -1350,7 +1347,71 @@ with the request raised away from the ``clk`` edges. On the RTL it also
 finds that edge from inside and holds the two equal. On a netlist it uses
 the predicted edge alone.
 
-.. layout of ECO 2
+Layout
+------
+
+ECO 2 is made by ``make eco-finish`` on the base's routed database with no
+cell added, removed, moved or resized. ``scripts/eco_lookup_off.py`` finds
+the nets that the change needs by their function and structure, never by
+name, because the names of buffers and repaired gates change from layout
+to layout:
+
+* the write strobe, the read enable, the core reset and the parts of the
+  word decode, by truth tables over the register block's 16 sources (the
+  address, ``done``, the synchronized request, ``access_write`` and the
+  reset inputs);
+* the 16 leaves of the OR tree in front of the hit register (one way
+  select of each way of each bank);
+* every net that depends on a bank select, still reaches the hit register
+  and has loads that reach only payload registers (19 on the base). The
+  OR tree is first moved onto the unbuffered way selects, so that their
+  buffers carry the payload side alone.
+
+The logic is then built from spares:
+
+.. list-table:: Spares of ECO 2
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Function
+     - Spares
+     - Cells
+   * - ``off`` register, write decode and next state
+     - 1 flop, 8 gates
+     - DFFHQNx1, four AND2, NAND2, INV, AOI22, AND2 for the reset
+   * - read of bit 0
+     - 3 gates
+     - NAND2, NOR2, OR2 into ``read_data[0]``
+   * - payload mask
+     - 19 gates
+     - an AND2 with ``off_n`` on each net that is 0 with no bank selected,
+       an OR2 with ``off`` on each net that is 1
+   * - ``response_off`` and the hit output
+     - 1 flop, 2 gates
+     - DFFHQNx1 loaded with ``off`` (INV), AND2 ahead of the port buffer
+   * - ``off_n`` distribution
+     - 4 buffers
+     - one BUFx2 for each group of at most eight AND2 masks, one back to
+       the register block
+
+Each gate takes the free spare of its kind nearest to the centroid of the
+drivers and loads of its nets. The ``off`` flop stands instead beside the
+bank selects that its masks follow, so that the long wire is on its data
+input, and ``response_off`` beside the hit port's buffer. The flops join no
+scan chain, because the spare flops have no scan input, so the chains, the
+scan description and the scan shift check are those of the base.
+
+The stage takes the wires off every net whose pins changed. In a scratch
+copy of the database every other wire is held as a special wire, and the
+changed nets alone are routed, with the clock tree's double spacing
+because the router applies no end-of-line rule against special wires.
+Their routes are spliced into the edited layout. A last pass of the router
+on the whole block then mends the few markers left against the ends of
+held wires, which can move an unchanged net beside them. The ECO's
+sign-off configurations hold the result to the base with ``[frozen]``
+(base layers, ports, pins, pin order, outline and clock tree) and to no
+cell added, removed or moved. The run record ECO 2, LOOKUP_OFF in metal
+gives the spares taken, the nets rerouted and the timing.
 
 Status of the figures
 =====================

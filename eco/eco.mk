@@ -67,3 +67,70 @@ case-lookup-off-netlist: CASES_TIMEOUT = $(CASES_NETLIST_TIMEOUT)
 
 case-lookup-off-netlist:
 	$(call case_netlist_run,lookup_off_tb,$(CASE_NETLIST),$(ECO)/case_netlist,$(ECO_LOGS)/case_lookup_off_netlist.log)
+
+# Run-time copies of the register libraries for the ECO's timing
+$(ECO)/liberty/copied: $(BUILD)/liberty/copied
+	rm -rf $(ECO)/liberty
+	mkdir -p $(ECO)
+	cp -r $(BUILD)/liberty $(ECO)/liberty
+
+# Edits from the spare cells
+# The script finds the nets by function on the base's routed layout and takes
+# the nearest free spare of each kind, so it reruns when that layout changes.
+$(ECO)/edits.key: $(BUILD)/final.odb FORCE
+	$(call stage_key,$(BUILD)/final.def scripts/eco_lookup_off.py,kit=$(PLATFORM_DIR))
+
+$(ECO)/eco_edits.tsv: $(ECO)/edits.key
+	$(call run_eco_stage,eco_edits,python3 scripts/eco_lookup_off.py --def $(BUILD)/final.def \
+	  --liberty $(PLATFORM_DIR)/lib/NLDM --edits $@ --report $(ECO)/reports/eco_spares.tsv)
+
+# Rewire on the base's routed database and route the changed nets alone
+$(ECO)/route.key: $(ECO)/eco_edits.tsv FORCE
+	$(call stage_key,$(ECO)/eco_edits.tsv $(BUILD)/final.def $(FLOW_COMMON) flow/btbp/eco_lookup_off.tcl,grade=$(FLOW_GRADE))
+
+$(ECO)/eco_routed.def: $(ECO)/route.key
+	$(call run_eco_stage,eco_route,ECO_STAGE=edit ECO_BASE_DIR=$(BUILD) ECO_EDITS=$(ECO)/eco_edits.tsv BUILD_DIR=$(ECO) \
+	  $(PNR_RUN) flow/btbp/eco_lookup_off.tcl)
+
+# Splice the routed nets into the edited layout, repair, save and extract it
+$(ECO)/final.key: $(ECO)/eco_routed.def FORCE
+	$(call stage_key,$(ECO)/eco_routed.def $(ECO)/eco_edited.def scripts/eco_splice.py flow/btbp/eco_lookup_off.tcl $(EXTRACT_SCRIPTS),grade=$(FLOW_GRADE))
+
+$(ECO)/final.odb: $(ECO)/final.key $(ECO)/liberty/copied
+	$(call run_eco_stage,eco_splice,python3 scripts/eco_splice.py $(ECO)/eco_edited.def $(ECO)/eco_routed.def \
+	  $(ECO)/eco_nets.txt $(ECO)/eco_spliced.def)
+	$(call run_eco_stage,eco_finish,ECO_STAGE=final ECO_BASE_DIR=$(BUILD) BUILD_DIR=$(ECO) $(PNR_RUN) flow/btbp/eco_lookup_off.tcl)
+
+# Time the ECO layout at both grades
+$(ECO)/reports/timing/timed: $(ECO)/final.odb
+	$(call run_eco_stage,eco_timing,$(call time_layout,$(ECO)))
+	@touch $@
+
+# GDS of the ECO layout
+$(ECO)/gds.key: $(ECO)/final.odb FORCE
+	$(call stage_key,$(ECO)/final.def scripts/def2gds.py $(GDS_LEFS) $(GDS_CELLS))
+
+$(ECO)/final.gds: $(ECO)/gds.key
+	$(call run_eco_stage,eco_gds,klayout -zz -r scripts/def2gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd black_boxes='fakeram_.*' \
+	  -rd def=$(ECO)/final.def -rd gds=$@ -rd top=$(DESIGN))
+
+.PHONY: eco eco-finish
+eco: $(ECO)/final.odb
+
+eco-finish: $(ECO_SRC)/design.json $(ECO)/synth.v $(ECO)/final.gds $(ECO)/reports/timing/timed
+
+# Spare cells left near each unit after the ECO
+.PHONY: spare-plan
+spare-plan: $(ECO)/final.odb
+	@mkdir -p $(ECO_LOGS)
+	python3 scripts/spare_plan.py $(ECO)/final.def --taken $(ECO)/reports/eco_spares.tsv 2>&1 | tee $(ECO_LOGS)/spare_plan.log; \
+	 exit $${PIPESTATUS[0]}
+spare-plan: SHELL := /bin/bash
+
+# Picture of the changed wires and the spares taken, copied to doc/
+.PHONY: eco-picture
+eco-picture: $(ECO)/final.odb
+	klayout -zz -r scripts/eco_picture.py -rd layout_def=$(ECO)/final.def -rd nets=$(ECO)/eco_nets.txt \
+	  -rd spares=$(ECO)/reports/eco_spares.tsv -rd png=$(ECO)/reports/eco_layout.png
+	cp $(ECO)/reports/eco_layout.png doc/btbp_eco2.png

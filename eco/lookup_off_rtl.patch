@@ -55,30 +55,33 @@ diff -ruN a/rtl/btbp_lookup.sv b/rtl/btbp_lookup.sv
    input  logic                lkp_valid,
    input  logic [42:0]         lkp_addr,
    output logic [7:0]          claim,
-@@ -31,6 +32,7 @@
+@@ -31,6 +32,8 @@
  
    logic        any_hit;
    payload_t    any_payload;
 +  logic        array_hit;
++  logic        response_off;
  
    // capture at the west edge
    always_ff @(posedge clk) begin
-@@ -99,12 +101,16 @@
+@@ -99,12 +102,19 @@
      end
    end
  
--  always_ff @(posedge clk) begin
++  // mask the response while LOOKUP_OFF is set
++  // The hit register keeps the arrays' hit for the hit counter, which goes on
++  // counting what the arrays found, and the output takes it with the copy of
++  // LOOKUP_OFF that the payload was loaded under.
+   always_ff @(posedge clk) begin
 -    lkp_rsp_hit <= any_hit;
 -    lkp_rsp_payload <= any_payload;
-+  // mask the response while LOOKUP_OFF is set
-+  // The hit counter reads its own copy of the arrays' hit, so that it goes
-+  // on counting what the arrays found while the response reports a miss.
-+  always_ff @(posedge clk) begin
-+    lkp_rsp_hit <= any_hit && !lookup_off;
-+    lkp_rsp_payload <= lookup_off ? '0 : any_payload;
 +    array_hit <= any_hit;
++    lkp_rsp_payload <= lookup_off ? '0 : any_payload;
++    response_off <= lookup_off;
    end
  
++  assign lkp_rsp_hit = array_hit && !response_off;
++
    assign event_lookup = lkp_rsp_valid;
 -  assign event_lookup_hit = lkp_rsp_valid & lkp_rsp_hit;
 +  assign event_lookup_hit = lkp_rsp_valid & array_hit;

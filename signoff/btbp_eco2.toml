@@ -29,7 +29,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# at most the nets that the ECO's edit list reconnects
+# the 93 nets whose pins the edit list changes, and up to two unchanged nets
+# beside each of the router's markers against held wires (17 on the base)
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 130
