@@ -93,6 +93,7 @@ $(ECO)/eco_routed.def: $(ECO)/route.key
 	  $(PNR_RUN) flow/btbp/eco_lookup_off.tcl)
 
 # Splice the routed nets into the edited layout, repair, save and extract it
+# The ECO takes no scan flop, so the base's chain report is the ECO's.
 $(ECO)/final.key: $(ECO)/eco_routed.def FORCE
 	$(call stage_key,$(ECO)/eco_routed.def $(ECO)/eco_edited.def scripts/eco_splice.py flow/btbp/eco_lookup_off.tcl $(EXTRACT_SCRIPTS),grade=$(FLOW_GRADE))
 
@@ -100,6 +101,7 @@ $(ECO)/final.odb: $(ECO)/final.key $(ECO)/liberty/copied
 	$(call run_eco_stage,eco_splice,python3 scripts/eco_splice.py $(ECO)/eco_edited.def $(ECO)/eco_routed.def \
 	  $(ECO)/eco_nets.txt $(ECO)/eco_spliced.def)
 	$(call run_eco_stage,eco_finish,ECO_STAGE=final ECO_BASE_DIR=$(BUILD) BUILD_DIR=$(ECO) $(PNR_RUN) flow/btbp/eco_lookup_off.tcl)
+	cp $(BUILD)/reports/scan_chains.txt $(ECO)/reports/scan_chains.txt
 
 # Time the ECO layout at both grades
 $(ECO)/reports/timing/timed: $(ECO)/final.odb

@@ -250,8 +250,14 @@ foreach {corner delay check} {slow max setup fast min hold} {
 # Count buffers without a load
 # A buffer that drives only such buffers counts too, so a dead branch is
 # counted whole.
+# Spare buffers drive nothing by design and are left out.
 set dead [dict create]
-set buffers [get_cells -quiet -filter "ref_name =~ BUF*"]
+set buffers {}
+foreach cell [get_cells -quiet -filter "ref_name =~ BUF*"] {
+  if {![string match spare_* [get_full_name $cell]]} {
+    lappend buffers $cell
+  }
+}
 set changed 1
 while {$changed} {
   set changed 0
