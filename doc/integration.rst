@@ -618,7 +618,10 @@ Measured figures
 Setup figures are at SS (0.63 V, 100 C) with 5% on-chip variation and
 27 ps of uncertainty, hold figures at FF with 8 ps, and power and IR drop
 at TT with the activity of the workload run. The figures are those of
-release 2.0. Unless a row says otherwise, they come from the two whole
+release 2.0. Release 2.1's base and ECO layouts were signed off at both
+grades in run 37, whose figures are in the run record Release 2.1 and the
+README's targets table; this table moves to release 2.1 once it is released
+from a clean clone. Unless a row says otherwise, they come from the two whole
 sign-offs recorded from a fresh clone of commit ``a76625c`` (run 36 of the
 run table), one for each grade, and from ``make views`` and the project's
 own checks on the same layout. The figures of earlier releases are in

@@ -415,6 +415,19 @@ The RTL is frozen at commit ``35ede65`` (``rtl_freeze.rst``).
      - 0 counted markers
      - 6,941, 809 hold cells
      - ``release_2_0.rst``
+   * - 37, release 2.1 base and ECO 2: ``make signoff`` with the four
+       configurations recorded, ``make views`` of the ECO layout, ``make
+       ci`` beside them
+     - ``84d9a36``
+     - GDS of both layouts, whole sign-off of both at both grades, own
+       checks, views
+     - +14.0 ps base, +13.6 ps ECO (800 ps)
+     - 0
+     - +5.0 ps base, +4.9 ps ECO
+     - 0
+     - 0 counted markers
+     - 7,161, 1,783 hold cells (open)
+     - ``release_2_1.rst``, ``eco_lookup_off.rst``
 
 ``speed_grade.rst`` times release 1.4 at 800 ps by path class and follows
 the fixes through the builds at 800 ps, ``flow_timing.rst`` compares the

@@ -114,13 +114,21 @@ Frozen figures
      - 0
    * - nets rerouted
      - at most 130
-     - see the sign-off excerpt
+     - 111 (the 93 of the edit list and the 18 that the repair moved)
    * - base layers, ports, pins, pin order, outline, clock tree
      - unchanged
      - unchanged (frozen check, 6 of 6 items)
 
-The check was run with ``--only equiv,structure,frozen`` on the ECO layout
-of the same build before the whole sign-off: equivalence with the
+The figures are those of the whole sign-off of ``btbp_1g25-eco2`` in run
+37 (``release_2_1.rst``)::
+
+   PASS  frozen       6 of 6 items passed, 376 s
+   PASS  equiv        6 of 6 items passed, 484 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS btbp_1g25-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+A run with ``--only equiv,structure,frozen`` on the same layout before the
+whole sign-off had shown the same: equivalence with the
 resynthesized patch passed (6 of 6 items, 210 s), with the two new
 registers matched to their spare flops, and the structure check passed with
 no entry for the spares.
