@@ -141,34 +141,21 @@ proc spare_hold_cells {} {
 
 # Find chains that one larger hold cell can stand in for
 # Repair adds a cell at a time, so a path can end with two or three small
-# cells where one large cell gives the delay. The typical delay of each size
-# is read from the cells in the block. A chain keeps its first cell, sized to
-# the smallest size that gives the delay the loads need, and the rest go.
-# The merge keeps a smaller margin than taking cells off, because a cell of
-# the right size stays where the chain began. Its delay came within 4 ps of
-# the typical one.
+# cells where one large cell gives the delay. Each size's delay is measured
+# where it would stand: the chain's last cell, which drives the loads, is
+# given each size in turn and timed, and then its own size again. A chain
+# keeps that cell, at the smallest size whose delay covers what the loads
+# need less the margin, and the rest go. (A mean over the cells in the block
+# depends on the sizes that repair happened to use: on the base with spare
+# cells it read HB4 from seven cells, 2.7 ps below its mean on release 2.0.)
 proc merged_hold_chains {} {
-  global hold_merge_margin
-  set sums [dict create]
-  set counts [dict create]
-  set chains [hold_chains]
-  foreach entry $chains {
-    foreach cell [lindex $entry 0] {
-      set delay [cell_delay $cell]
-      set master [[$cell getMaster] getName]
-      if {$delay ne "" && [string match HB* $master]} {
-        dict set sums $master [expr {[dict exists $sums $master] ? [dict get $sums $master] + $delay : $delay}]
-        dict incr counts $master
-      }
-    }
+  global hold_merge_margin hold_cells
+  set masters {}
+  foreach cell [get_lib_cells $hold_cells] {
+    lappend masters [[ord::get_db] findMaster [get_name $cell]]
   }
-  set sizes {}
-  dict for {master sum} $sums {
-    lappend sizes [list $master [expr {$sum / [dict get $counts $master]}]]
-  }
-  set sizes [lsort -real -index 1 $sizes]
   set merges {}
-  foreach entry $chains {
+  foreach entry [hold_chains] {
     lassign $entry chain slack
     if {[llength $chain] < 2} {
       continue
@@ -186,10 +173,21 @@ proc merged_hold_chains {} {
       continue
     }
     set needed [expr {$total - ($slack - $hold_merge_margin)}]
-    foreach size $sizes {
+    set last [lindex $chain 0]
+    set own [$last getMaster]
+    set delays {}
+    foreach master $masters {
+      $last swapMaster $master
+      set delay [cell_delay $last]
+      if {$delay ne ""} {
+        lappend delays [list [$master getName] $delay]
+      }
+    }
+    $last swapMaster $own
+    foreach size [lsort -real -index 1 $delays] {
       lassign $size master delay
       if {$delay >= $needed} {
-        lappend merges [list [lindex $chain end] $master [lrange $chain 0 end-1]]
+        lappend merges [list $last $master [lrange $chain 1 end]]
         break
       }
     }
@@ -288,5 +286,8 @@ if {[sta::worst_slack_cmd min] < 0} {
   repair_hold hold_final
 }
 
+set count 0
+foreach inst [$block getInsts] { if {[string match hold* [$inst getName]]} { incr count } }
+puts "hold: $count hold cells in the finished stage"
 report_stage hold
 save_stage hold
