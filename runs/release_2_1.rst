@@ -100,6 +100,22 @@ size's delay from the cells of that size that the repair happened to use,
 so with seven HB4 cells in the block HB4 read 35.8 ps, below what most
 chains need, and those chains kept three cells.
 
+Hold stage change after run 37
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merge step now measures each size where it would stand: the chain's
+last cell, which drives the loads, is given each hold size in turn and
+timed on the extracted wires, and the chain keeps that cell at the
+smallest size whose delay covers the need (``flow/btbp/hold.tcl``). Run
+on the base's threshold stage database in a scratch folder, it merged 488
+chains (903 cells off) and left 941 hold cells with +5.0 ps of hold at the
+flow's extracted timing. ``make finish`` with it in the flow left 947 hold
+cells (hold stage log). That layout has not been signed off, the ECO has
+not been made on it, and ``make hold-buffers`` has not counted it at
+sign-off, so the row stays open in ``signoff/pending``; run 37's figures
+are those of the layout before the change, which commit ``7c61b8c``
+builds.
+
 Checks seen failing
 -------------------
 
@@ -119,9 +135,12 @@ Checks seen failing
 Not run
 -------
 
-Before the release run no release run (``--release``) had been made.
+No release run (``--release``) has been made: the one started from a
+clean clone of ``7c61b8c`` was stopped during its flow build, since it
+could not end inside the session.
 ``make views`` passed on the ECO layout in the working tree at ``84d9a36``
 (5 min 21 s; timing models within 1.49 ps at SS and 1.20 ps at FF, the
 abstract, pins and pin order equal release 1.2's). ``make ci`` passed from a fresh clone of ``84d9a36`` with an
-empty ``HOME`` in 1,608 s beside run 37, which slowed it (release 2.0's CI
-took 617 s alone).
+empty ``HOME`` in 1,608 s beside run 37, and from a fresh clone of
+``7c61b8c`` with an empty ``HOME`` in 596 s beside only a hold stage
+build.
