@@ -109,12 +109,16 @@ timed on the extracted wires, and the chain keeps that cell at the
 smallest size whose delay covers the need (``flow/btbp/hold.tcl``). Run
 on the base's threshold stage database in a scratch folder, it merged 488
 chains (903 cells off) and left 941 hold cells with +5.0 ps of hold at the
-flow's extracted timing. ``make finish`` with it in the flow left 947 hold
-cells (hold stage log). That layout has not been signed off, the ECO has
-not been made on it, and ``make hold-buffers`` has not counted it at
-sign-off, so the row stays open in ``signoff/pending``; run 37's figures
-are those of the layout before the change, which commit ``7c61b8c``
-builds.
+flow's extracted timing. ``make finish`` with it in the flow left 947 hold cells (hold stage log),
+and on that build (commit ``ec0a3b1``) ``make hold-buffers`` passed at
+947 (733 register pins), the flow's timing read +15.0 ps of setup at
+800 ps, +54.9 ps at 888.9 ps and +5.0 ps of hold, ``make eco-finish``
+took the same 41 kinds of spare and gave +13.7, +53.6 and +5.0 ps,
+``make spare-plan`` and the LOOKUP_OFF case on the ECO's routed netlist
+passed, and ``signoff run --only frozen`` on ``btbp_1g25-eco2`` passed
+6 of 6 items. The hold-buffers rows leave ``signoff/pending`` with it;
+run 37's figures are those of the layout before the change, which commit
+``7c61b8c`` builds.
 
 Checks seen failing
 -------------------
