@@ -130,6 +130,21 @@ spare-plan: $(ECO)/final.odb
 	 exit $${PIPESTATUS[0]}
 spare-plan: SHELL := /bin/bash
 
+# Timing of the paths that ECO 2 changed, on the base and the ECO layout
+# One session a layout, grade and corner (scripts/eco_paths.tcl); the lines
+# go to reports/eco_paths.txt in the ECO's build. A session that fails or
+# prints no line for a group fails the target.
+.PHONY: eco-paths
+eco-paths: $(BUILD)/final.odb $(ECO)/final.odb
+	@mkdir -p $(ECO_LOGS); status=0; : > $(ECO)/reports/eco_paths.txt; \
+	 for layout in $(BUILD) $(ECO); do for grade in 1g25 1g125; do for corner in slow fast; do \
+	   log=$(ECO_LOGS)/eco_paths_$$(basename $$layout)_$${grade}_$$corner.log; \
+	   BUILD_DIR=$$layout BTBP_GRADE=$$grade TIMING_CORNER=$$corner $(TIMING_RUN) scripts/eco_paths.tcl > $$log 2>&1 || status=1; \
+	   n=$$(grep -c "^eco path:" $$log); [ "$$n" = 7 ] || { echo "eco-paths: FAIL: $$n of 7 groups in $$log"; status=1; }; \
+	   grep "^eco path:" $$log | sed "s#^eco path: #$$(basename $$layout)\t#" >> $(ECO)/reports/eco_paths.txt; \
+	 done; done; done; \
+	 cat $(ECO)/reports/eco_paths.txt; exit $$status
+
 # Picture of the changed wires and the spares taken, copied to doc/
 .PHONY: eco-picture
 eco-picture: $(ECO)/final.odb

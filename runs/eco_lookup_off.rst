@@ -7,7 +7,12 @@ constraints and flow, built to 800 ps with 53 spare clusters added after
 global placement (the specification's Spare cells section). This record
 gives the spare plan, the spares that ECO 2 took, the nets that it
 rerouted, the frozen figures and the timing of the changed paths. The
-builds are those of commit ``84d9a36`` (base final DEF ``2444f58c...``).
+builds are those of commit ``1662698``, the release candidate, whose base
+final DEF has the MD5 sum ``c7d9804b75a67267b5021c24ddf228c4`` (SHA-256
+``a30d566a...`` in the finish stage's log) in the working tree and in a
+clean clone alike. Run 37 judged an earlier base (commit ``84d9a36``, MD5
+``2444f58c...``, 1,783 hold cells), on which the ECO took the same 41
+spares; where that layout's figures differ they are given beside.
 
 Spare plan
 ----------
@@ -94,8 +99,10 @@ against special wires, so the spliced layout had markers at the ends of
 held wires, which the sign-off's routing check found in a trial (60
 markers, for instance ``Lef58EolKeepOut/M2: _10291_ and net4383``). A last
 pass of the router on the whole block mended the 17 markers that it
-counted, and moved 18 unchanged nets beside them, ``clknet_0_clk`` among
-them (wires only; the clock tree's cells, places and sinks are frozen).
+counted (12 on this base), and moved 3 unchanged nets beside them
+(``_29788_``, ``net6901`` and ``scan_en_tree_0_13``; on run 37's base 18,
+``clknet_0_clk`` among them). Only wires moved: the clock tree's cells,
+places and sinks are frozen.
 
 Frozen figures
 --------------
@@ -114,55 +121,62 @@ Frozen figures
      - 0
    * - nets rerouted
      - at most 130
-     - 111 (the 93 of the edit list and the 18 that the repair moved)
+     - 96 (the 93 of the edit list and the 3 that the repair moved;
+       run 37's base: 111)
    * - base layers, ports, pins, pin order, outline, clock tree
      - unchanged
      - unchanged (frozen check, 6 of 6 items)
 
-The figures are those of the whole sign-off of ``btbp_1g25-eco2`` in run
-37 (``release_2_1.rst``)::
+The figures are those of ``signoff run --only frozen`` on
+``btbp_1g25-eco2`` at commit ``1662698`` (82 s, 6 of 6 items passed, the
+figures above). On run 37's layout the whole sign-off of
+``btbp_1g25-eco2`` read::
 
    PASS  frozen       6 of 6 items passed, 376 s
    PASS  equiv        6 of 6 items passed, 484 s
    PASS  goals        8 of 8 items passed, 0 s
    SIGNOFF PASS btbp_1g25-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-A run with ``--only equiv,structure,frozen`` on the same layout before the
+A run with ``--only equiv,structure,frozen`` on that layout before the
 whole sign-off had shown the same: equivalence with the
 resynthesized patch passed (6 of 6 items, 210 s), with the two new
 registers matched to their spare flops, and the structure check passed with
-no entry for the spares.
+no entry for the spares. The whole sign-off of this release's layouts is
+in ``release_2_1.rst``.
 
 Changed paths
 -------------
 
-``scripts/eco_paths.tcl`` times each group of changed paths on the base
-and on the ECO layout, in OpenROAD, one grade and corner a session, on the
-flow's extracted wires (func mode, worst slack in ps):
+``make eco-paths`` runs ``scripts/eco_paths.tcl`` on the base and on the
+ECO layout, one layout, grade and corner a session in OpenROAD, on the
+flow's extracted wires (func mode, worst slack in ps; the lines are in
+``reports/eco_paths.txt`` of the ECO's build). It fails when a session
+fails or prints fewer than its seven groups, as it did with the timer
+replaced by ``false``:
 
 ============================================  =======  =======  =======  =======
 Paths                                         Base     ECO      Base     ECO
                                               800 ps   800 ps   888.9    888.9
 ============================================  =======  =======  =======  =======
-compare tags to payload, setup                  114.3     34.2    203.2    123.1
-compare tags to hit register, setup             122.8    118.6    211.7    207.5
-bank selects to payload, setup                  230.1    186.1    319.0    275.0
-hit register to ``lkp_rsp_hit``, setup          317.6    279.1    375.5    337.0
-register block to ``read_data[0]``, setup       669.4    612.0    839.4    782.0
-new flops to any endpoint, setup                   --     90.6       --    179.5
-any start to the new flops, setup                  --    975.5       --   1145.5
-compare tags to payload, hold                    96.5    106.9     96.5    106.9
-hit register to ``lkp_rsp_hit``, hold            80.1     97.3     80.1     97.3
+compare tags to payload, setup                  114.3     25.7    203.2    114.6
+compare tags to hit register, setup             122.8    119.1    211.7    208.0
+bank selects to payload, setup                  230.1    194.9    319.0    283.8
+hit register to ``lkp_rsp_hit``, setup          316.6    277.9    374.5    335.8
+register block to ``read_data[0]``, setup       669.3    612.0    839.3    782.0
+new flops to any endpoint, setup                   --    101.3       --    190.2
+any start to the new flops, setup                  --    976.0       --   1146.0
+compare tags to payload, hold                    96.5    107.0     96.5    107.0
+hit register to ``lkp_rsp_hit``, hold            81.4     98.6     81.4     98.6
 register block to ``read_data[0]``, hold         39.6     63.2     39.6     63.2
-new flops to any endpoint, hold                    --     59.9       --     59.9
+new flops to any endpoint, hold                    --     59.8       --     59.8
 ============================================  =======  =======  =======  =======
 
-The payload masks cost the L3 path 80 ps at SS, because a mask stands up
+The payload masks cost the L3 path 89 ps at SS, because a mask stands up
 to 37 um from its select and drives the select's buffer tree through an
-AND2x2. The path keeps 34.2 ps at 800 ps. The whole block reads +13.6 ps
-of setup at 800 ps (base +14.0 ps, on paths that the ECO does not touch),
-+53.5 ps at 888.9 ps (base +53.9 ps) and +4.9 ps of hold (base +5.0 ps) in
-the flow's timing.
+AND2x2. The path keeps 25.7 ps at 800 ps (run 37's layout: 34.2 ps). The
+whole block reads +13.7 ps of setup at 800 ps (base +15.0 ps, on paths
+that the ECO does not touch), +53.6 ps at 888.9 ps (base +54.9 ps) and
++5.0 ps of hold (base +5.0 ps) in the flow's timing.
 
 Picture
 -------
