@@ -239,6 +239,16 @@ check-utilization: $(BUILD)/place.odb
 area-split: $(BUILD)/place.odb
 	python3 scripts/area_split.py $(BUILD) --lef $(PLATFORM_DIR)/lef 2>&1 | tee $(LOGS)/area_split.log
 
+# Targets tables of the README
+# Written from the four sign-offs' reports and both layouts' own checks and
+# views (make signoff, make views, make views-base first); TARGETS_RUN names
+# the run in the tables' captions. The script fails on any figure it can't
+# read.
+TARGETS_RUN ?= this build
+.PHONY: targets-table
+targets-table:
+	python3 scripts/targets_table.py --build build --run "$(TARGETS_RUN)" --readme README.rst
+
 # Layout picture
 # The placed and routed pictures are copied to doc/, where they are committed.
 pictures: $(BUILD)/place.odb $(BUILD)/final.odb
