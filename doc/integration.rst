@@ -17,7 +17,8 @@ produced it, in the table under Measured figures.
 Building the views
 ==================
 
-The block you receive is release 2.1, the layout of ECO 2 on the release
+The block you receive is release 2.1 (commit ``0ba6757``), the layout of
+ECO 2 on the release
 2.1 base. The base is release 2.0 built again with spare cells (see Spare
 cells), and ECO 2 adds the register ``LOOKUP_OFF`` (0x020) in the metal
 layers alone, from those spares (see Register LOOKUP_OFF). Everything this
@@ -563,9 +564,11 @@ views).
 Every corner uses the one SPEF of the flow, and the SS, TT and FF models
 differ in cell delays only. A port delay given as a number earns no credit
 for clock reconvergence pessimism, so the standalone constraints of either
-grade read up to 49.6 ps less slack at an output than the flow's own
-(``make views`` on the release 1.4 layout; 34.1 ps on release 1.3's and
-50.6 ps on release 1.2's). They are pessimistic, not wrong.
+grade give up to 38.6 ps of reconvergence credit away at an output
+against the flow's own timing (``make views`` on the release 2.1 ECO
+layout, 31.7 ps on its base; release 1.4's views read 49.6 ps less slack,
+release 1.3's 34.1 ps and release 1.2's 50.6 ps). They are pessimistic,
+not wrong.
 
 The models describe the func mode, with ``scan_en`` and ``test_mode`` at 0.
 They are written once, from the 1.25 GHz func constraints to which the
@@ -618,14 +621,14 @@ Measured figures
 Setup figures are at SS (0.63 V, 100 C) with 5% on-chip variation and
 27 ps of uncertainty, hold figures at FF with 8 ps, and power and IR drop
 at TT with the activity of the workload run. The figures are those of
-release 2.0. Release 2.1's base and ECO layouts were signed off at both
-grades in run 37, whose figures are in the run record Release 2.1 and the
-README's targets table; this table moves to release 2.1 once it is released
-from a clean clone. Unless a row says otherwise, they come from the two whole
-sign-offs recorded from a fresh clone of commit ``a76625c`` (run 36 of the
-run table), one for each grade, and from ``make views`` and the project's
-own checks on the same layout. The figures of earlier releases are in
-their run records.
+release 2.1's ECO layout, the one that the views describe. Unless a row
+says otherwise, they come from the two whole sign-offs of that layout in
+run 38 of the run table (``make signoff SIGNOFF_FLAGS=--record`` in a
+clean clone of commit ``1662698``, which builds the same layouts as the
+release commit ``0ba6757``), one for each grade, and from ``make views``
+and the project's own checks on the same layout. The base's figures differ
+only where the README's targets tables show it. The figures of earlier
+releases are in their run records.
 
 .. list-table::
    :header-rows: 1
@@ -634,79 +637,81 @@ their run records.
    * - Figure
      - Value
      - Run record
-   * - cells after synthesis
-     - 32,684, of which 10,118 registers
-     - run 36
+   * - cells after synthesis of the patched RTL
+     - 33,041, of which 10,120 registers (base: 32,684 and 10,118)
+     - run 38
    * - cells placed in the finished layout (sign-off count)
-     - 39,776
-     - run 36
+     - 41,207, among them the 1,272 cells of the spare clusters, tie cells
+       included
+     - run 38
    * - standard-cell area
-     - 6,941 um\ :sup:`2`
-     - run 36
+     - 7,118 um\ :sup:`2`
+     - run 38
    * - utilization at placement
-     - 53.85% against the planned 54%
-     - Release 2.0
+     - 54.07% against the planned 54%
+     - Release 2.1
    * - hold cells
-     - 809
-     - Release 2.0
+     - 947
+     - Release 2.1
    * - setup slack, func and mbist
-     - +28.1 ps at 1.25 GHz, +68.0 ps at 1.125 GHz
-     - run 36
+     - +13.7 ps at 1.25 GHz, +53.6 ps at 1.125 GHz
+     - run 38
    * - setup slack, shift
-     - +734.9 ps
-     - run 36
+     - +733.2 ps
+     - run 38
    * - hold slack, all modes
-     - +2.1 ps
-     - run 36
+     - +5.0 ps
+     - run 38
    * - clock latency at SS
-     - 380 ps
-     - run 36
+     - 382 ps
+     - run 38
    * - clock skew
-     - 26 ps
-     - run 36
+     - 30 ps
+     - run 38
    * - port skew
-     - 15 ps
-     - run 36
+     - 16 ps
+     - run 38
    * - mean arrival of ``clk`` at the registers, SS, TT and FF
-     - 380.1 ps, 283.6 ps, 229.6 ps
-     - run 36
+     - 381.8 ps, 285.1 ps, 230.7 ps
+     - run 38
    * - mean arrival of ``cfg_clk`` at the registers, SS, TT and FF
-     - 105.5 ps, 75.4 ps, 59.0 ps
-     - run 36
+     - 141.4 ps, 101.9 ps, 80.4 ps
+     - run 38
    * - macro clock lead over the mean of the input registers, FF
-     - 83.2 to 96.0 ps, at least 76.6 ps over the earliest register
-     - clock report, Release 2.0
+     - 76.3 to 90.7 ps, at least 74.1 ps over the earliest register
+     - clock report, Release 2.1
    * - worst enable path of the macro clock gates, func and mbist
-     - +93.7 ps setup at SS at 1.25 GHz, +170.9 ps hold at FF
-     - clock report, Release 2.0
+     - +115.8 ps setup at SS at 1.25 GHz, +168.3 ps hold at FF
+     - clock report, Release 2.1
    * - power
-     - 88.7 mW at 1.25 GHz and 85.6 mW at 1.125 GHz (limit 100 mW), of
+     - 89.8 mW at 1.25 GHz and 86.6 mW at 1.125 GHz (limit 100 mW), of
        which 54.0 mW is the planned macro figures that the sign-off adds
        (estimate)
-     - run 36
+     - run 38
    * - static IR drop
-     - 6.6 mV, 0.94% of the supply at 1.25 GHz (estimate)
-     - run 36
+     - 8.7 mV, 1.24% of the supply at 1.25 GHz (estimate)
+     - run 38
    * - scan flops and chains
-     - 10,118 in 16 chains of 632 or 633
-     - run 36, scan description of the views
+     - 10,118 in 16 chains of 632 or 633; the two flops of ``LOOKUP_OFF``
+       are on no chain
+     - run 38, scan description of the views
    * - lockup latches
-     - two, on ``cfg_clk``: in chain 8 after its first 52 flops and in
-       chain 12 after its first 6
+     - two, on ``cfg_clk``: in chain 8 after its first 51 flops and in
+       chain 12 after its first 7
      - scan description of the views
    * - chains inverted at ``scan_out``
      - chains 0, 3, 4, 9, 11 and 15
      - scan description of the views
    * - lockup hops in shift, worst hold at FF
-     - +17.6 ps into a latch, +2,332.4 ps out of one
+     - +18.7 ps into a latch, +2,358.2 ps out of one
      - lockup report
    * - timing models against flat timing, with the driving cells
-     - within 1.11 ps at SS and 0.70 ps at FF, with the func constraints of
+     - within 1.49 ps at SS and 1.20 ps at FF, with the func constraints of
        either grade
      - views
    * - MBIST cycles from the rise of ``mbist_en``
      - 5,380 (limit 20,000)
-     - run 36
+     - run 38
    * - MBIST pattern
      - 5,705 cycles, 17,106 strobes replayed on the netlist without a
        mismatch

@@ -827,7 +827,7 @@ that takes a flop changes no clock net. Their data pins are tied low, so
 they never toggle, and the cost is their clock pins on the tree (106 sinks
 beside 10,118 registers). On the base's sign-off at 1.25 GHz the clock
 tree's power reads 6.29 mW against release 2.0's 5.51 mW and the registers'
-6.19 mW against 6.02 mW, on the workload run (run 37). The flops are not don't-touch, because the tree
+6.19 mW against 6.02 mW, on the workload run (run 38; run 37, on the first base, read the same). The flops are not don't-touch, because the tree
 builder stops at a don't-touch sink.
 
 Cells are named ``spare_CLUSTER_KINDn`` (for example

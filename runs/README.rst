@@ -415,7 +415,7 @@ The RTL is frozen at commit ``35ede65`` (``rtl_freeze.rst``).
      - 0 counted markers
      - 6,941, 809 hold cells
      - ``release_2_0.rst``
-   * - 37, release 2.1 base and ECO 2: ``make signoff`` with the four
+   * - 37, release 2.1's first base and ECO 2: ``make signoff`` with the four
        configurations recorded, ``make views`` of the ECO layout, ``make
        ci`` beside them
      - ``84d9a36``
@@ -428,6 +428,32 @@ The RTL is frozen at commit ``35ede65`` (``rtl_freeze.rst``).
      - 0 counted markers
      - 7,161, 1,783 hold cells (open)
      - ``release_2_1.rst``, ``eco_lookup_off.rst``
+   * - 38, release 2.1 with the measured hold merge, from a clean clone:
+       ``make signoff`` with the four configurations recorded, ``make
+       views`` and ``make views-base``
+     - ``1662698``
+     - GDS of both layouts, whole sign-off of both at both grades, own
+       checks, views
+     - +15.0 ps base, +13.7 ps ECO (800 ps); +54.9, +53.6 (888.9 ps)
+     - 0
+     - +5.0 ps
+     - 0
+     - 0 counted markers
+     - 7,118, 947 hold cells
+     - ``release_2_1.rst``, ``eco_lookup_off.rst``
+   * - 39, release 2.1 from a fresh clone: ``make signoff`` with
+       ``--release`` of the four configurations, ``make views``, ``make
+       ci``
+     - ``0ba6757``
+     - GDS of both layouts, whole sign-off of both at both grades under the
+       release bars, own checks, views
+     - +15.0 ps base, +13.7 ps ECO (800 ps); +54.9, +53.6 (888.9 ps)
+     - 0
+     - +5.0 ps
+     - 0
+     - 0 counted markers
+     - 7,118, 947 hold cells
+     - ``release_2_1.rst``
 
 ``speed_grade.rst`` times release 1.4 at 800 ps by path class and follows
 the fixes through the builds at 800 ps, ``flow_timing.rst`` compares the

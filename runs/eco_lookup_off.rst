@@ -30,17 +30,17 @@ on it::
 
 With two clusters a channel, the count after ECO 2 on the ECO layout is:
 
-=============================  =====  =====
-Unit (centre of its registers)  Gates  Flops
-=============================  =====  =====
-register block                   109     12
-lookup response registers         39      4
-install queue                     80      8
-compactor                         80      8
-trackers                         100     10
-L2 queue                         100     10
-bank 0 to 7 control          51 to 79  5 to 8
-=============================  =====  =====
+==============================  ========  ======
+Unit (centre of its registers)  Gates     Flops
+==============================  ========  ======
+register block                  109       12
+lookup response registers       39        4
+install queue                   80        8
+compactor                       80        8
+trackers                        100       10
+L2 queue                        100       10
+bank 0 to 7 control             51 to 79  5 to 8
+==============================  ========  ======
 
 Near the lookup response registers ECO 2 took every AND2 within 40 um, so a
 later change there that needs AND gates must build them from NAND2 and
