@@ -63,7 +63,9 @@ with ``off``. The script refuses any other case, for instance a net on the
 hit register's output that feeds the port and other logic, which stopped
 its first version on the inverter shared by the port and the hit counter.
 
-41 spares were taken (``reports/eco_spares.tsv`` in the ECO's build):
+41 spares were taken (``reports/eco_spares.tsv`` in the ECO's build; a
+copy of run 38's, with each spare's name, cell, place and connections, is
+``eco_lookup_off_spares.tsv``):
 
 ========================================  ==========================================  =========================
 Function                                  Spares                                      Clusters
@@ -141,8 +143,9 @@ A run with ``--only equiv,structure,frozen`` on that layout before the
 whole sign-off had shown the same: equivalence with the
 resynthesized patch passed (6 of 6 items, 210 s), with the two new
 registers matched to their spare flops, and the structure check passed with
-no entry for the spares. The whole sign-off of this release's layouts is
-in ``release_2_1.rst``.
+no entry for the spares. The whole sign-offs of this release's layouts,
+runs 38 and 39 (``release_2_1.rst``), passed the frozen check at both
+grades with the same figures.
 
 Changed paths
 -------------
