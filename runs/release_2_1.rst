@@ -201,6 +201,11 @@ Checks seen failing
   -4.1 ps at 800 ps (``eco_lookup_off.rst``).
 * ``make hold-buffers`` on both layouts of the first base: 1,783 cells,
   listed as open until the hold stage's change.
+* The directed case ``lookup_off_tb`` on the base's RTL, which is release
+  2.0's (``make cases CASES_FROZEN=tests/cases/lookup_off_tb.sv`` at
+  ``7f4c69b``): 299 errors, ``FAIL: cases on rtl, failing:
+  lookup_off_tb``; it passes on the patched copy and on the ECO's routed
+  netlist.
 * ``make eco-paths`` with the timer replaced by ``false``: 0 of 7 groups in
   each session.
 * ``scripts/targets_table.py`` on run 38's build before it read the ECO's
