@@ -251,10 +251,9 @@ Resets
 ======
 
 Each domain has an active-low reset pin, ``rst_n`` for ``clk`` and
-``cfg_rst_n`` for ``cfg_clk``. You can change either pin at any time,
-because each passes a three-stage synchronizer inside. The clock of the
-domain must run while its reset pin is low, for at least 4 cycles, because
-every flop of the block has a synchronous reset.
+``cfg_rst_n`` for ``cfg_clk``, and each passes a three-stage synchronizer
+inside. The clock of the domain must run while its reset pin is low, for at
+least 4 cycles, because every flop of the block has a synchronous reset.
 
 The synchronizer gives two resets in each domain, ``port_rst`` from its
 second stage and ``logic_rst`` from its third. ``port_rst`` closes the
@@ -289,10 +288,14 @@ from edge *R* + 3.
        values, because they are in the ``clk`` domain. The core's traffic
        is not affected.
 
-You can release the two resets in either order, because neither depends on
-the other. A register request that you raise while the core is in reset is
-performed after edge *R* + 3. The exact edges at which each port stops and
-starts working are given in the Comrie-BTBP interface, section Resets.
+After power-up, keep ``rst_n`` low until ``cfg_clk`` edge *A* + 3 of the
+configuration reset has passed (5 ``cfg_clk`` cycles with ``cfg_rst_n`` low
+are enough), because until then the core can take the register front end's
+power-up state for an access. After that you can change either pin at any
+time and release the two resets in either order. A register request that
+you raise while the core is in reset is performed after edge *R* + 3. The
+exact edges at which each port stops and starts working are given in the
+Comrie-BTBP interface, section Resets.
 
 With ``test_mode`` at 1 both resets come straight from their pins, past the
 synchronizers. The paths from ``rst_n`` and ``mbist_en`` to their

@@ -472,19 +472,26 @@ two-flop synchronizers, so the latency is not fixed. While neither domain is
 in reset, ``reg_ack`` rises within 8 ``cfg_clk`` cycles of the edge that
 first samples ``reg_req`` high, and falls within 8 cycles of the edge that
 first samples it low. The value of ``reg_rdata`` after a write has no
-meaning.
+meaning. ``cfg_clk`` may stop while ``reg_req`` and ``reg_ack`` are both low.
 
 MBIST pins
 ----------
 
-``mbist_en`` must stay static during a test. On its rise the block runs
-March C- on all 20 macros, first with a solid background and then with a
-checkerboard, and finally clears all words to zero. It then raises
-``mbist_done`` and shows the result on ``mbist_fail``. Both outputs come from
-flops and stay static until ``mbist_en`` falls, when both return to 0.
-The arrays are busy from the rise of ``mbist_en`` until ``mbist_done`` rises.
-The test must finish within 20,000 ``clk`` cycles of the rise of
-``mbist_en``. The testbench prints the count as ``FIGURE mbist_cycles N``.
+``mbist_en`` must stay static during a test. In this section *M* is the
+first ``clk`` edge that samples ``mbist_en`` high, *D* the first that samples
+``mbist_done`` high, and *F* the first that samples ``mbist_en`` low after
+the test.
+
+On the rise of ``mbist_en`` the block runs March C- on all 20 macros, first
+with a solid background and then with a checkerboard, and finally clears
+all words to zero. It then raises ``mbist_done`` and shows the result on
+``mbist_fail``. Both outputs come from flops and stay static until
+``mbist_en`` falls, when both return to 0. Both are sampled 0 from edge
+*F* + 4. The arrays are busy from the rise of ``mbist_en`` until
+``mbist_done`` rises. Fetched lines sampled from edge *D* - 1 are recorded,
+and ``fill_ready`` is sampled high from edge *D* + 1. The test must finish
+within 20,000 ``clk`` cycles of the rise of ``mbist_en``. The testbench
+prints the count as ``FIGURE mbist_cycles N``.
 
 Raise ``mbist_en`` only after the clear that follows a core reset has
 finished (``STATUS.clear_done`` = 1), and hold it low while ``rst_n`` is low.
@@ -493,13 +500,19 @@ The test clears the footprint table but not the trackers. Each tracker keeps
 its region and the footprint of its current visit, and writes it back when
 it is next replaced, as in normal operation.
 
-Because ``mbist_en`` passes a synchronizer, fetched lines that the block
-samples at the first three ``clk`` edges at which ``mbist_en`` is high are
-still handled. A region entry made then, or just before, can leave its
-requests in the table's request buffer when the arrays turn busy. These
-requests are kept through the test and served in order after it, from the
-second cycle after ``mbist_done`` rises and ahead of every region entry made
-after the test. No tracker waits beyond that.
+Because ``mbist_en`` passes a synchronizer, the ports act on it a few
+edges late. Fetched lines that the block samples at the first three ``clk``
+edges at which ``mbist_en`` is high (*M* to *M* + 2) are still handled.
+``fill_ready`` is sampled low from edge *M* + 5 until the test ends, so a
+line can still be taken at edge *M* + 4. Lookups sampled from edge *M* + 3
+are answered as misses; those sampled up to *M* + 2 read the stored
+contents.
+
+A region entry made by those fetched lines, or by lines just before them,
+can leave its requests in the table's request buffer when the arrays turn
+busy. These requests are kept through the test and served in order after
+it, from the second cycle after ``mbist_done`` rises and ahead of every
+region entry made after the test. No tracker waits beyond that.
 
 .. list-table::
    :header-rows: 1
@@ -725,7 +738,11 @@ chosen in this order:
 
 Nothing else steps a bank's LFSR. The LFSR of bank *b* is a 16-bit Fibonacci
 register with the polynomial x\ :sup:`16` + x\ :sup:`14` + x\ :sup:`13` +
-x\ :sup:`11` + 1 and the reset value ``16'hACE1 ^ b``. One step is:
+x\ :sup:`11` + 1 and the reset value ``16'hACE1 ^ b``. It steps at each
+compare that takes its way, also when that entry is later dropped or reads
+its set again. An entry reads its set again when an older entry of the same
+set, still waiting to be written at its read, is dropped after its compare.
+One step is:
 
 .. code-block:: text
 
@@ -771,15 +788,19 @@ is handled as follows:
   victim tracker is taken over for the new region, with a footprint of just
   the entering line, and becomes the youngest. The victim is an invalid
   tracker if there is one, else the oldest tracker whose table read has
-  returned. A table request goes into a two-entry request buffer. It holds
-  the write-back of the victim (if the victim was valid and its read had
-  returned) and the read of the new region with its entering line.
+  returned (see the latency below). A table request goes into a two-entry
+  request buffer. It holds the write-back of the victim (if the victim was
+  valid and its read had returned) and the read of the new region with its
+  entering line.
 * If the request buffer is full, the region entry is dropped whole and
   counted in ``EVENT_REGION_DROPS``. No tracker changes, and the next line of
   that region is a new region entry.
 
-The table serves the requests in order, one access a cycle, the write-back
-before the read. The write-back stores {1, tag, footprint of the visit} in
+The table serves the requests in order, the write-back before the read.
+The request of a line sampled at edge *e* makes its first access at edge
+*e* + 3 at the earliest, and the table makes one access at each edge while
+requests wait. A read made at edge *r* has returned for lines sampled from
+edge *r* + 1. The write-back stores {1, tag, footprint of the visit} in
 the victim's way and replaces the footprint that was stored there. The read
 compares the tag with all four ways:
 
@@ -882,7 +903,8 @@ access can see the difference.
 
 * ``misaligned`` is set by a fill with ``fill_addr[5:0]`` not zero and stays
   set until you write 1 to bit 0.
-* ``clear_done`` is set when the clear after a core reset has finished.
+* ``clear_done`` is set when the clear after a core reset has finished,
+  and stays 1 until the next core reset, also through memory tests.
 * ``mbist_done`` and ``mbist_fail`` follow the pins of the same names.
 * ``fail_macro`` is the lowest failing macro number. It has a meaning only
   while ``mbist_fail`` is 1.
@@ -890,7 +912,9 @@ access can see the difference.
 ``CONTROL`` fields:
 
 * ``install_en`` = 0 stops new entries. Entries already formed are still
-  installed.
+  installed. ``install_en`` applies when a fetch block's entry is formed as
+  it leaves the predecoder, so a line still in the fill buffer or the
+  predecoder when the write is performed follows the new value.
 * ``footprint_en`` = 0 makes the block ignore fetched lines.
 * ``replay_en`` = 0 keeps new footprints out of replay. Footprints already
   queued are still replayed.
@@ -981,6 +1005,12 @@ first edge of the domain's clock that samples the pin low, and *R* is the
 first edge that samples it high again. When the pin changes inside the
 setup window of an edge, *A* or *R* can be one edge later.
 
+After power-up, keep ``rst_n`` low until ``cfg_clk`` edge *A* + 3 of the
+configuration reset has passed (5 ``cfg_clk`` cycles with ``cfg_rst_n`` low
+are enough), because until then the core can take the register front end's
+power-up state for an access. After that you can change either pin at any
+time and release the two resets in either order.
+
 Assertion works the same way in both domains. From edge *A* + 2 the
 handshake outputs of the domain are low (``fill_ready``, ``lkp_rsp_valid``
 and ``l2_req_valid`` for ``clk``, ``reg_ack`` for ``cfg_clk``). The logic
@@ -1009,8 +1039,9 @@ and counters included. The register port keeps working.
        After release the clear runs for 256 cycles from edge *R* + 3, and
        then ``fill_ready`` rises, no later than 300 cycles after *R*.
    * - fetched
-     - Lines are ignored until the clear has finished. A line sampled at an
-       edge at which ``fill_ready`` is high after the clear is recorded.
+     - Lines are ignored until the clear has finished. Lines sampled from
+       edge *R* + 259, two edges before ``fill_ready`` is first sampled
+       high, are recorded.
    * - L2
      - A request that transfers at edge *A* + 2 or earlier is a real
        transfer. Queued requests are lost. After release ``l2_req_valid``
@@ -1034,7 +1065,9 @@ A low ``cfg_rst_n`` clears ``reg_ack`` from ``cfg_clk`` edge *A* + 2 and drops
 the request level inside the block. The configuration registers and
 counters keep their values, because they are in the ``clk`` domain. An open
 transfer ends without an acknowledge. Its access may or may not have been
-performed. The core sees the request fall and ends the transfer.
+performed. The core sees the request fall and ends the transfer. Drop
+``reg_req`` when you assert ``cfg_rst_n``. ``reg_wr``, ``reg_addr`` and
+``reg_wdata`` are then free.
 
 The first request taken after release is one raised at ``cfg_clk`` edge
 *R* + 3 or later. It is performed as a new access and does not receive the

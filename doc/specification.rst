@@ -504,10 +504,10 @@ catch up after conflicts.
 
 With lookups on one bank in each cycle, that bank drains only through the
 wait limit. Its two write-buffer entries are dropped and refilled about once
-per ``INSTALL_WAIT`` + 2 cycles, which is about 0.2 entries a cycle at the
+per ``INSTALL_WAIT`` + 4 cycles, which is about 0.17 entries a cycle at the
 reset value. Sequential code sends each bank one entry every four lines
 (0.25 a cycle) when each fetch block holds a branch. For the length of such
-a loop the fill rate can then fall to about 0.8 lines a cycle. A limit of 6
+a loop the fill rate can then fall to about 0.67 lines a cycle. A limit of 4
 or less keeps the full rate, at the cost of more drops.
 
 Clocks and resets
