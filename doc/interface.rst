@@ -511,8 +511,8 @@ contents.
 A region entry made by those fetched lines, or by lines just before them,
 can leave its requests in the table's request buffer when the arrays turn
 busy. These requests are kept through the test and served in order after
-it, from the second cycle after ``mbist_done`` rises and ahead of every
-region entry made after the test. No tracker waits beyond that.
+it, with the first access at edge *D* + 1, and ahead of every region entry
+made after the test. No tracker waits beyond that.
 
 .. list-table::
    :header-rows: 1
@@ -800,7 +800,9 @@ The table serves the requests in order, the write-back before the read.
 The request of a line sampled at edge *e* makes its first access at edge
 *e* + 3 at the earliest, and the table makes one access at each edge while
 requests wait. A read made at edge *r* has returned for lines sampled from
-edge *r* + 1. The write-back stores {1, tag, footprint of the visit} in
+edge *r* + 1. A request leaves the request buffer with its read, so a
+region entry of a line sampled at the edge of that read or later finds
+room. The write-back stores {1, tag, footprint of the visit} in
 the victim's way and replaces the footprint that was stored there. The read
 compares the tag with all four ways:
 
